@@ -18,7 +18,13 @@ module reset_sync (
     end
   end
 
-  // shift mode passes the port through, so shifting never clears a chain
-  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+  // shift mode passes the port through, so shifting never clears a chain;
+  // a kit mux keeps the choice glitch-free where synthesis would build it of gates
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_in_n),
+    .S  (scan_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
