@@ -1,0 +1,159 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SHELL := /bin/bash
+
+include $(ROOT)/tools/tools.mk
+
+KIT := $(PDK_ROOT)/ihp-sg13g2
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(KIT)/libs.ref/sg13g2_sram
+SLOW_CELLS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# cells that synthesis leaves to later steps: scan twins, hold delays and the kit's barred cells
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+.PHONY: all partition FORCE
+all: partition
+
+# content stamps
+# A stage reruns when the hash of its inputs changes, not their dates. The hash file is rewritten only
+# when its content differs, and the stage depends on the hash file alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# layouts pass between tools as DEF
+define write_def
+	ODB_FILE=$(1) DEF_FILE=$(2) $(PNR) $(FLOW_HOME)/scripts/write_def.tcl > $(2).log 2>&1
+endef
+
+# column_partition
+PART := column_partition
+PART_DIR := build/$(PART)
+PART_RESULTS := $(PART_DIR)/results
+PART_REPORTS := $(PART_DIR)/reports
+PART_LOGS := $(PART_DIR)/logs
+PART_EXCERPTS := $(PART_DIR)/excerpts
+PART_STAMPS := $(PART_DIR)/stamps
+PART_CONFIG := $(ROOT)/flow/partition/config.mk
+PART_SDC := constraints/$(PART).func.sdc
+PART_SOURCES = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
+PART_LIBS := $(SLOW_CELLS) $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+PART_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+PART_FLOW := $(ROOT)/flow/partition
+SCRIPTS := $(ROOT)/flow/scripts
+
+PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_CONFIG) \
+  RESULTS_DIR=$(ROOT)/$(PART_RESULTS) REPORTS_DIR=$(ROOT)/$(PART_REPORTS) LOG_DIR=$(ROOT)/$(PART_LOGS) \
+  OBJECTS_DIR=$(ROOT)/$(PART_DIR)/objects OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS)
+
+# excerpt of a stage's logs: its own notes, the flow's figures, and every warning and error
+define excerpt
+	@mkdir -p $(PART_EXCERPTS)
+	@grep -h -E '^(floorplan|scan_replace|scan_stitch|pins):|Placement violations|[Uu]tilization|design area|^\[(WARNING|ERROR)|^(Error|Warning):|tns |wns |worst slack' \
+	  $(1) | sort | uniq -c | sort -rn | head -200 > $(PART_EXCERPTS)/$(2).log || true
+endef
+
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-final
+partition: partition-final
+partition-synth: $(PART_STAMPS)/synth.done
+partition-floorplan: $(PART_STAMPS)/floorplan.done
+partition-place: $(PART_STAMPS)/place.done
+partition-cts: $(PART_STAMPS)/cts.done
+partition-route: $(PART_STAMPS)/route.done
+partition-final: $(PART_STAMPS)/final.done
+
+# synthesis
+$(PART_STAMPS)/synth.hash: FORCE
+	$(call stamp,$(PART_SOURCES) $(PART_SDC) tools/synth.tcl tools/tools.mk,$(PART_LIBS) $(PART_LEFS) $(SYNTH_DONT_USE))
+
+$(PART_STAMPS)/synth.done: $(PART_STAMPS)/synth.hash
+	@mkdir -p $(PART_RESULTS) $(PART_REPORTS) $(PART_LOGS)
+	THREADS=$(THREADS) SYNTH_TOP=$(PART) SYNTH_SOURCES="$(PART_SOURCES)" SYNTH_SDC=$(PART_SDC) \
+	  SYNTH_LIBS="$(PART_LIBS)" SYNTH_LEFS="$(PART_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  SYNTH_REPORTS=$(PART_REPORTS) SYNTH_NETLIST=$(PART_RESULTS)/1_2_yosys.v \
+	  $(SYNTH) > $(PART_LOGS)/1_1_synth.log 2>&1
+	cp $(PART_SDC) $(PART_RESULTS)/1_2_yosys.sdc
+	$(PART_ORFS) do-1_synth
+	$(call excerpt,$(PART_LOGS)/1_1_synth.log $(PART_LOGS)/1_synth.log,synth)
+	@grep -h -E 'FLOW-040|FLOW-046' $(PART_LOGS)/1_1_synth.log >> $(PART_EXCERPTS)/synth.log || true
+	@touch $@
+
+# floorplan, banks, pins, scan cells and power grid
+$(PART_STAMPS)/floorplan.hash: $(PART_STAMPS)/synth.done FORCE
+	$(call stamp,$(PART_RESULTS)/1_2_yosys.v $(PART_SDC) $(PART_CONFIG) $(PART_FLOW)/floorplan.tcl \
+	  $(PART_FLOW)/pins.tcl $(PART_FLOW)/pdn.tcl $(PART_FLOW)/fastroute.tcl $(SCRIPTS)/scan_replace.tcl \
+	  $(SCRIPTS)/tracks.tcl)
+
+$(PART_STAMPS)/floorplan.done: $(PART_STAMPS)/floorplan.hash
+	$(PART_ORFS) do-floorplan
+	$(call write_def,$(PART_RESULTS)/2_floorplan.odb,$(PART_RESULTS)/2_floorplan.def)
+	$(call excerpt,$(PART_LOGS)/2_*.log,floorplan)
+	@touch $@
+
+# global placement with the scan stitch, then detailed placement
+$(PART_STAMPS)/place.hash: $(PART_STAMPS)/floorplan.done FORCE
+	$(call stamp,$(PART_RESULTS)/2_floorplan.def $(PART_SDC) $(PART_CONFIG) $(SCRIPTS)/scan_stitch.tcl \
+	  $(SCRIPTS)/post_place.tcl)
+
+$(PART_STAMPS)/place.done: $(PART_STAMPS)/place.hash
+	$(PART_ORFS) do-place
+	$(call write_def,$(PART_RESULTS)/3_place.odb,$(PART_RESULTS)/3_place.def)
+	TIMING_LIBS="$(PART_LIBS)" TIMING_ODB=$(PART_RESULTS)/3_place.odb TIMING_SDC=$(PART_SDC) \
+	  TIMING_REPORT=$(PART_REPORTS)/3_place_timing.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR) $(SCRIPTS)/report_placed.tcl > $(PART_LOGS)/3_place_timing.log 2>&1
+	$(call excerpt,$(PART_LOGS)/3_*.log,place)
+	@head -12 $(PART_REPORTS)/3_place_timing.rpt >> $(PART_EXCERPTS)/place.log
+	@touch $@
+
+# clock tree
+$(PART_STAMPS)/cts.hash: $(PART_STAMPS)/place.done FORCE
+	$(call stamp,$(PART_RESULTS)/3_place.def $(PART_CONFIG) $(SCRIPTS)/post_cts.tcl $(PART_SDC))
+
+$(PART_STAMPS)/cts.done: $(PART_STAMPS)/cts.hash
+	$(PART_ORFS) do-cts
+	$(call write_def,$(PART_RESULTS)/4_cts.odb,$(PART_RESULTS)/4_cts.def)
+	$(call excerpt,$(PART_LOGS)/4_*.log,cts)
+	@touch $@
+
+# routing
+$(PART_STAMPS)/route.hash: $(PART_STAMPS)/cts.done FORCE
+	$(call stamp,$(PART_RESULTS)/4_cts.def $(PART_CONFIG) $(PART_FLOW)/fastroute.tcl)
+
+$(PART_STAMPS)/route.done: $(PART_STAMPS)/route.hash
+	$(PART_ORFS) do-route
+	$(call write_def,$(PART_RESULTS)/5_route.odb,$(PART_RESULTS)/5_route.def)
+	$(call excerpt,$(PART_LOGS)/5_*.log,route)
+	@touch $@
+
+# final layout and reports
+$(PART_STAMPS)/final.hash: $(PART_STAMPS)/route.done FORCE
+	$(call stamp,$(PART_RESULTS)/5_route.def $(PART_CONFIG))
+
+$(PART_STAMPS)/final.done: $(PART_STAMPS)/final.hash
+	$(PART_ORFS) do-finish
+	$(call write_def,$(PART_RESULTS)/6_final.odb,$(PART_RESULTS)/6_final.def)
+	$(call excerpt,$(PART_LOGS)/6_*.log,final)
+	@touch $@
+
+# pictures and checks
+.PHONY: partition-image check-floorplan clean-partition
+partition-image: $(PART_STAMPS)/place.done
+	IMAGE_LEFS="$(PART_LEFS)" IMAGE_DEF=$(PART_RESULTS)/3_place.def IMAGE_FILE=$(PART_REPORTS)/3_place.png \
+	  IMAGE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit $(SCRIPTS)/save_image.tcl > $(PART_LOGS)/image.log 2>&1
+
+check-floorplan: $(PART_STAMPS)/place.done
+	python3 $(SCRIPTS)/check_floorplan.py --def $(PART_RESULTS)/3_place.def --config $(PART_CONFIG) \
+	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+
+clean-partition:
+	rm -rf $(PART_DIR)
+
+FORCE:
+
+# top level
+-include flow/top/top.mk

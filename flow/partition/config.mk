@@ -1,0 +1,52 @@
+ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = column_partition
+export DESIGN_NICKNAME = column_partition
+export SDC_FILE = $(ROOT)/constraints/column_partition.func.sdc
+export TIMING_SDC = $(SDC_FILE)
+export VERILOG_FILES = $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/partition/*.sv))
+
+# libraries and views
+SRAM = RM_IHPSG13_1P_1024x64_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export LIB_FILES = $(TYP_LIB_FILES)
+
+# floorplan
+export DIE_AREA = 0 0 1580 1260
+export CORE_AREA = 4.8 3.78 1574.88 1254.96
+export MAKE_TRACKS = $(ROOT)/flow/scripts/tracks.tcl
+export FASTROUTE_TCL = $(ROOT)/flow/partition/fastroute.tcl
+export FOOTPRINT_TCL = $(ROOT)/flow/partition/pins.tcl
+export POST_FLOORPLAN_TCL = $(ROOT)/flow/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(ROOT)/flow/partition/floorplan.tcl
+export MACRO_PLACE_HALO = 5 5
+export PDN_TCL = $(ROOT)/flow/partition/pdn.tcl
+
+# placement
+# Pins are fixed in the floorplan, so the chains are stitched after the one global placement.
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/scripts/post_place.tcl
+export SCAN_CHAINS = clk_core scan_in[0] scan_out[0] clk_core scan_in[1] scan_out[1]
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ROOT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,56 @@
+ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+export DESIGN_NAME = pyrenees_tcon
+export DESIGN_NICKNAME = pyrenees_tcon
+export PLATFORM = ihp-sg13g2
+
+# constraints and sources; synthesis writes the netlist into the results folder
+export SDC_FILE = $(ROOT)/constraints/pyrenees_tcon.func.sdc
+export TIMING_SDC = $(SDC_FILE)
+export FLOW_SCAN_EN_FREE = 1
+export VERILOG_FILES = $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/top/*.sv))
+
+# macros: receiver, lookup memories and the hardened partition
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LOOKUP_SRAM = RM_IHPSG13_1P_256x16_c2_bm_bist
+PARTITION_VIEWS ?= $(ROOT)/build/pyrenees_tcon/partition_views
+PARTITION_LEF = $(wildcard $(PARTITION_VIEWS)/column_partition.lef)
+
+export ADDITIONAL_LEFS = $(ROOT)/views/dphy_rx.lef \
+                         $(SRAM_VIEWS)/lef/$(LOOKUP_SRAM).lef \
+                         $(PARTITION_LEF)
+export ADDITIONAL_SLOW_LIBS = $(ROOT)/views/dphy_rx_slow_1p08V_125C.lib \
+                              $(SRAM_VIEWS)/lib/$(LOOKUP_SRAM)_slow_1p08V_125C.lib \
+                              $(wildcard $(PARTITION_VIEWS)/column_partition_slow.lib)
+export ADDITIONAL_FAST_LIBS = $(ROOT)/views/dphy_rx_fast_1p32V_m40C.lib \
+                              $(SRAM_VIEWS)/lib/$(LOOKUP_SRAM)_fast_1p32V_m55C.lib \
+                              $(wildcard $(PARTITION_VIEWS)/column_partition_fast.lib)
+export ADDITIONAL_TYP_LIBS = $(ROOT)/views/dphy_rx_typ_1p20V_25C.lib \
+                             $(SRAM_VIEWS)/lib/$(LOOKUP_SRAM)_typ_1p20V_25C.lib \
+                             $(wildcard $(PARTITION_VIEWS)/column_partition_typ.lib)
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(LOOKUP_SRAM).gds
+export LOAD_ADDITIONAL_FILES = 0
+export CORNERS = slow fast
+
+# floorplan
+export DIE_AREA = 0 0 6400 1660
+export CORE_AREA = 10 10 6390 1650
+export MAKE_TRACKS = $(ROOT)/flow/scripts/tracks.tcl
+export MACRO_PLACE_HALO = 0 0
+export MACRO_PLACEMENT_TCL = $(ROOT)/flow/top/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(ROOT)/flow/top/pins.tcl
+export TAPCELL_TCL = $(ROOT)/flow/top/rows.tcl
+export PDN_TCL = $(ROOT)/flow/top/pdn.tcl
+export POST_FLOORPLAN_TCL = $(ROOT)/flow/scripts/scan_replace.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# placement
+export PLACE_DENSITY = 0.45
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS = clk_core scan_in[8] scan_out[8] clk_byte scan_in[9] scan_out[9] clk_apb scan_in[10] scan_out[10]

@@ -1,0 +1,59 @@
+# placed timing of the top at one corner, with the sign-off derates
+foreach lib $::env(TIMING_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(TIMING_ODB)
+read_sdc $::env(TIMING_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+set report [open $::env(TIMING_REPORT) w]
+puts $report "corner $::env(TIMING_CORNER), placed, estimated parasitics, 5% derates"
+
+proc worst {args} {
+    set paths [find_timing_paths {*}$args -group_path_count 1]
+    if {![llength $paths]} {
+        return "none"
+    }
+    format %.3f [get_property [lindex $paths 0] slack]
+}
+
+# worst slack by capturing clock, registers and macros
+foreach clock {clk_core clk_byte clk_apb} {
+    puts $report [format "%-10s setup %8s  hold %8s" $clock \
+        [worst -path_delay max -to [get_clocks $clock]] [worst -path_delay min -to [get_clocks $clock]]]
+}
+
+# port budgets
+foreach {name pattern} {columns col* rows row_* apb apb_p*} {
+    set ports [get_ports $pattern]
+    puts $report [format "%-10s ports setup %8s  hold %8s" $name \
+        [worst -path_delay max -to $ports] [worst -path_delay min -to $ports]]
+}
+
+# broadcast and slot commands to each partition
+foreach partition {u_partition0 u_partition1 u_partition2 u_partition3} {
+    set pins [get_pins -quiet "$partition/pix_* $partition/slot_*"]
+    puts $report [format "%-12s broadcast setup %8s  hold %8s" $partition \
+        [worst -path_delay max -to $pins] [worst -path_delay min -to $pins]]
+}
+
+# receiver capture and control
+puts $report [format "receiver outputs    setup %8s  hold %8s" \
+    [worst -path_delay max -from [get_pins u_dphy/rx_*]] [worst -path_delay min -from [get_pins u_dphy/rx_*]]]
+puts $report [format "receiver rx_enable  setup %8s  hold %8s" \
+    [worst -path_delay max -to [get_pins u_dphy/rx_enable*]] [worst -path_delay min -to [get_pins u_dphy/rx_enable*]]]
+close $report
+
+set report_file $::env(TIMING_REPORT)
+report_tns >> $report_file
+report_wns >> $report_file
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report_file
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $report_file
+report_checks -path_delay max -to [get_pins -quiet "u_partition3/pix_* u_partition3/slot_*"] -fields {fanout} -digits 3 >> $report_file
+report_checks -path_delay max -from [get_pins u_dphy/rx_*] -format full_clock_expanded -digits 3 >> $report_file
+report_checks -path_delay min -from [get_pins u_dphy/rx_*] -format full_clock_expanded -digits 3 >> $report_file
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
