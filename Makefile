@@ -57,14 +57,16 @@ define excerpt
 	  $(1) | sort | uniq -c | sort -rn | head -200 > $(PART_EXCERPTS)/$(2).log || true
 endef
 
-.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-final
-partition: partition-final
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-final \
+  partition-views
+partition: partition-views
 partition-synth: $(PART_STAMPS)/synth.done
 partition-floorplan: $(PART_STAMPS)/floorplan.done
 partition-place: $(PART_STAMPS)/place.done
 partition-cts: $(PART_STAMPS)/cts.done
 partition-route: $(PART_STAMPS)/route.done
 partition-final: $(PART_STAMPS)/final.done
+partition-views: $(PART_STAMPS)/views.done
 
 # synthesis
 $(PART_STAMPS)/synth.hash: FORCE
@@ -136,7 +138,28 @@ $(PART_STAMPS)/final.hash: $(PART_STAMPS)/route.done FORCE
 $(PART_STAMPS)/final.done: $(PART_STAMPS)/final.hash
 	$(PART_ORFS) do-finish
 	$(call write_def,$(PART_RESULTS)/6_final.odb,$(PART_RESULTS)/6_final.def)
+	$(PART_ORFS) do-gds > $(PART_LOGS)/6_gds.log 2>&1
 	$(call excerpt,$(PART_LOGS)/6_*.log,final)
+	@touch $@
+
+# abstract and timing views for the top, one corner a session
+PART_VIEWS := build/pyrenees_tcon/partition_views
+PART_SRAM_LIB := $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+define part_view
+	VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_ODB=$(PART_RESULTS)/6_final.odb VIEW_SDC=$(PART_SDC) \
+	  VIEW_LIB=$(PART_VIEWS)/$(PART)_$(1).lib $(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR) $(PART_FLOW)/views.tcl > $(PART_LOGS)/views_$(1).log 2>&1
+endef
+
+$(PART_STAMPS)/views.hash: $(PART_STAMPS)/final.done FORCE
+	$(call stamp,$(PART_RESULTS)/6_final.def $(PART_SDC) $(PART_FLOW)/views.tcl)
+
+$(PART_STAMPS)/views.done: $(PART_STAMPS)/views.hash
+	@mkdir -p $(PART_VIEWS)
+	$(call part_view,slow,$(PART_LIBS),VIEW_LEF=$(PART_VIEWS)/$(PART).lef)
+	$(call part_view,typ,$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PART_SRAM_LIB)_typ_1p20V_25C.lib)
+	$(call part_view,fast,$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PART_SRAM_LIB)_fast_1p32V_m55C.lib)
 	@touch $@
 
 # pictures and checks
@@ -157,3 +180,5 @@ FORCE:
 
 # top level
 -include flow/top/top.mk
+-include flow/ci.mk
+-include signoff/signoff.mk

@@ -22,6 +22,10 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export LIB_FILES = $(TYP_LIB_FILES)
 
+# The clock gates are the kit's sg13g2_slgcp_1, which the platform bars. Placement, the tree and repair
+# must be free to size and legalize them, so the platform's list is replaced by one without it.
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
 # floorplan
 export DIE_AREA = 0 0 1580 1260
 export CORE_AREA = 4.8 3.78 1574.88 1254.96
@@ -41,12 +45,18 @@ export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/scripts/post_place.tcl
 export SCAN_CHAINS = clk_core scan_in[0] scan_out[0] clk_core scan_in[1] scan_out[1]
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
+# The arguments replace the flow's own, so the cluster size that keeps the leaves within the library's
+# fanout limit of 8 is given here again. Without a skew bound the tree builder spends skew on setup, and
+# the port registers and the banks' hold then depend on it.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
+# The capacities are read again before global routing, since the database keeps those of the floorplan.
+export PRE_GLOBAL_ROUTE_TCL = $(ROOT)/flow/partition/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# decap cells break the kit's Metal1 spacing rule, so the rows are filled with plain fill cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -79,24 +79,19 @@ foreach centre [lsort -real $centres] {
 }
 
 # Metal5 over the south logic strip only, since over the banks it would run along their Metal4 stripes
-# Each Metal5 strap lies right over a rail of its own net, so that it never blocks the via stacks from
-# the rails of the other net to TopMetal1.
+# Each strap lies in the middle of a row, clear of the rails, and joins TopMetal1 alone. A strap over a rail
+# with vias down to it stacks cuts along its whole length, which closes Metal2 to Metal4 across the strip.
+# The rails are fed by the via stacks under the TopMetal1 straps. The offset gives the first strap's centre.
 set row_height [expr {$rail_pitch / 2}]
-set bottom_rail [expr {[[lindex [$block getRows] 0] getOrient] eq "R0" ? "VSS" : "VDD"}]
-set first_vdd [expr {$bottom_rail eq "VDD" ? 0.0 : $row_height}]
 set m5_width 1.8
 set m5_pitch [expr {5 * $rail_pitch}]
 set bank_bottom [expr {[[[lindex $banks 0] getBBox] yMin] / double($dbu)}]
-set m5_count [expr {int(($bank_bottom - $core_bottom - $first_vdd) / $m5_pitch)}]
+set m5_count [expr {int(($bank_bottom - $core_bottom - $row_height) / $m5_pitch)}]
 add_pdn_stripe -grid core -layer Metal5 -width $m5_width -spacing [expr {$row_height - $m5_width}] \
-  -pitch $m5_pitch -offset [expr {$first_vdd - $m5_width / 2}] -number_of_straps $m5_count -starts_with POWER
+  -pitch $m5_pitch -offset [expr {$row_height / 2}] -number_of_straps $m5_count -starts_with POWER
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
-
-# Each Metal5 strap also joins the rail under it, without which the grid generator takes the rails near
-# it for unconnected.
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 
 # banks
 # The core straps cross the banks' Metal4 stripes, which run east-west once rotated. Via stacks with

@@ -4,3 +4,21 @@
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
+
+# plain names for the scan port buffers
+# The stitch names its buffers and their nets after the port bit, with bare brackets. The parasitics
+# writer escapes them and the timer then finds no such instance, which leaves the nets unannotated, so
+# the brackets become underscores.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {(^|[^\\])\[} $name]} {
+    $inst rename [string map {[ _ ] {}} $name]
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![llength [$net getBTerms]] && [regexp {(^|[^\\])\[} $name]} {
+    $net rename [string map {[ _ ] {}} $name]
+  }
+}

@@ -212,3 +212,6 @@ dict for {root ports} $chains {
     puts [format "scan_stitch: %s to %s through %d cells of %s" $scan_in $scan_out [llength $chain] $root]
   }
 }
+
+# the port buffers added above take their supplies like every other cell
+global_connect
