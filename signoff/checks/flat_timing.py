@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+"""Flat timing of the top with its hardened blocks linked in, each level with its own extracted parasitics."""
+
+import argparse
+import glob
+import os
+import re
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+def fail(message):
+    print(f"flat_timing: FAIL {message}")
+    sys.exit(1)
+
+
+def parasitics(name, results, corner, notes, signoff_dir="build/signoff"):
+    """The sign-off run's parasitics of a corner where they are newer than the final layout, else the flow's
+    own extraction of it."""
+    final_def = os.path.join(results, "6_final.def")
+    built = os.path.getmtime(final_def) if os.path.isfile(final_def) else 0
+    found = sorted(path for path in glob.glob(f"{signoff_dir}/{name}/parasitics/*{corner}*.spef")
+                   if os.path.getmtime(path) >= built)
+    if found:
+        return found[0]
+    final = os.path.join(results, "6_final.spef")
+    if os.path.isfile(final):
+        notes.add(f"{name} has no sign-off parasitics of the {corner} corner newer than its layout, so the flow's "
+                  f"nominal extraction {final} stands in")
+        return final
+    return None
+
+
+def missing_parasitics(text):
+    """Drivers that the timer found without parasitics, or with some of them, apart from input ports that drive
+    nothing. None when the report is absent."""
+    report = re.search(r"Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially unannotated drivers\.\n"
+                       r"((?: \S+\n)*)", text, re.S)
+    if report is None:
+        return None
+    loadless = set(re.findall(r"^loadless: (\S+)$", text, re.M))
+    names = re.findall(r"^ (\S+)$", report.group(2) + report.group(4), re.M)
+    return [name for name in names if name not in loadless]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--top-results", required=True)
+    parser.add_argument("--block", required=True)
+    parser.add_argument("--block-results", required=True)
+    parser.add_argument("--mode", action="append", required=True, help="NAME=SDC")
+    parser.add_argument("--libs", action="append", required=True, help="CORNER=LIBERTY ...")
+    parser.add_argument("--parasitics", default="build/signoff", help="where the sign-off runs leave their files")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--pnr", default=os.environ.get("PNR"), help="the timer's command line, which runs a script")
+    args = parser.parse_args()
+    if not args.pnr:
+        fail("no timer command (--pnr or PNR)")
+
+    # final netlists and the block's instances
+    top_netlist = os.path.join(args.top_results, "6_final.v")
+    block_netlist = os.path.join(args.block_results, "6_final.v")
+    for path in (top_netlist, block_netlist):
+        if not os.path.isfile(path):
+            fail(f"missing final netlist {path}")
+    with open(top_netlist) as handle:
+        instances = re.findall(rf"^\s*{args.block}\s+\\?(\S+)\s*\(", handle.read(), re.M)
+    if not instances:
+        fail(f"no instance of {args.block} in {top_netlist}")
+
+    modes = dict(item.split("=", 1) for item in args.mode)
+    corners = {}
+    for item in args.libs:
+        corner, libraries = item.split("=", 1)
+        corners[corner] = libraries.split()
+    for path in [*modes.values(), *(lib for libraries in corners.values() for lib in libraries)]:
+        if not os.path.isfile(path):
+            fail(f"missing file {path}")
+
+    # one session per mode and corner, since generated clocks mix corners in a shared one
+    os.makedirs(args.work, exist_ok=True)
+    notes = set()
+    results = []
+    trees = []
+    command = args.pnr.split()
+    for corner, libraries in corners.items():
+        top_spef = parasitics(args.top, args.top_results, corner, notes, args.parasitics)
+        block_spef = parasitics(args.block, args.block_results, corner, notes, args.parasitics)
+        if top_spef is None or block_spef is None:
+            fail(f"no parasitics of both levels at the {corner} corner (sign-off's or the flow's 6_final.spef)")
+        for mode, sdc in modes.items():
+            log = os.path.join(args.work, f"{mode}_{corner}.log")
+            environment = dict(os.environ, FLAT_LIBS=" ".join(libraries),
+                               FLAT_NETLISTS=f"{block_netlist} {top_netlist}", FLAT_TOP=args.top,
+                               FLAT_SPEF=top_spef,
+                               FLAT_BLOCK_SPEF=" ".join(f"{name} {block_spef}" for name in instances),
+                               FLAT_SDC=sdc, FLAT_MODE=mode, FLAT_CORNER=corner)
+            with open(log, "w") as handle:
+                result = subprocess.run([*command, os.path.join(HERE, "flat_timing.tcl")], stdout=handle,
+                                        stderr=subprocess.STDOUT, env=environment, timeout=3600)
+            with open(log) as handle:
+                text = handle.read()
+            if result.returncode != 0 or f"flat: {mode} {corner} done" not in text:
+                fail(f"the {mode} {corner} session ended with code {result.returncode} (see {log})")
+            missing = missing_parasitics(text)
+            if missing is None:
+                fail(f"no parasitic annotation report in {log}")
+            if missing:
+                fail(f"{mode} {corner}: {len(missing)} loaded drivers without all their parasitics (first "
+                     f"{', '.join(missing[:3])}), so {top_spef} and {block_spef} do not belong to these netlists")
+            lines = re.findall(r"^flat: (\S+) (\S+) clock (\S+) setup (\S+) hold (\S+)$", text, re.M)
+            if not lines:
+                fail(f"no clock reported in {log}")
+            results += lines
+            trees += re.findall(rf"^tree: ({mode}) ({corner}) clock (\S+) flops (\d+) insertion (\S+) (\S+) skew (\S+)$",
+                                text, re.M)
+
+    # verdict
+    failing = []
+    worst = {}
+    for mode, corner, clock, setup, hold in results:
+        print(f"flat_timing: {mode:6} {corner:5} {clock:14} setup {setup:>8} ns  hold {hold:>8} ns")
+        for check, value in (("setup", setup), ("hold", hold)):
+            if value == "none":
+                continue
+            slack = float(value)
+            if check not in worst or slack < worst[check][0]:
+                worst[check] = (slack, f"{mode} {corner} {clock}")
+            if slack < 0:
+                failing.append(f"{check} {value} ns on {clock} ({mode}, {corner})")
+    for mode, corner, clock, flops, low, high, skew in trees:
+        print(f"flat_timing: {mode:6} {corner:5} {clock:14} {flops:>5} flip-flops of both levels, insertion {low} to "
+              f"{high} ns, skew {skew} ns (with derates)")
+    for note in sorted(notes):
+        print(f"flat_timing: note: {note}")
+    summary = ", ".join(f"worst {check} {slack:.3f} ns ({where})" for check, (slack, where) in sorted(worst.items()))
+    if failing:
+        fail(f"{len(failing)} negative slacks: " + "; ".join(failing[:6]) + f"; {summary}")
+    print(f"flat_timing: PASS {len(instances)} {args.block} and {args.top} flat, {len(modes)} modes at "
+          f"{len(corners)} corners: {summary}")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except ValueError as error:
+        fail(str(error))
+    except Exception as error:  # a crash is a failure, with its cause on the verdict line
+        fail(f"crashed: {type(error).__name__}: {error}")

@@ -1,0 +1,132 @@
+include = "signoff/pyrenees_tcon.limits.toml"
+design = "designs/pyrenees_tcon.json"
+
+[files]
+synth = "build/pyrenees_tcon/results/1_2_yosys.v"
+def = "build/pyrenees_tcon/results/6_final.def"
+gds = "build/pyrenees_tcon/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pyrenees_tcon.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pyrenees_tcon.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "dphy_rx"
+lef = "views/dphy_rx.lef"
+lib = { slow = "views/dphy_rx_slow_1p08V_125C.lib", typical = "views/dphy_rx_typ_1p20V_25C.lib", fast = "views/dphy_rx_fast_1p32V_m40C.lib" }
+model = ["model/dphy_rx_model.sv"]
+
+[[macro]]
+name = "column_partition"
+lef = "build/pyrenees_tcon/partition_views/column_partition.lef"
+gds = "build/column_partition/results/6_final.gds"
+lib = { slow = "build/pyrenees_tcon/partition_views/column_partition_slow.lib", typical = "build/pyrenees_tcon/partition_views/column_partition_typ.lib", fast = "build/pyrenees_tcon/partition_views/column_partition_fast.lib" }
+
+[[timing.analog_port]]
+name = ["dphy_clk_p", "dphy_clk_n", "dphy_d0_p", "dphy_d0_n", "dphy_d1_p", "dphy_d1_n"]
+reason = "D-PHY lane pins go straight to the receiver macro's analog inputs"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+[[timing.port]]
+name = "col*"
+modes = ["shift"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "row_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# faults planted for the project's own checks (make check-NAME, signoff/signoff.mk)
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/cases/checks_damage.py scan build/pyrenees_tcon/results/6_final.v"
+command = "make --no-print-directory check-scan-top"
+says = "scan_shift: FAIL"
+needs = ["build/pyrenees_tcon/results/6_final.v", "build/column_partition/results/6_final.v"]
+
+[[fault]]
+name = "row_strobe_without_reset"
+patch = "tests/cases/checks_strobe_without_reset.patch"
+command = "make --no-print-directory check-reset-outputs"
+says = "reset_outputs: FAIL"
+
+[[fault]]
+name = "resistance_thousandfold"
+build = "python3 tests/cases/checks_damage.py resistance build/pyrenees_tcon/results/6_final.spef build/signoff/pyrenees_tcon/parasitics/*.spef"
+command = "make --no-print-directory check-flat-timing"
+says = "flat_timing: FAIL"
+needs = ["build/pyrenees_tcon/results/6_final.v", "build/pyrenees_tcon/results/6_final.def", "build/pyrenees_tcon/results/6_final.spef", "build/column_partition/results/6_final.v", "build/column_partition/results/6_final.def", "build/column_partition/results/6_final.spef"]
+
+[[fault]]
+name = "instance_without_lef"
+build = "python3 tests/cases/checks_damage.py master build/pyrenees_tcon/results/6_final.def"
+command = "make --no-print-directory check-utilization-top"
+says = "utilization: FAIL"
+needs = ["build/pyrenees_tcon/results/6_final.def", "build/column_partition/results/6_final.def"]
+
+[[fault]]
+name = "parasitics_missing"
+build = "python3 tests/cases/checks_damage.py remove build/pyrenees_tcon/results/6_final.spef build/signoff/pyrenees_tcon/parasitics/*.spef"
+command = "make --no-print-directory check-clock-tree-top"
+says = "clock_tree: FAIL"
+needs = ["build/pyrenees_tcon/results/6_final.def", "build/pyrenees_tcon/results/6_final.spef"]
+
+[[fault]]
+name = "clock_slew_limit"
+build = "python3 tests/cases/checks_damage.py slewlimit constraints/pyrenees_tcon.func.sdc"
+command = "make --no-print-directory check-clock-slew-top"
+says = "clock_slew: FAIL"
+needs = ["build/pyrenees_tcon/results/6_final.def", "build/pyrenees_tcon/results/6_final.spef"]
+
+[[fault]]
+name = "vdda_wire_narrowed"
+build = "python3 tests/cases/checks_damage.py analog build/pyrenees_tcon/results/6_final.def"
+command = "make --no-print-directory check-analog-supply"
+says = "analog_supply: FAIL"
+needs = ["build/pyrenees_tcon/results/6_final.def"]
+
+[[fault]]
+name = "cell_in_phy_keepout"
+build = "python3 tests/cases/checks_damage.py keepout build/pyrenees_tcon/results/6_final.def"
+command = "make --no-print-directory check-phy-keepout"
+says = "phy_keepout: FAIL"
+needs = ["build/pyrenees_tcon/results/6_final.def"]
+
+[[fault]]
+name = "topmetal2_strap_too_close"
+build = "python3 tests/cases/checks_damage.py topmetal2 build/pyrenees_tcon/results/6_final.def"
+command = "make --no-print-directory check-topmetal2-spacing"
+says = "topmetal2_spacing: FAIL"
+needs = ["build/pyrenees_tcon/results/6_final.def", "build/column_partition/results/6_final.def"]

@@ -1,0 +1,116 @@
+# folders and check names
+CHECKS := signoff/checks
+CHECKS_DIR := build/checks
+SIMULATE := $(ROOT)/tools/simulate.sh
+export PYTHONDONTWRITEBYTECODE := 1
+CHECK_NAMES := scan-partition scan-top reset-outputs flat-timing utilization-partition utilization-top \
+  clock-tree-partition clock-tree-top clock-slew-partition clock-slew-top analog-supply phy-keepout \
+  topmetal2-spacing
+
+.PHONY: signoff signoff-build checks $(addprefix check-,$(CHECK_NAMES))
+
+# Every level is built to its GDS first. A stage reruns only where its inputs changed, so on a clean checkout
+# this is the whole flow.
+signoff-build:
+	$(MAKE) --no-print-directory partition-final partition-views top-gds
+
+# The partition is signed off before the top, whose levels check reads the partition's verdict. Every step runs,
+# and the target fails at the end if one of them failed.
+signoff: signoff-build
+	@status=0; \
+	signoff run signoff/$(PART).toml || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# own checks on what is built
+checks:
+	@mkdir -p $(CHECKS_DIR); failed=""; \
+	for name in $(CHECK_NAMES); do \
+	  $(MAKE) --no-print-directory check-$$name || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
+	echo "checks: PASS $(words $(CHECK_NAMES)) checks"
+
+# inputs
+KIT_SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v
+PART_SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(PART_SRAM).lef $(SRAM_DIR)/lef/$(LOOKUP_SRAM).lef \
+  views/dphy_rx.lef $(TOP_VIEWS)/column_partition.lef
+CHECK_SLOW_LIBS := $(SLOW_CELLS) $(SRAM_DIR)/lib/$(PART_SRAM)_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/$(LOOKUP_SRAM)_slow_1p08V_125C.lib views/dphy_rx_slow_1p08V_125C.lib
+CHECK_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/$(PART_SRAM)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(LOOKUP_SRAM)_fast_1p32V_m55C.lib \
+  views/dphy_rx_fast_1p32V_m40C.lib
+PART_CORE := $(shell sed -n 's/^export CORE_AREA *= *//p' flow/partition/config.mk)
+TOP_CORE := $(shell sed -n 's/^export CORE_AREA *= *//p' flow/top/config.mk)
+lef_options = $(addprefix --lef ,$(CHECK_LEFS))
+modes_of = --mode func=constraints/$(1).func.sdc --mode shift=constraints/$(1).shift.sdc
+corners = --libs "slow=$(CHECK_SLOW_LIBS)" --libs "fast=$(CHECK_FAST_LIBS)"
+top_corners = --libs "slow=$(CHECK_SLOW_LIBS) $(TOP_VIEWS)/column_partition_slow.lib" \
+  --libs "fast=$(CHECK_FAST_LIBS) $(TOP_VIEWS)/column_partition_fast.lib"
+
+# scan shift through every chain
+# The top is simulated with the partition's netlist in each of its instances, so its chains run through them.
+check-scan-partition:
+	THREADS=$(THREADS) python3 $(CHECKS)/scan_shift.py --netlist $(PART_RESULTS)/6_final.v --top $(PART) \
+	  $(addprefix --model ,$(KIT_SRAM_MODELS)) --clock clk_core --hold rst_core_n=1 --hold scan_en=1 \
+	  --hold scan_mode=1 --work $(CHECKS_DIR)/scan/$(PART) --simulate $(SIMULATE)
+
+check-scan-top:
+	THREADS=$(THREADS) python3 $(CHECKS)/scan_shift.py --netlist $(TOP_RESULTS)/6_final.v --top $(TOP) \
+	  --block $(PART_RESULTS)/6_final.v $(addprefix --model ,rtl/top/dphy_rx.sv $(KIT_SRAM_MODELS)) \
+	  --clock clk_core --clock clk_apb --clock clk_scan --hold rst_core_n=1 --hold rst_phy_n=1 \
+	  --hold rst_apb_n=1 --hold scan_en=1 --hold scan_mode=1 --work $(CHECKS_DIR)/scan/$(TOP) \
+	  --simulate $(SIMULATE)
+
+# four-state simulation of the top RTL through its resets
+check-reset-outputs:
+	THREADS=$(THREADS) python3 $(CHECKS)/reset_outputs.py --design designs/$(TOP).json \
+	  --work $(CHECKS_DIR)/reset_outputs --simulate $(SIMULATE)
+
+# flat timing of both levels with their parasitics
+check-flat-timing:
+	python3 $(CHECKS)/flat_timing.py --top $(TOP) --top-results $(TOP_RESULTS) --block $(PART) \
+	  --block-results $(PART_RESULTS) $(call modes_of,$(TOP)) $(corners) --work $(CHECKS_DIR)/flat \
+	  --pnr "$(PNR)"
+
+# measurements on the final layouts
+check-utilization-partition:
+	python3 $(CHECKS)/utilization.py --def $(PART_RESULTS)/6_final.def $(lef_options) --core $(PART_CORE)
+
+check-utilization-top:
+	python3 $(CHECKS)/utilization.py --def $(TOP_RESULTS)/6_final.def $(lef_options) --core $(TOP_CORE) \
+	  --block $(PART)=$(PART_RESULTS)/6_final.def
+
+check-clock-tree-partition:
+	python3 $(CHECKS)/clock_tree.py --name $(PART) --results $(PART_RESULTS) $(lef_options) \
+	  $(call modes_of,$(PART)) $(corners) --work $(CHECKS_DIR)/clock_tree --pnr "$(PNR)"
+
+check-clock-tree-top:
+	python3 $(CHECKS)/clock_tree.py --name $(TOP) --results $(TOP_RESULTS) $(lef_options) \
+	  $(call modes_of,$(TOP)) $(top_corners) --work $(CHECKS_DIR)/clock_tree --pnr "$(PNR)"
+
+# clock-tree slew, where an SDC limits it on clock paths
+check-clock-slew-partition:
+	python3 $(CHECKS)/clock_slew.py --name $(PART) --results $(PART_RESULTS) $(lef_options) \
+	  $(call modes_of,$(PART)) $(corners) --work $(CHECKS_DIR)/clock_slew --pnr "$(PNR)"
+
+check-clock-slew-top:
+	python3 $(CHECKS)/clock_slew.py --name $(TOP) --results $(TOP_RESULTS) $(lef_options) \
+	  $(call modes_of,$(TOP)) $(top_corners) --work $(CHECKS_DIR)/clock_slew --pnr "$(PNR)"
+
+# The receiver draws 12 mA from 1.2 V, and the drops of VDDA and VSSA together stay within 2%.
+check-analog-supply:
+	python3 $(CHECKS)/analog_supply.py --def $(TOP_RESULTS)/6_final.def $(lef_options) --net VDDA --net VSSA \
+	  --instance u_dphy --current-ma 12 --volts 1.2 --limit-pct 2
+
+check-phy-keepout:
+	python3 $(CHECKS)/phy_keepout.py --def $(TOP_RESULTS)/6_final.def $(lef_options) --instance u_dphy \
+	  --halo-um 25
+
+check-topmetal2-spacing:
+	python3 $(CHECKS)/topmetal2_spacing.py --def $(TOP_RESULTS)/6_final.def $(lef_options)
+	python3 $(CHECKS)/topmetal2_spacing.py --def $(PART_RESULTS)/6_final.def $(lef_options)
+
