@@ -1,0 +1,332 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults R1 to R10. A second reading of the plan gave cases S1 to S4. The
+cases D1 to D9 were found while writing the specification, by working
+concrete cases through the plan and recomputing its area, pin and timing
+budgets. The cases L1 to L3 came from the first synthesis and placements.
+Testbench runs are named by their plusargs, and runs of the flow by their
+names in the run records. Sign-off checks named here have not run yet on a
+routed layout.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The line timer restarted only at VSYNC. A 120 Hz host with blanking
+       lines sends lines below 1,736 cycles apart, so it gains on the timer,
+       rows pile up waiting for entries, codes are lost and old data is
+       shown.
+     - serious
+     - Every HSYNC start begins a line time, and the timer only fills in
+       missing ones. Rows are emitted in the line time after reception. The
+       accepted pitch and blanking are stated.
+     - ``+test=porch`` (pitch 720 and 1,680 under the timer, pitch 1,736
+       equal to it), ``+test=workload``
+   * - R2
+     - Choosing ``ANALOG_ROWS`` by cell count alone could pick 1 entry, and a
+       count of writes per line time would still read 4 at a slower line.
+     - serious
+     - The value is 2 or 3. The bench counts row writes per 1,736 cycles.
+     - run S1 (first synthesis count), goal ``bench_row_writes_per_line``
+       from ``+test=workload``
+   * - R3
+     - A swap left the old table in the shadow, so a partial update followed
+       by a swap showed stale entries. Writes between a swap request and the
+       frame start mixed two tables.
+     - serious
+     - The hardware copies the new active table into the shadow after each
+       swap. ``swap_pending`` covers request to end of copy, and lookup
+       writes while it is set end with PSLVERR.
+     - ``+test=lookup``
+   * - R4
+     - Packing each plane contiguously put plane 1's first beat across three
+       words, which made the latency 6 and left no spare cycle.
+     - minor
+     - Plane ``p``'s first 128 bits are words ``2p`` and ``2p+1``, the tails
+       share words 6 and 7.
+     - ``slot_to_beat_cycles`` of ``+test=workload``, every kind and
+       partition
+   * - R5
+     - An APB access during a core reset hung with PREADY low, or was
+       accepted and lost.
+     - serious
+     - The core reset is synchronized into ``clk_apb``. Core-side accesses
+       end at once with PSLVERR while it is seen, and either reset drops open
+       handshakes.
+     - ``+test=registers`` (accesses during each reset and in the first
+       cycle after it), ``+test=core_reset`` (all three resets together at
+       the minimum length)
+   * - R6
+     - A core reset alone returned the table select and the windows to their
+       reset values while the APB registers still showed the new ones.
+     - serious
+     - The APB registers are the master copy and are sent again after every
+       core reset, before the next frame is accepted.
+     - ``+test=core_reset``
+   * - R7
+     - In shift a reset synchronizer's second stage carries pattern bits and
+       clears its domain, so a 0011 pattern never passes.
+     - serious
+     - Synchronizers pass the port through when ``scan_mode`` is 1, reset
+       ports are held inactive and the PHY's control inputs are held.
+     - scan shift simulation of every chain (not written yet)
+   * - R8
+     - The rotated banks' Metal4 supply stripes run parallel to the Metal5
+       straps, so no strap crosses them.
+     - serious
+     - The banks are fed from TopMetal1 straps through via stacks, with a
+       strap pair over the band of short ``VDD!`` stripes.
+     - grid and IR-drop checks in sign-off, the flow's unconnected-supply
+       check after the grid
+   * - R9
+     - The locked cell ceilings are about twice the estimate, so a netlist
+       half again too large passes.
+     - raised, not adopted
+     - The ceiling only guards against gross growth, because synthesis
+       settings move the count by about half. The size is held by the first
+       count, the ``ANALOG_ROWS`` rule and the die area at RTL freeze.
+     - run S1 and the cell count at every synthesis
+   * - R10
+     - The plan quoted 0.85 ns hold for the bank data inputs, but the slow
+       Liberty gives 1.05 ns.
+     - minor
+     - The plan uses 1.05 ns and places hold delay cells in the bank
+       channels (recounted in D1).
+     - hold at the slow corner into the SRAMs in sign-off timing (run P10
+       shows -0.56 ns at the data inputs before the clock tree)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With 480 rows, 20 blanking lines and ``PLANE_W1`` = 69, plane 1 of row
+       450 is due at line 19 of the next frame. Wrapping by 480 rows picks
+       row 430 there, so row 450 keeps plane 0 for 89 line times instead of
+       69 and the bottom of the picture steps in brightness. The plan also
+       issued analog and plane 0 slots in blanking for rows that do not
+       exist.
+     - serious
+     - The line counter runs through blanking and plane rows wrap by the
+       measured frame length. Rows above 479 are neither broadcast nor
+       issued.
+     - ``+test=porch`` (24-row frames with 1 to 4 blanking lines and windows
+       of 5 and 11, so most plane slots wrap), ``+test=workload`` (496 line
+       times in 833,280 cycles, no slot for a row above 479)
+   * - S2
+     - ``rst_core_n`` clears the lookup SRAM's address and control registers
+       at once, inside the SRAM's 0.85 to 0.92 ns address hold window after
+       a clock edge. A violated access can disturb stored entries, or write
+       a wrong one during an APB write or the copy, and nothing reloads the
+       table after the reset.
+     - serious
+     - The registers at the lookup SRAM's pins are reset by a synchronizer
+       whose assertion also waits for ``clk_core`` edges, so their outputs
+       change only just after an edge. The 400 ns minimum reset covers its
+       two edges.
+     - hold into the lookup SRAMs in sign-off timing at slow and fast, on
+       which the reset is a timed path from a clocked register.
+       ``+test=core_reset`` checks the tables after a core reset mid-frame,
+       though RTL simulation cannot show a hold fault.
+   * - S3
+     - After one swap table 1 is active. Software writes 100 of 256 levels
+       into table 0, then ``rst_apb_n`` alone returns the select to 0. When
+       it is sent to the core, the half-written table goes live without a
+       swap. A test with both tables equal does not see it.
+     - serious
+     - After an APB reset the APB side first loads the table select and the
+       pending state from the core, and only then accepts accesses and sends
+       registers.
+     - ``+test=lookup`` (APB reset during shadow writes after a swap, then
+       ``STATUS`` and the next frame checked), ``+test=registers`` (access
+       in the first cycle after the APB reset)
+   * - S4
+     - A core reset stops the copy after a swap with 100 of 256 entries
+       copied. Nothing restarts it, so ``swap_pending`` either never clears
+       and every later lookup write fails, or it clears over a mixed shadow
+       that the next swap puts on display.
+     - serious
+     - ``swap_pending`` stays set through the core reset and is sent again
+       with the other registers. The flip and the whole copy repeat at the
+       next VSYNC start, and only a completed copy clears the bit.
+     - ``+test=lookup`` (core reset 60 cycles after the VSYNC start that
+       begins the copy, then every shadow entry read back)
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan counts about 2,200 hold delay cells (37,000 um2) per
+       partition for 2,048 data and mask inputs. A partition has 512 such
+       inputs, and the mask is tied in the wrapper. Data and address need
+       about 300 cells (5,000 um2), so the partition estimate is about 1,900
+       cells high, which bears on the ``ANALOG_ROWS`` choice.
+     - minor
+     - The specification counts data and address inputs only. The measured
+       count decides.
+     - run S1
+   * - D2
+     - A host at pitch 1,736 with ``LINE_TIMER`` = 1,736 has its HSYNC reach
+       the core a cycle after the timer expired. It began a second line time
+       18 cycles later, and every later row of the frame was numbered one
+       higher.
+     - serious
+     - A line start event in cycles 0 to 16 of a line time that the timer
+       began is absorbed: it begins no line time and restarts the timer.
+     - ``+test=porch`` (pitch 1,736 with ``LINE_TIMER`` = 1,736)
+   * - D3
+     - ``rst_phy_n`` resets the FIFO write pointer while the core keeps
+       reading. The read side sees several Gray bits change at once and can
+       read items never written, such as a false VSYNC start. A core reset
+       alone, with the byte clock stopped, left the two pointers apart.
+     - serious
+     - The core sees the PHY reset two stages ahead of the write pointer and
+       flushes the FIFO while it is seen. After a core reset the read side
+       takes the write pointer as it stands. Neither pointer is read across a
+       reset as items.
+     - CDC check in sign-off, ``+test=phy_reset``, ``+test=core_reset``
+       (all three resets together)
+   * - D4
+     - After ``rst_core_n`` rose, ``core_in_reset`` cleared before the resend
+       ended. A lookup write in that window reached the core while its select
+       was still 0 and landed in the table about to become active.
+     - serious
+     - Accesses that need the handshake wait until the resend is complete.
+     - ``+test=registers`` (access in the first cycle after release)
+   * - D5
+     - With ``PLANE_W2`` = ``N - 1`` the old plane 2 of row ``r`` is read in
+       the line time in which row ``r`` of the next frame is written, and
+       can be read after its new words.
+     - minor
+     - The accepted range is ``PLANE_W2 <= N - 2``.
+     - specification, section Host timing accepted
+   * - D6
+     - One analog entry was said to give 90 Hz. In this pipeline one entry
+       overruns on every row for a host that sends its pixel packet directly
+       behind the HSYNC start, at any pitch, and works at 120 Hz for a host
+       that leaves 6 more bytes between them.
+     - minor
+     - None needed, because one entry is excluded. The specification states
+       the figure that this design gives.
+     - run S1
+   * - D7
+     - A lookup write with ``PSTRB[1:0]`` other than 11 cannot update one
+       byte, because the SRAM's bit mask is tied.
+     - minor
+     - Such a write ends with PSLVERR and changes nothing.
+     - no run yet (``+test=registers`` tests partial strobes on
+       ``LINE_TIMER`` only)
+   * - D8
+     - The east edge has 115 pins, and partition 3 leaves only a 10 um
+       margin at the east edge, so pins above the strip could not be routed
+       to the top logic.
+     - minor
+     - The east pins are placed in the strip (2.94 um pitch on Metal3).
+     - floorplan check of the placed design (pin sides), run T1
+   * - D9
+     - The PHY's data change 0.6 ns after ``byte_clk`` at every corner, while
+       the capture clock arrives through the mux and its tree. At the slow
+       corner the insertion can exceed that and break hold at the capture
+       registers.
+     - minor
+     - Capture registers sit at the PHY's pins, and the hold repair delays
+       ``rx_*``, which have about 17 ns of setup slack.
+     - sign-off timing at slow and fast. Run T1 (ideal clocks) holds the
+       capture registers by 0.77 ns at fast.
+
+Two further cases need no fix. An asynchronous partition reset can disturb a
+frame-buffer word in mid-access, but every word is rewritten before it is read
+again, since wrapping plane slots are skipped until a frame length is
+measured (covered by ``+test=core_reset``). Scan shifting toggles the SRAM
+inputs and destroys the lookup tables, which software reloads after any scan
+test (stated in the integration notes).
+
+Resets in each cycle of a transfer between clocks and from a random start
+state have no testbench run yet.
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The plan's cell estimates are high. It gives 14,000 cells a
+       partition, 13,000 at the top and 3,900 an analog entry. The first
+       synthesis gives 8,863 for a partition with three entries, 5,150
+       for the top and about 2,190 for an entry. An entry is a shift register that takes one code for each kept pixel,
+       so it has no write decode. The banks' bit masks are tied, so there
+       is no mask logic and the masks need no hold delay cells. With
+       31,846 cells for two entries and 40,602 for three, both totals are
+       far below 69,000.
+     - minor
+     - None to the design. The rule still selects three entries, as the
+       nearer total, and nothing is added to reach a size. The die height
+       follows the measured area at RTL freeze.
+     - run S1, and the cell count at every synthesis
+   * - L2
+     - The plan's partition grid joins each Metal5 strap over the logic
+       strip to the Metal1 rail under it. The via stacks along the whole
+       strap close Metal2 to Metal4, and global routing of the placed
+       partition overflows in 11,947 cells of the routing grid, almost all
+       vertical, in a full-width band under every strap pair. The Metal2
+       capacity falls by a quarter (141,966 to 106,970).
+     - serious
+     - The Metal5 straps join TopMetal1 only, and the rails are fed by the
+       via stacks under the TopMetal1 straps. The same floorplan without
+       Metal5 straps routed globally with 1 overflow and in detail with no
+       violation.
+     - global-route overflow of the next partition run on the changed grid
+       (not run yet), grid and IR-drop checks in sign-off. Cause in record
+       P1 to P10.
+   * - L3
+     - The plan took about 2.6 ns for the 4.8 mm broadcast and slot
+       crossing. At the first top placement the slot command reaches
+       ``u_partition3`` at 6.74 ns through six inverter repeaters, 0.24 ns
+       past the partition's 6.5 ns input budget. The flat path has 2.25 ns
+       of slack, because the partition's input path needs 0.70 ns.
+     - minor
+     - Open. The crossing must come within 6.5 ns after the top's repair.
+       The spare latency cycle remains for a repeater register if it
+       cannot.
+     - run T1, port budgets and flat timing in sign-off
+
+The recomputed budgets hold apart from L3. At the first placement (run P10)
+the partition fills 72% of its core with its banks, its 181 pins fit its
+edges, and the bank reads into their registers have 1.62 ns of setup slack at
+the slow corner with 5% OCV and 0.3 ns uncertainty.

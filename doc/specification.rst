@@ -1,0 +1,1112 @@
+Pyrenees-TCON specification
+===========================
+
+Pyrenees-TCON is the digital path of a 640 x 480 monochrome micro-OLED
+viewfinder refreshed at 120 Hz. Video arrives as MIPI DSI over a two-lane
+D-PHY receiver. Each 8-bit gray level is mapped through a lookup table to a
+3-bit PWM weight and a 7-bit analog code, and the result is written to the
+panel's column drivers over four 128-bit buses, one for each slice of 160
+columns. A row scheduler locked to the received lines issues four row writes
+in every line time: the analog codes and PWM plane 0 of the newest row, and
+planes 1 and 2 of older rows over rolling emission windows.
+
+The block is built in the IHP SG13G2 PDK at 100 MHz. It contains 18 SRAMs, one
+PHY hard macro and, at its first synthesis, 40,602 cells against the 69,000 that
+the requirements estimate. This document is the plan of the
+design. The ports and registers are specified in the interface document, the
+review of the plan in the design review document, and the hand-over in the
+integration notes.
+
+Levels and units
+----------------
+
+The design has two levels. The column partition is hardened once and placed
+four times, unmirrored (R0). A 2-bit input ``partition_index``, tied at the
+top, selects the 160 columns of each copy from the broadcast pixel stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 42 20
+
+   * - Level
+     - Module
+     - Contents
+     - Cells, planned and first synthesis
+   * - top
+     - ``pyrenees_tcon``
+     - PHY macro ``u_dphy``, PPI capture, DSI packet layer, pixel FIFO, gray
+       lookup with two SRAMs, row scheduler, APB registers, broadcast and
+       row-port registers
+     - 13,000 and 5,150
+   * - partition
+     - ``column_partition`` (``u_partition0`` to ``u_partition3``, west to
+       east)
+     - pixel capture, PWM plane packer with staging registers, four
+       frame-buffer banks and their controller, analog row entries, beat
+       sequencer with the column-bus output register
+     - 14,000 and 8,863 each
+
+The sizing parameter is ``ANALOG_ROWS``, the number of analog row entries in
+each partition. It is 2 or 3, whichever brings four partitions and the top
+nearest 69,000 cells at the first synthesis. Both levels were synthesized at
+the slow corner with the technology LEF and every register kept. A partition's
+count includes its four SRAMs. The top's count is its standard cells alone
+(2,736 of its own logic and 2,414 of the DSI receiver), and the totals leave
+out the two lookup SRAMs. Three entries give 40,602, which is nearer 69,000
+than the 31,846 of two, so ``ANALOG_ROWS`` is 3.
+
+.. list-table:: First synthesis
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``ANALOG_ROWS``
+     - Partition cells
+     - Registers
+     - Four partitions and top
+   * - 1
+     - 4,559
+     - 2,228
+     - 23,386
+   * - 2
+     - 6,674
+     - 3,360
+     - 31,846
+   * - 3
+     - 8,863
+     - 4,492
+     - 40,602
+
+An entry costs about 2,190 cells, not the 3,900 that the requirements give,
+and both levels are well below the plan. The design review document gives the
+reasons (finding L1). Nothing is added to reach the planned size, and the host
+timing accepted is the same for 2 and 3 entries (section Host timing
+accepted).
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 20 38 10 32
+
+   * - Use
+     - Macro
+     - Count
+     - Slow-corner figures
+   * - gray lookup
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 2 (top)
+     - access 5.13 ns, address hold 0.85 ns, data hold 0.74 ns
+   * - frame buffer
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - 16 (4 per partition)
+     - access 7.41 ns, address hold 0.85 ns, data hold 1.05 ns
+
+Every SRAM sits behind a wrapper. The BIST port is idle, ``A_DLY`` is 1, the
+bit mask is tied to all ones (whole-word writes) and ``VDDARRAY!`` joins
+``VDD``. Read data is registered next to the SRAM pins with no logic in
+between.
+
+Data flow
+---------
+
+1. The PHY delivers two bytes per byte-clock cycle (50 MHz) on its PPI
+   outputs. Capture registers sit at its north pins.
+2. The DSI packet layer (byte clock) aligns the lanes, corrects the header
+   ECC, checks the payload checksum, filters the virtual channel, and decodes
+   sync short packets and pixel long packets (one gray byte a pixel, 640 a
+   line).
+3. The pixel FIFO crosses to the core clock. The core reads one item a cycle,
+   which matches the link's 100 Mbyte/s, so the link is never stalled.
+4. The gray lookup reads the active table once per pixel. APB accesses go to
+   the shadow table.
+5. One broadcast register drives ``pix_valid``, ``pix_line_start``,
+   ``pix_row``, ``pix_weight`` and ``pix_code`` to all four partitions. Each
+   partition registers them at its south pins and keeps its own 160 columns.
+6. In the partition the PWM bits are packed into 64-bit words and written to
+   the bank of their row. The analog codes fill a free analog row entry.
+7. The row scheduler issues slot commands (``slot_valid``, ``slot_kind``,
+   ``slot_row``) from one command register to all partitions.
+8. Each partition answers a slot with 2 beats (PWM plane) or 9 beats (analog)
+   on its column bus, one beat a cycle, exactly ``SLOT_LATENCY`` = 5 cycles
+   after the command. The row port on the west edge carries the same command
+   delayed by 5 cycles, so row and column drivers latch together.
+
+Pixel path at the top
+---------------------
+
+The FIFO carries stream items in order: pixels, sync short packets, long-packet
+starts and packet status. A pixel line produces 643 items (a short packet, a
+long-packet start, 640 pixels and a status item) from 650 link bytes. The byte
+side produces at most one item a byte on average, the core removes one item a
+cycle, and a byte and a core cycle both last 10 ns. The FIFO therefore holds
+only the items in flight through the write pointer's crossing (five core
+cycles, two of them added so that the pointer trails the PHY reset
+indication) and the drift of the two clocks within one packet (well under one
+item at 200 ppm). Eight entries cover this with margin.
+
+The lookup SRAM's address, enable, write and write-data pins are driven
+directly by registers, with no logic between register and pin. These registers
+are reset by a synchronizer whose assertion is also synchronous
+(``reset_sync_assert``, two ``clk_core`` edges after ``rst_core_n`` falls), so
+the SRAM inputs change only just after a clock edge, also when the core reset
+is asserted. Pixel lookups read the active table. APB reads and writes of the
+lookup use the shadow table. The copy after a swap reads the active table in
+cycles with no pixel lookup and writes the shadow table in cycles with no APB
+access.
+
+A swap is requested by writing 1 to ``CONTROL.swap``. The core keeps the table
+state as a two-bit Gray code (idle on table 0, pending from table 0, idle on
+table 1, pending from table 1). At the next VSYNC start after the request the
+select flips, and the hardware then copies all 256 entries of the new active
+table into the new shadow table. The state returns to idle when the last entry
+is written. The swap-pending state therefore covers the request, the flip and
+the whole copy. The copy needs 256 read cycles with no pixel lookup and takes
+one vertical blanking period or a few line times.
+
+Row scheduler
+-------------
+
+Line times
+~~~~~~~~~~
+
+Line start events (VSYNC start and HSYNC start) reach the scheduler at the
+pipeline stage at which pixels reach the broadcast register. When an event
+begins a line time at once, the next cycle is cycle 0 of the new line time,
+the cycle in which ``row_line`` pulses and the command register holds
+the analog slot. The line timer begins a line time exactly ``LINE_TIMER``
+cycles (reset value 1,736) after the last cycle 0 if no event has come since,
+which fills in a missing HSYNC. A pixel line that arrives in a line time that
+already holds one also begins a new line time. A line time is begun by the
+timer only if the timer expires in a cycle with no event, no held start and no
+second pixel line. An event in the cycle of the timer's expiry gives one line
+time, which counts as begun by the event.
+
+Every line time starts with a slot sequence of ``SLOT_SEQUENCE_CYCLES`` = 18
+cycles, so no line time is shorter than 18 cycles. An event that reaches the
+scheduler in cycles 0 to 16 of a line time is handled by how that line time
+began.
+
+* In a line time begun by an event or a pixel line, the event is held, and the
+  next line time begins at cycle 18. At most one start is held, and further
+  events merge with it.
+* In a line time begun by the timer, the event begins no line time and leaves
+  the line counter alone. It restarts the timer, so the next line time begins
+  ``LINE_TIMER`` + 1 cycles after the event, as it would have had the event
+  begun the current line time. A later event in cycles 0 to 16 restarts the
+  timer again, and an absorbed VSYNC start still makes the next pixel line
+  row 0.
+
+The second rule covers a host whose pitch equals ``LINE_TIMER``. Its HSYNC can
+reach the core a few cycles after the timer has expired, and without the rule
+that line would get two line times and every later row of the frame would be
+numbered one higher. An event from cycle 17 on begins the next line time at
+once.
+
+Line counter and frame length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The line counter ``l`` (10 bits) increments at each line time start and
+saturates at 1,023. It counts through vertical blanking. When the first pixel
+line after a VSYNC start arrives, the frame length ``N = l`` is recorded (valid
+once a previous row 0 exists, readable in ``FRAME_LINES``) and ``l`` becomes 0,
+so that line is row 0. A pixel line that arrives in line time ``l`` is row
+``l``. It is broadcast only if ``l`` < 480. Rows above 479 are suppressed and
+set ``STATUS.row_overflow``.
+
+A pixel line arrives when its long-packet start reaches the scheduler. If a
+line time begins in that cycle, the line belongs to the new line time. If the
+current line time already holds a pixel line and a start is held, the line
+belongs to the held line time (row ``l + 1``). After a core reset no slot is
+issued until the first row 0 has arrived, because the counter is tied to no
+row before it, and ``FRAME_LINES`` reads 0 until the second row 0.
+
+Slot commands
+~~~~~~~~~~~~~
+
+At each line time start, with ``e`` the counter value of the line time that
+has just ended, the scheduler issues:
+
+* the analog slot and the plane 0 slot for row ``e``, only if a pixel line was
+  received in that line time and ``e`` < 480,
+* the plane 1 slot for row ``r1 = e - PLANE_W1``, plus ``N`` of the previous
+  frame if the difference is negative, skipped if it is negative and no frame
+  length has been measured yet, and issued only if ``r1`` < 480,
+* the plane 2 slot for row ``r2 = e - PLANE_W2`` by the same rule.
+
+A row therefore starts emission in the line time after the one in which it was
+received, when its analog entry and its bank words are complete. Counting
+through blanking and wrapping by the measured frame length keeps every plane
+window exact across the frame boundary. For example, with 480 rows, 20
+blanking lines and ``PLANE_W1`` = 69, row 450 gets plane 0 at ``e`` = 450 and
+plane 1 at ``e`` = 19 of the next frame (19 - 69 + 500 = 450), 69 line times
+later.
+
+.. list-table:: Slot issue offsets inside a line time
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - Slot
+     - Offset
+     - Bank reads (edges)
+     - Beats on the column bus (cycles)
+   * - analog
+     - 0
+     - none (entry flops)
+     - 5 to 13
+   * - plane 0
+     - 9
+     - 11, 12, 13
+     - 14, 15
+   * - plane 1
+     - 12
+     - 14, 15, 16
+     - 17, 18
+   * - plane 2
+     - 15
+     - 17, 18, 19
+     - 20, 21
+
+Cycle 0 is the cycle in which the slot command register holds the analog slot,
+which is also the cycle in which ``row_line`` pulses. A skipped slot leaves its
+offset empty. The slots of one line time never overlap on the bus or in the
+banks, and the 18-cycle sequence keeps the next line time's beats (from cycle
+23) behind the last beat of plane 2.
+
+PWM emission windows
+~~~~~~~~~~~~~~~~~~~~
+
+Plane 0 of a row is emitted for ``PLANE_W1`` line times, plane 1 for
+``PLANE_W2 - PLANE_W1`` and plane 2 for ``N - PLANE_W2``. The reset values 69
+and 206 give the 1:2:4 weights (69, 137, 274) for 480-line frames. Blanking
+lines lengthen plane 2, so software sets ``PLANE_W1`` to about ``N/7`` and
+``PLANE_W2`` to about ``3N/7`` for exact weights (71 and 213 for ``N`` = 496).
+
+Slot pipeline and latency
+-------------------------
+
+The slot-to-first-beat latency is ``SLOT_LATENCY`` = 5 cycles for every slot
+kind in every partition. The requirements allow at most 6. Cycle 0 is the
+top's slot command register, and cycle ``n`` is the clock period after edge
+``n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 31 31
+
+   * - Cycle
+     - Top
+     - Partition, plane slot ``p``
+     - Partition, analog slot
+   * - 0
+     - command register holds the slot
+     - command crosses up to 4.8 mm to the partition
+     - same
+   * - 1
+     - row delay stage 1
+     - input register holds the command, bank and word address of word
+       ``2p`` formed
+     - input register holds the command, row tag compared
+   * - 2
+     - row delay stage 2
+     - SRAM samples word ``2p`` address (edge 2)
+     - matching entry registered
+   * - 3
+     - row delay stage 3
+     - word ``2p`` in the read data register (edge 3), SRAM samples word
+       ``2p+1``
+     - beat selection, first stage
+   * - 4
+     - row delay stage 4
+     - word ``2p+1`` in the read data register (edge 4), word ``2p`` held,
+       SRAM samples the tail word
+     - beat selection, second stage
+   * - 5
+     - row port ``row_strobe``
+     - beat 0 on ``col_*``
+     - beat 0 on ``col_*``
+   * - 6
+     -
+     - beat 1 (tail word, registered at edge 5) on ``col_*``
+     - beat 1 on ``col_*``
+   * - 13
+     -
+     -
+     - beat 8 on ``col_*``
+
+The allocation is one cycle for the crossing, one for the bank address, one
+for each of the two 64-bit words of the first beat and one for the column-bus
+output register. The analog path has the same number of stages. The sixth cycle
+allowed by the requirements is the spare. If the crossing cannot close in one
+cycle, a repeater register is added on the slot command and on the pixel
+broadcast alike (keeping their order), ``SLOT_LATENCY`` becomes 6 and the row
+port delay follows from the same package constant.
+
+The word packing sets this latency. Because a plane's first 128 bits are words
+``2p`` and ``2p+1`` of one bank, the first beat needs two reads and the second
+beat one. Packing plane ``p`` at record bits ``160p`` to ``160p+159`` would
+spread plane 1's first beat over three words and cost the spare cycle.
+
+Frame buffer
+------------
+
+Each partition stores one frame of the three PWM planes of its 160 columns in
+four banks. Row ``r`` is in bank ``r mod 4`` at word address
+``(r div 4) * 8 + w``, so each bank holds 120 rows in words 0 to 959 and words
+960 to 1,023 are unused. Bit ``p`` of a pixel's PWM weight is its plane ``p``
+bit.
+
+.. list-table:: Words of a row record
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Word
+     - Contents (bit ``j`` is local column base + ``j``)
+   * - ``2p`` (``p`` = 0, 1, 2)
+     - plane ``p``, local columns 0 to 63
+   * - ``2p+1``
+     - plane ``p``, local columns 64 to 127
+   * - 6
+     - bits 31:0 plane 0 columns 128 to 159, bits 63:32 plane 1 columns 128
+       to 159
+   * - 7
+     - bits 31:0 plane 2 columns 128 to 159, bits 63:32 zero
+
+Bank order and staging depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reads of a slot and the writes of the incoming row can meet in one bank in
+one cycle, because the incoming row ``e + 1`` shares a bank with row ``e -
+PLANE_W1`` or ``e - PLANE_W2`` whenever the window is 3 modulo 4, or after a
+wrap by a frame length that is not a multiple of 4. The read wins, because it
+carries the latency bound. The write waits in the packer's staging registers.
+
+The staging depth is 3 words. The packer completes words in groups: three
+words (``2p`` of each plane) at local column 63, three (``2p+1``) at column
+127, and two (words 6 and 7) at column 159. A group completes in one cycle, and
+the bank takes one write a cycle, so all three words of a group must wait when
+the bank is busy. The reads of one line time hold a bank for at most 9
+consecutive cycles (edges 11 to 19, when all three plane rows share the bank),
+and the next line time's reads start at least 18 cycles later. A group
+therefore drains within 9 + 3 = 12 cycles, while the next group completes at
+least 64 cycles later at one pixel a cycle. Three words are both necessary and
+sufficient.
+
+The last group of row ``e`` is written about 9 cycles after its last pixel
+leaves the FIFO. The next line start leaves the FIFO behind that pixel and
+its plane 0 reads come at least 19 cycles after it, so a row is always in
+the bank before it is read (margin about 10 cycles, estimate from the
+allocation).
+
+Analog row entries
+------------------
+
+Each partition holds ``ANALOG_ROWS`` entries of 160 x 7 bits (1,120 flops),
+each with a row tag and a full flag. Entry bit ``7c + i`` is bit ``i`` of the
+code of local column ``c``. At a pixel line start the partition takes the free
+entry with the lowest index and tags it with ``pix_row``. If none is free,
+``entry_overrun`` pulses for one cycle and the row's codes are dropped. An
+analog slot for row ``r`` reads the entry tagged ``r`` and frees it when its
+last beat is read out of the entry, so a pixel line that reaches the
+partition's pins 10 or more cycles after the slot command can take it. If no
+entry holds ``r``, ``slot_miss`` pulses for one cycle and the 9 beats carry
+zeros. Each entry is loaded through its own clock gate, enabled
+while its row's pixels arrive.
+
+The design has three entries. Row ``e`` holds one from its pixel line start
+in line time ``e`` until cycle 10 of line time ``e + 1``, and row ``e + 1``
+takes another at its own pixel line start, a few cycles after cycle 0 of line
+time ``e + 1``. Row ``e + 2`` then finds the first entry free again. At most
+two entries are full at once for any accepted host timing, so two would never
+overrun. The third entry, which the cell-count rule brings in, adds margin but
+no accepted host timing, because the scheduler never starts two pixel lines in
+one line time.
+
+One entry and the frame rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With one entry, the entry of row ``e`` is busy until its analog slot frees it
+at cycle 10 of line time ``e + 1``. Row ``e + 1`` needs it at its own pixel
+line start in the same line time. Sync events and pixels take the same
+number of stages from the FIFO to the command register and to the broadcast
+register, so the pixel line start reaches the partitions as many cycles after
+the command as its first pixel follows the HSYNC start on the link. A host
+that sends the pixel packet directly behind the HSYNC start (burst mode) puts
+4 header bytes and the packet start between them, about 6 cycles. The entry is
+still busy, so every row overruns, at any line pitch. A host that leaves at
+least 6 more bytes between the HSYNC start and the pixel packet, for instance a
+blanking packet as in non-burst mode, works with one entry at the full 120 Hz.
+
+In this design one entry therefore costs host compatibility, not frame rate.
+The requirements give 90 Hz for one entry, which corresponds to line times of
+2,315 cycles (a third longer than 1,736). That figure is not reproduced by this
+pipeline, whose slot sequence takes 18 cycles of a line time. One entry is
+excluded by the requirements in any case.
+
+Host timing accepted
+--------------------
+
+The host timing below holds for the three entries built, and it would be the
+same with two. ``P`` is the line pitch in core cycles (the time between line
+start events), ``B`` the number of blanking lines, and ``N = 480 + B`` the
+frame length in line times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Quantity
+     - Range
+     - Reason
+   * - line pitch ``P``
+     - 650 to ``LINE_TIMER``
+     - lower bound from the link, upper bound from the line timer
+   * - frame length ``N``
+     - 480 to 1,023
+     - 10-bit line counter
+   * - ``PLANE_W1``
+     - 1 to ``PLANE_W2 - 1``
+     - planes are emitted in order
+   * - ``PLANE_W2``
+     - ``PLANE_W1 + 1`` to ``N - 2`` (and at most 511)
+     - the last plane read of a row precedes its next write
+   * - at 120 Hz with ``LINE_TIMER`` = 1,736
+     - ``B`` from 1 to 543, ``P = 833,333 / N`` from 1,732.5 down to 814
+     - 480 lines alone would need ``P`` = 1,736.1
+
+The lower bound of ``P`` follows from the link. A line carries an HSYNC start
+(4 bytes) and a pixel packet (4 header bytes, 640 pixels and a 2-byte
+checksum), 650 bytes in all. Two lanes at 400 Mb/s deliver one byte a core
+cycle, so no host line is shorter than 650 cycles. The core consumes the same
+line in 643 cycles (one item a cycle) and the slot sequence needs 18. The
+entries do not bind either, because a row's entry is freed at cycle 10 of the
+next line time and only two are ever full. Every extra byte that a host sends
+in a line adds one cycle.
+
+The upper bound comes from the line timer. Every line start event must reach
+the scheduler at most ``LINE_TIMER`` + 17 cycles after the one before it,
+which puts a late event in cycles 0 to 16 of the line time that the timer
+began, where it is absorbed. A later event would find the timer's line time
+complete and begin another, which shifts the row numbers of the rest of the
+frame. A host with ``P`` up to ``LINE_TIMER`` therefore has 17 cycles for the
+jitter of the link and the FIFO.
+
+The bound on ``PLANE_W2`` keeps the frame buffer consistent. Plane 2 of row
+``r`` is read in line time ``r + PLANE_W2 - N + 1`` of the next frame, and row
+``r`` of that frame is written in line time ``r``. With ``PLANE_W2`` = ``N - 1``
+both would fall in one line time and the old plane 2 could be read after the
+new row's words were written. ``PLANE_W2 <= N - 2`` puts the read one line time
+ahead.
+
+Outside these ranges the design keeps running and recovers at the next VSYNC
+start, but the picture is not specified.
+
+Throughput
+~~~~~~~~~~
+
+A frame has 1,920 row writes (480 rows, four slots each). In blanking line
+times only the plane 1 and plane 2 slots of rows below 480 are issued. The
+rate is ``1,920 * 1,736 / (N * P)`` row writes per 1,736 cycles. It follows
+the host's frame rate, because each row gets each of its four slots once a
+frame. The workload run uses ``N`` = 496 and ``P`` = 1,680, 833,280 cycles a
+frame, which gives exactly 4.00. A host at exactly 120 Hz (833,333 cycles)
+gives 3.9997.
+
+DSI subset accepted
+-------------------
+
+The receiver handles the subset below. Byte ``k`` of a burst (counting after
+both lanes' sync byte) is on lane ``k mod 2``. Packets follow each other in a
+burst without gaps, and a packet of odd length makes the next start on lane 1.
+Lane skew up to one byte clock is aligned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Packet
+     - Handling
+   * - data type
+     - types whose low nibble is 0x9 to 0xE are long packets, every other
+       type is a 4-byte short packet
+   * - any header
+     - 6-bit DSI ECC over the 24 header bits. A single-bit error (data or ECC
+       bit) is corrected and sets ``STATUS.ecc_corrected``. A two-bit error
+       drops the packet and the rest of the burst and sets
+       ``STATUS.ecc_error``.
+   * - virtual channel other than ``DSI_CONFIG.vc``
+     - ignored (skipped by its length if long)
+   * - VSYNC start (0x01), HSYNC start (0x21)
+     - line start events
+   * - other short packets (VSYNC end 0x11, HSYNC end 0x31, EoTp 0x08 and
+       others)
+     - parsed and ignored
+   * - long packet with type ``DSI_CONFIG.pixel_type`` (reset 0x3E) and word
+       count 640
+     - pixel line, one gray byte a pixel, column 0 first
+   * - pixel type with another word count
+     - skipped whole, sets ``STATUS.length_error``
+   * - other long packets (blanking 0x19, null 0x09 and others)
+     - skipped by their word count
+   * - long packet checksum
+     - CRC-16-CCITT (reflected polynomial 0x8408, seed 0xFFFF, no final
+       inversion, LSB first). A mismatch sets ``STATUS.checksum_error``. Pixels
+       already passed stay.
+   * - burst ending inside a pixel line
+     - missing pixels are sent as level 0, so a line always has 640 pixels,
+       and ``STATUS.truncated`` is set. The padding runs at the link rate, and
+       a burst that starts while it runs (up to 6.4 us) is dropped whole.
+       Other packets cut short are dropped.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 12 12 26
+
+   * - Clock
+     - Source
+     - ``func``
+     - ``shift``
+     - Contents
+   * - ``clk_core``
+     - port, east edge
+     - 10 ns
+     - 40 ns
+     - top core logic, all partitions
+   * - ``clk_byte``
+     - ``u_dphy`` pin ``byte_clk`` through ``clock_mux`` (``clk_scan`` when
+       ``scan_mode`` = 1)
+     - 20 ns
+     - replaced by ``clk_scan``
+     - PPI capture, packet layer, FIFO write side, PHY control
+   * - ``clk_apb``
+     - port, east edge
+     - 40 ns
+     - 40 ns
+     - APB registers
+   * - ``clk_scan``
+     - port, east edge
+     - not used
+     - 40 ns
+     - byte domain in shift
+
+The functional clocks are asynchronous to each other. Setup uncertainty is 3%
+of the period (0.3, 0.6 and 1.2 ns, and 1.2 ns in shift) and hold uncertainty
+is 0.05 ns. Setup is signed off at the slow corner (1.08 V, 125 C) and hold at
+slow and fast, with 5% OCV.
+
+In ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift`` both are 1,
+every chain shifts at 25 MHz, the byte-clock mux selects ``clk_scan``, every
+reset synchronizer passes its port through, the reset ports are held inactive,
+and the PHY's control inputs are held at their reset values.
+
+Crossings use the two-flop synchronizer wrapper ``sync_2ff``, a Gray-pointer
+FIFO for the pixel stream, a toggle request/acknowledge handshake for register
+and lookup accesses between ``clk_apb`` and ``clk_core``, and Gray-coded or
+single-bit state (table state, sticky events, reset indications). The
+partitions are on ``clk_core`` alone.
+
+The constraints bound every path between ``clk_byte`` and ``clk_core`` and
+between ``clk_apb`` and ``clk_core`` to 10 ns in ``func`` (40 ns in ``shift``)
+with ``set_max_delay -ignore_clock_latency`` and take hold off them. The
+handshake's request and response bundles stay unchanged while their toggle
+crosses, so one ``clk_core`` period covers them. ``clk_byte`` and ``clk_apb``
+share no path. The reset ports are asynchronous and enter only their
+synchronizers, so their wires are bounded to 10 ns with no hold check. In
+``shift`` the byte domain is timed on ``clk_scan`` as the mux passes it
+(``clk_scan_byte`` in the constraints).
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``clk_core`` enters at the east edge. The top's tree carries it west along the
+strip to the west end and into each partition's clock pin on its south edge.
+Each partition builds its own tree, and the top balances its registers against
+the partitions' insertion delay taken from their timing views. Port budgets
+count from the mean clock arrival at the registers.
+
+``clk_byte`` stays in the west end. The mux sits next to the PHY's north pins,
+and its tree reaches only the capture registers, the packet layer and the FIFO
+write side. The PHY's outputs change 0.6 to 2.0 ns after ``byte_clk`` rises at
+every corner. A capture register therefore holds safely only if the byte
+clock's insertion from the PHY pin to it stays below about 0.5 ns. Where it is
+larger, the repair adds delay on ``rx_*``, which costs nothing because setup
+has about 17 ns of slack (20 - 2.0 - 0.6 - setup). ``rx_enable`` must meet the
+PHY's 1.5 ns setup and 0.5 ns hold, and is static outside reset. At the first
+placement (run T1, ideal clocks) the capture registers hold with 1.09 ns to
+spare at slow and 0.77 ns at fast, and ``rx_enable`` misses hold by 0.27 ns at
+fast, which the hold repair after the clock tree must close.
+
+``clk_apb`` serves the east end only. ``clk_scan`` runs from the east edge to
+the mux at the west end and is timed in ``shift`` only.
+
+Resets
+------
+
+Each reset port is active low, asserted asynchronously and released
+synchronously through ``reset_sync`` in its own domain. Each partition has its
+own ``reset_sync`` on ``rst_core_n``. The handshake between ``clk_apb`` and
+``clk_core`` and the crossing of the sticky status events are reset on both
+sides by either reset, through a ``reset_sync`` in each domain. Other logic
+observes another domain's reset through ``sync_2ff`` in its own clock.
+``clk_core`` and ``clk_apb`` run while their resets are asserted.
+``clk_byte`` may stop, since its domain resets asynchronously and nothing
+needs it to clear.
+
+``rst_core_n`` alone
+  clears the top's core logic, the partitions, the lookup control and the
+  FIFO read side. The lookup SRAM's input registers use ``reset_sync_assert``,
+  whose assertion waits for two ``clk_core`` edges. The FIFO's write pointer
+  is not reset. After release the read side flushes the FIFO for 7 cycles by
+  taking the synchronized write pointer as its read pointer. The byte side
+  sees the core's ready flag fall through a synchronizer and drops packets
+  until the flag has risen again and crossed back, and then passes data from
+  the next complete header. The APB side sees the reset through a
+  synchronizer and sets ``core_in_reset``. An open handshake ends with
+  PSLVERR, and every core-side or lookup access ends at once with PSLVERR.
+  After release the APB side sends every core-side register again
+  (``LINE_TIMER``, ``PLANE_W1``, ``PLANE_W2``, ``DSI_CONFIG`` and the table
+  state). Accesses that need the handshake wait until the resend is complete.
+  The core ignores the FIFO until the resend is complete and waits for the
+  next VSYNC start before it accepts pixels, so the frame in flight is
+  dropped. A reset during a copy returns the core to the pending state before
+  the flip. The resend restores
+  that state, and the flip and the whole copy repeat at the next VSYNC start.
+  The lookup tables are not reset. Neither are the frame buffer banks, whose
+  words are all rewritten before they are read again (plane 1 and plane 2
+  slots that wrap are skipped until a frame length has been measured).
+
+``rst_phy_n`` alone
+  clears the byte-domain logic, including the FIFO's write pointer, and drives
+  ``rx_enable`` low. The core sees the reset through ``sync_2ff`` and flushes
+  the FIFO while it is seen, so items not yet read are dropped. The write
+  pointer crosses through two more stages than the reset indication, so the
+  core is flushing before the cleared pointer, whose Gray bits change several
+  at once, reaches it. A pixel line cut short is completed by the core's read
+  side with level 0 pixels and counted as truncated, and the core waits for
+  the next VSYNC start.
+
+``rst_apb_n`` alone
+  clears the APB registers, including the sticky status bits, and drops any
+  open handshake on both sides. The core keeps running with its
+  configuration. After release, and before it accepts any access, the APB side
+  loads the table state from the core, so the table in use stays active and a
+  pending swap stays pending. It then sends the reset values of its other
+  registers and the table state to the core, and accesses that need the
+  handshake wait until this is complete. If the core is in reset at that
+  time, the table state is idle on table 0.
+
+No port accepts a transfer while the logic behind it is in reset. APB accesses
+to core-side registers and the lookup end with PSLVERR while ``core_in_reset``
+is set. PREADY stays low while the APB side is in reset and until its reload
+is complete. The partitions ignore ``pix_valid`` and ``slot_valid`` in reset.
+The core drops FIFO items until it is ready.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset must stay asserted until every domain that it clears, directly or
+through a synchronizer, has finished clearing. A ``sync_2ff`` observer sees a
+level within three edges of its clock (one for phase and two stages). The
+table gives the longest step for each reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 54 16 16
+
+   * - Reset
+     - Slowest step that must finish while it is asserted
+     - Derivation
+     - Time
+   * - ``rst_core_n``
+     - APB side sees the reset and ends the open handshake
+     - 3 + 1 ``clk_apb`` periods
+     - 160 ns
+   * -
+     - lookup SRAM input registers reset (synchronous assertion)
+     - 2 + 1 ``clk_core`` periods
+     - 30 ns
+   * -
+     - byte side sees the core's ready flag fall and drops packets
+     - 3 ``clk_byte`` periods
+     - 60 ns
+   * -
+     - partitions and core logic (asynchronous assertion)
+     - at once
+     - 0 ns
+   * - ``rst_phy_n``
+     - ``STATUS.phy_in_reset`` is set on the APB side
+     - 3 ``clk_apb`` periods
+     - 120 ns
+   * -
+     - core sees the reset and flushes the FIFO
+     - 3 + 1 ``clk_core`` periods
+     - 40 ns
+   * -
+     - PHY samples ``rx_enable`` low
+     - 1 ``clk_byte`` period + 1.5 ns
+     - 21.5 ns
+   * - ``rst_apb_n``
+     - APB registers and both sides of the handshake and of the status
+       crossing (asynchronous assertion)
+     - at once
+     - 0 ns
+
+The minimum assertion length of every reset port is 400 ns (10 ``clk_apb``
+periods). It covers the longest step (160 ns) with 240 ns to spare, and it
+holds the same figure for resets asserted together, in any order and from any
+start state. The synchronously asserted lookup reset has no initial value, and
+it settles within its two edges.
+
+Floorplan
+---------
+
+The die is as wide as the driver strip, 6,400 um. The first estimate of its
+height is 1,660 um. The final height is set at RTL freeze from 54% utilization,
+counted as all standard-cell and macro area of every level over the core area,
+which is taken over the full width of 6,400 um:
+
+.. math::
+
+   H = \frac{A_\mathrm{macro} + A_\mathrm{cells}}{0.54 \times 6400\ \mu m}
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Area
+     - Count
+     - um2
+   * - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, 784.48 x 336.46 um
+     - 16
+     - 4,223,138
+   * - ``RM_IHPSG13_1P_256x16_c2_bm_bist``, 236.8 x 118.78 um
+     - 2
+     - 56,254
+   * - ``dphy_rx``, 420 x 260 um
+     - 1
+     - 109,200
+   * - standard cells at 19.5 um2 each (estimate)
+     - 69,000
+     - 1,345,500
+   * - total
+     -
+     - 5,734,092
+
+The total gives ``H`` = 1,659.2 um, rounded to 1,660 um, which is the first
+floorplan. The first placements (runs P10 and T1) have fewer cells but a
+larger average cell, because every flop is a scan flop with reset. A partition
+places 12,251 standard cells in 351,379 um2 and the top 6,498 in 123,630 um2,
+1,529,146 um2 in all, which with the macros gives ``H`` = 1,712 um (estimate,
+before clock trees and hold repair). The partitions keep their outline, so a
+change in ``H`` changes only the top strip, which must stay at least 360 um
+tall to hold the PHY, its halo and the capture registers north of it.
+
+.. list-table:: Regions (x and y in um, origin at the southwest corner)
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Region
+     - Place
+     - Contents
+   * - partitions
+     - four of 1,580 x 1,260, x from 10.08 at a pitch of about 1,600, y 390
+       to 1,650
+     - ``u_partition0`` to ``u_partition3``, R0, 20 um plain channels, 10 um
+       side and north margins
+   * - top strip
+     - full width, y 10 to 390
+     - top logic
+   * - PHY
+     - x 60 to 480, y 40 to 300, halo to x 35 to 505, y 15 to 325
+     - ``u_dphy``, R0
+   * - PHY corridor
+     - x 60 to 480, y 0 to 40
+     - lane and supply nets only
+   * - lookup SRAMs
+     - x 804.96 and 1,081.92, y 11.34, MX (pins facing north)
+     - ``u_table0`` and ``u_table1``, 40 um apart, 10 um halo
+   * - west end
+     - x 0 to 1,400
+     - PPI capture north of the PHY, packet layer north and east of it in the
+       300 um between the PHY's halo and the SRAMs, FIFO, lookup logic,
+       scheduler, broadcast and row-port registers, ``row_`` pins
+   * - middle of the strip
+     - x 1,400 to 5,800
+     - repeaters of the broadcast and slot nets, clock trunk
+   * - east end
+     - x 5,800 to 6,400
+     - APB registers and synchronizers, ``apb_``, ``clk_``, ``rst_`` and
+       ``scan_`` pins
+
+The partition x origins are 10.08, 1,609.92, 3,210.24 and 4,810.08, the ideal
+10, 1,610, 3,210 and 4,810 snapped to the 0.48 um site. The channels between
+partitions are 19.84 to 20.32 um, under the 30 um allowed, and hold no cells,
+nor do the side margins and the 20 um of strip below each. The top's core area
+is inset 10 um from the die edge, and the partitions keep the same 10 um from
+the north edge, so the strip spans y 10 to 390. Placement rows are cut at every
+hard keep-out, so that no rail is left without a strap.
+
+No signal crosses the PHY. The macro is obstructed on every routing layer
+except at its pin bands, its 25 um halo holds no cells, and the corridor holds
+no cells and no east-west wiring on Metal3 and Metal5, so it carries only the
+six lane nets and ``VDDA`` and ``VSSA`` straight south.
+
+Inside a partition
+~~~~~~~~~~~~~~~~~~
+
+Data flows north. The logic strip (pixel capture, packer, entries, slot
+decode) lies along the south edge by the input pins. The four banks form one
+strip across the partition, rotated by 90 degrees, so each is 336.46 um wide
+and 784.48 um tall with its pins along one vertical side (address and clock
+pins near the middle of that side, data along its whole length). Two banks
+side by side unrotated (1,569 um) would leave no channel in 1,580 um, which is
+why the banks are rotated. The banks are placed in mirrored pairs, so each
+pair's pins face one shared vertical channel of 107 um. The channels hold the
+bank input and read data registers and the hold-fix delay cells, and carry the
+column bus north on Metal2 and Metal4, because the SRAMs obstruct Metal1 to
+Metal4 and Metal5 runs east-west. A thin strip along the north edge holds the
+column-bus output registers and the north pins.
+
+The partition's core is inset to x 4.80 to 1,574.88 and y 3.78 to 1,254.96
+(whole sites and rows). The outer banks stand at the core's west and east
+edges, and the two middle banks stand back to back with their two 5 um halos
+between them. The channels take the rest of the width, ``(1,570.08 - 4 x
+336.46 - 10) / 2`` = 107.1 um. The north strip is sized for the 136
+column-bus output registers and their beat multiplexers at half density,
+doubled for the fan-out along the edge, which gives 8 rows (30.24 um). The
+bank strip is snapped to the placement rows below it.
+
+.. list-table:: Partition regions (local x and y in um, snapped to the site grid)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Region
+     - Place
+     - Contents
+   * - logic strip
+     - y 3.78 to 429.70
+     - input registers, pixel capture, packer, staging, entries, slot decode
+   * - bank 0 (R90, pins east)
+     - x 4.80 to 341.26, y 434.70 to 1,219.18
+     - rows with ``r mod 4`` = 0
+   * - channel A
+     - x 341.26 to 448.32
+     - banks 0 and 1 registers and delay cells along the pin edges, column
+       bus in the middle
+   * - bank 1 (MXR90, pins west)
+     - x 448.32 to 784.78
+     - rows with ``r mod 4`` = 1
+   * - bank 2 (R90, pins east)
+     - x 794.40 to 1,130.86
+     - rows with ``r mod 4`` = 2
+   * - channel B
+     - x 1,130.86 to 1,238.40
+     - banks 2 and 3, as channel A
+   * - bank 3 (MXR90, pins west)
+     - x 1,238.40 to 1,574.86
+     - rows with ``r mod 4`` = 3
+   * - north strip
+     - y 1,224.72 to 1,254.96
+     - column-bus output registers and beat multiplexers
+
+R90 turns a bank's pin edge east and MXR90 turns it west with the bits in the
+same order, so both banks of a pair present each bit at the same height. The
+plan put the partition's utilization at (4 x 263,946 + 14,000 x 19.5) /
+(1,580 x 1,260) = 67%. At the first placement (run P10) the banks and
+351,379 um2 of standard cells fill 72% of the core, and the standard cells
+about 31% of the rows left to them.
+
+Each bank's 64 data inputs and 10 address inputs need about 0.65 ns of added
+hold delay at the slow corner, which is about 300 delay cells (5,000 um2) in a
+partition. The mask inputs are tied in the wrapper and need none.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 32 40
+
+   * - Edge
+     - Pins
+     - Place
+     - Order
+   * - north
+     - 544
+     - 136 over each partition, each straight above its partition pin,
+       pitch 11.62 on Metal4
+     - per partition west to east: ``colN_data[0]`` to ``[127]``,
+       ``colN_beat[0]`` to ``[3]``, ``colN_kind[0]``, ``[1]``,
+       ``colN_valid``, ``colN_latch``
+   * - west
+     - 13
+     - y 175.56 to 225.96, pitch 4.2 on Metal3, centred on the strip
+     - from the south: ``row_addr[0]`` to ``[8]``, ``row_kind[0]``,
+       ``[1]``, ``row_line``, ``row_strobe``
+   * - south
+     - 6 and 2 supply
+     - x 35 to 505, straight below the PHY's pins
+     - PHY pin order
+   * - east
+     - 115
+     - y 33.18 to 368.34, pitch 2.94 on Metal3, centred on the strip
+     - from the south: scan chains, ``scan_en``, ``scan_mode``, clocks and
+       resets, APB
+
+The east pins stay in the strip because the 10 um east margin of partition 3
+cannot carry them south. 115 pins in the strip less 10 um at each end give a
+pitch of 2.94 um (seven Metal3 tracks). The west pins sit beside the PHY's
+halo, and their wires run north in the 35 um between the die edge and the
+halo. The column nets have no buffer at the top, because one could only stand
+in the strip, 1.3 mm south of the pins, and the partitions' own output buffers
+drive the die pins 10 um above them. The north pin order is generated from the
+placed design and handed to the driver-strip team as a file.
+
+A partition has 181 pins, all on Metal4. The column bus (136) is spread evenly
+over its north edge at a pitch of 1,580 / 136 = 11.62 um, snapped to the
+0.48 um grid, from ``col_data[0]`` at x 5.76 to ``col_latch`` at x 1,574.40. The 45 others sit at a 10 um pitch on its
+south edge from x 440 to 880. ``clk_core`` is at the middle of the edge (x
+790.08), with ``partition_index``, the broadcast and the slot inputs west of it
+and the reset, scan, ``entry_overrun`` and ``slot_miss`` east of it.
+
+Port budgets of the partition
+-----------------------------
+
+The broadcast and slot command registers sit at the east boundary of the west
+end (x about 1,300). The partition's input pins are near the middle of its
+south edge, so the crossing to ``u_partition3`` (pins near x 5,400) is about
+4.4 mm Manhattan and 0.5 mm to ``u_partition0``. The budget assumes 4.8 mm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 16 28
+
+   * - Ports (mode ``func``, ``clk_core``, 10 ns)
+     - Input delay
+     - Output delay
+     - Left to the partition
+   * - ``pix_*``, ``slot_*``, ``partition_index``
+     - 0.0 to 6.5 ns
+     -
+     - 3.2 ns to the input register
+   * - ``col_*``
+     -
+     - 0.0 to 4.0 ns
+     - 5.7 ns from the output register
+   * - ``entry_overrun``, ``slot_miss``
+     -
+     - 0.0 to 6.5 ns
+     - 3.2 ns from the register
+   * - ``scan_en``
+     - 0.0 to 4.0 ns
+     -
+     - 5.7 ns through its tree to every scan cell
+   * - ``scan_in``, ``scan_out``
+     - 0.0 to 6.5 ns
+     - 0.0 to 6.5 ns
+     - 3.2 ns
+   * - ``scan_in``, ``scan_out`` (mode ``shift``, 40 ns)
+     - 0.0 to 20.0 ns
+     - 0.0 to 20.0 ns
+     - 18.8 ns
+
+The ``col_*`` budget is the top's 3.5 ns output delay plus 0.5 ns for the
+10 um of wire from the partition's pin to the die edge, which carries no
+buffer. The input budget gives the top 6.5 ns for the crossing, and the status
+pulses cross back as far. The first placement of the top (run T1, slow corner,
+ideal clocks) brings ``slot_row[5]`` to the pin of ``u_partition3`` at 6.74 ns
+through six inverter repeaters, 0.24 ns past the budget, while the flat path
+has 2.25 ns of slack, because the partition's input needs 0.70 ns where its
+budget allows 3.2 ns. The crossing must come within 6.5 ns at sign-off. The
+repeater register that the latency allocation keeps in reserve is not needed
+for the flat path. ``scan_en`` comes from the
+east edge over up to 6 mm of buffered wire. In ``shift`` the chains get half
+the period, and the functional ports keep their ``func`` budgets.
+``rst_core_n`` is asynchronous and enters only the partition's ``reset_sync``,
+so it has a 5.0 ns bound on its wire and no hold check. ``scan_mode`` is held
+by case analysis in each mode. Uncertainty is 0.3 ns in ``func`` and 1.2 ns in
+``shift``.
+
+Power
+-----
+
+The partitions have Metal1 rails, TopMetal1 straps north-south, which are the
+partition's supply pins, and Metal5 straps east-west over the logic strip. The
+rails are joined to the TopMetal1 straps by via stacks where the straps cross
+them. The rotated banks' Metal4 supply stripes run east-west, so the banks are
+fed from the TopMetal1 straps that cross the stripes, through via stacks with
+Metal5 landing pads. ``VDDARRAY!`` joins ``VDD``.
+
+In the partition the TopMetal1 straps are 4 um wide in pairs 4 um apart. Each
+bank gets one pair centred on its 38.8 um band of short ``VDD!`` stripes along
+its pin edge and three over its array, and each channel one pair in its
+middle. The Metal5 straps (1.8 um) lie over the logic strip only, each over a
+rail of its own net, and are joined to the TopMetal1 straps alone, never to the
+rails under them. Joined to its rail, a strap would stand on via stacks along
+its whole length, and these close Metal2 to Metal4 across the partition (design
+review, finding L2). The rails therefore take their supply only where a
+TopMetal1 strap crosses them, and the Metal5 straps tie the TopMetal1 straps
+together across the logic strip.
+
+The top adds TopMetal2 straps east-west over the die, joined to the
+partitions' TopMetal1 straps and to the top strip's own grid. The strip has
+Metal1 rails and TopMetal1 straps 4 um wide at a 60 um pitch, and each channel
+between partitions carries one ``VDD`` and ``VSS`` pair of TopMetal1 straps
+that joins the straps over the partitions to those over the strip. The
+partitions are joined at TopMetal1 only. The lookup SRAMs' Metal4 supply pins
+run north-south, so they are fed by Metal5 straps (2 um at a 16 um pitch)
+across them, joined to the strip's TopMetal1. The TopMetal2 straps are 10 um
+wide, with ``VDD`` and ``VSS`` alternating every 40 um (30 um apart), which
+keeps the 5 um spacing that TopMetal2 lines over 5 um wide need where they
+run side by side for over 50 um. They are the block's supply pins, and supply
+enters at both ends of every strap. A strap of 640 squares (9.3 ohm) fed from
+both ends drops ``I * R / 8``, which is 1.8 mV for the 1.5 mA share of one of
+20 straps at a total of 30 mA (estimate).
+
+The core IR-drop limit of 3% of the supply per rail is shared as 1% (12 mV) in
+the partition and 2% (24 mV) at the top, because the drops of the two levels
+add.
+
+``VDDA`` and ``VSSA`` (1.2 V, 12 mA) run from the PHY's south pins to their own
+die pins through the corridor, apart from the core grid. Each is a TopMetal1
+wire 20 um wide (the width of the PHY's pin) and about 40 um long, from x 160
+to 180 and from x 360 to 380. That is 0.042 ohm and a 0.5 mV drop against
+the 24 mV allowed, and 0.6 mA/um against the technology LEF's 15 mA/um for
+TopMetal1. Any via on these nets needs at least 9 TopVia1 cuts (1.4 mA each).
+
+Test
+----
+
+Every flop is a scan flop. There are 11 chains, one clock domain each, stitched
+by location after the first global placement. No chain ends on a
+synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - ``scan_in`` / ``scan_out`` bit
+     - Clock in shift
+     - Chain
+   * - ``2p + j`` (``p`` = 0 to 3, ``j`` = 0, 1)
+     - ``clk_core``
+     - partition ``p``, chain ``j``, through its south pins, the
+       partition's flops split into two chains of equal length
+   * - 8
+     - ``clk_core``
+     - top core logic (618 cells at the first placement)
+   * - 9
+     - ``clk_scan``
+     - byte domain (391 cells)
+   * - 10
+     - ``clk_apb``
+     - APB registers (207 cells)
+
+The partitions' chains are wired through the top in the RTL. The top's own
+``scan_out`` bits are tied to 0 in the RTL and connected when the chains are
+stitched. Clock gates are the kit's ``sg13g2_slgcp_1`` behind the
+``clock_gate`` wrapper, with the test enable driven by ``scan_en``, so they
+are transparent in shift. The reset synchronizers, including
+``reset_sync_assert``, pass their port through when ``scan_mode`` is 1, so
+shifting never clears a chain. Shifting toggles the SRAM inputs, so the
+lookup tables and the frame buffer hold no valid data after a scan test.
