@@ -1,0 +1,88 @@
+Runs
+====
+
+Each row is one run of the flow. Slacks are in ns at the slow corner (1.08 V, 125 C) with 5% derates and the
+locked uncertainty; hold is the worst hold slack at the stage; overflow is global-route overflow; DRC is the
+router's violation count; area is standard-cell and macro area in um2. A dash is a figure that the stage does not
+give yet. Placement figures use estimated parasitics and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - S1
+     - both
+     - 033f007, fbc7371 (before the reset mux)
+     - synthesis
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - :doc:`s1_first_synthesis`
+   * - P1
+     - column_partition
+     - ANALOG_ROWS 2
+     - placement
+     - -0.34
+     - -2.06
+     - —
+     - —
+     - —
+     - —
+     - :doc:`p1_p10_partition_placement`
+   * - P3
+     - column_partition
+     - ANALOG_ROWS 2
+     - placement
+     - -2.15
+     - -25.0
+     - —
+     - —
+     - —
+     - —
+     - :doc:`p1_p10_partition_placement`
+   * - P4
+     - column_partition
+     - ANALOG_ROWS 2
+     - placement
+     - +1.69
+     - 0
+     - —
+     - —
+     - —
+     - —
+     - :doc:`p1_p10_partition_placement`
+   * - P10
+     - column_partition
+     - ANALOG_ROWS 3, before the reset mux
+     - placement
+     - +1.62
+     - 0
+     - -0.56
+     - 11,947 (trial)
+     - —
+     - 1,407,163
+     - :doc:`p1_p10_partition_placement`
+   * - T1
+     - pyrenees_tcon
+     - partition views of P4
+     - placement
+     - +2.04
+     - 0
+     - -0.30
+     - —
+     - —
+     - —
+     - :doc:`t1_top_placement`
