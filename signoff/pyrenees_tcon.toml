@@ -130,3 +130,44 @@ build = "python3 tests/cases/checks_damage.py topmetal2 build/pyrenees_tcon/resu
 command = "make --no-print-directory check-topmetal2-spacing"
 says = "topmetal2_spacing: FAIL"
 needs = ["build/pyrenees_tcon/results/6_final.def", "build/column_partition/results/6_final.def"]
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_receiver.u_fifo.write_gray", "u_receiver.u_stream.read_ready", "u_reg_request.request_toggle", "u_reg_response.response_toggle", "u_lookup.table_state", "u_status.flag", "u_apb_regs.event_ack"]
+reason = "Gray write pointer of the pixel FIFO, the FIFO read side's ready flag, the toggles of the register handshake, the lookup's Gray-coded table state and the four-phase event flags each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_apb_regs.u_core_reset_sync.stage1", "u_lookup_reset.stage1"]
+reason = "the core reset is taken as data into clk_apb for the PSLVERR rule, and into the lookup's reset synchronizer whose assertion is also synchronous"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_request.request_bundle", "u_reg_response.response_bundle", "u_receiver.u_fifo.memory"]
+reason = "handshake bundles are held from the request toggle until its acknowledge, and a FIFO word is read only once the synchronized write pointer shows it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_partition*.rst_core_n"]
+reason = "each partition synchronizes the core reset at its own pin, checked by the partition's own crossing check"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_phy_n", "rst_apb_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a reset synchronizer in each domain that the reset reaches"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_receiver.u_byte_reset.stage2", "u_receiver.u_phy_reset_sync.stage2"]
+modes = ["func"]
+reason = "the byte side's synchronized reset clears the FIFO's write side, and its copy synchronized into clk_core flushes the read side"
+
+# inputs that the register file does not decode
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned and at most 16 bits wide, so the byte offset, the upper write strobes and the upper write data are not decoded"
