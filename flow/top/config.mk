@@ -34,7 +34,8 @@ export CORNERS = slow fast
 
 # floorplan
 export DIE_AREA = 0 0 6400 1660
-export CORE_AREA = 10 10 6390 1650
+# The core runs up to the north edge, so that two rows above the partitions hold the column ports' buffers.
+export CORE_AREA = 10 10 6390 1660
 export MAKE_TRACKS = $(ROOT)/flow/scripts/tracks.tcl
 export MACRO_PLACE_HALO = 0 0
 export MACRO_PLACEMENT_TCL = $(ROOT)/flow/top/floorplan.tcl
@@ -49,8 +50,23 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
-export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = clk_core scan_in[8] scan_out[8] clk_byte scan_in[9] scan_out[9] clk_apb scan_in[10] scan_out[10]
+export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/top/plain_names.tcl
+
+# clock tree
+# CTS_ARGS replaces the flow's own tree options, so the cluster size is repeated here: the kit's fanout limit
+# of 8 holds on clock nets too. The skew bound keeps the tree builder from spending skew on timing. Sinks'
+# insertion delays from the partition views are balanced by default.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ROOT)/flow/top/post_cts.tcl
+# hold is repaired with a margin, since the lookup memories' inputs need 0.6 ns of hold at the slow corner
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export FASTROUTE_TCL = $(ROOT)/flow/top/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ROOT)/flow/top/partition_antennas.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

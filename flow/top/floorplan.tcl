@@ -65,13 +65,15 @@ if {[llength $partitions]} {
     }
 
     # no cells in the channels and side margins, nor in the rows just below them, which no strap reaches
+    # The rows above the partitions stay whole across the channels, where their rails meet the channel straps.
     set mouth [expr {$partition_y - $channel}]
-    keep_out 0 $mouth $margin $die_height
-    keep_out [expr {$die_width - $margin}] $mouth $die_width $die_height
+    set partition_top [expr {$partition_y + $partition_height}]
+    keep_out 0 $mouth $margin $partition_top
+    keep_out [expr {$die_width - $margin}] $mouth $die_width $partition_top
     foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
         set x0 [microns [[$left getBBox] xMax]]
         set x1 [microns [[$right getBBox] xMin]]
-        keep_out $x0 $mouth $x1 $die_height
+        keep_out $x0 $mouth $x1 $partition_top
     }
 } else {
     puts "floorplan: no column_partition instance, the strip is planned alone"

@@ -39,12 +39,14 @@ proc pin_shape {iterm} {
     error "pins: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
 }
 
-proc place_above_or_below {iterm y size} {
+proc place_above_or_below {iterm y size keep} {
     set port [port_of $iterm]
     if {$port eq ""} {
         return 0
     }
-    [$iterm getNet] setDoNotTouch 1
+    if {$keep} {
+        [$iterm getNet] setDoNotTouch 1
+    }
     lassign [pin_shape $iterm] x layer
     place_pin -pin_name $port -layer $layer -location [list $x $y] \
         -pin_size $size -force_to_die_boundary
@@ -52,12 +54,12 @@ proc place_above_or_below {iterm y size} {
 }
 
 # north: every partition's column pins, each straight above its own pin and on its layer
-# These nets are kept as they are: a port buffer could only be placed in the strip, 1.3 mm to the south.
+# Their port buffers go into the two rows between the partitions and the north edge.
 set placed 0
 foreach inst [macros_of column_partition] {
     foreach iterm [$inst getITerms] {
         if {[string match col_* [[$iterm getMTerm] getName]]} {
-            incr placed [place_above_or_below $iterm $die_height $pin_size]
+            incr placed [place_above_or_below $iterm $die_height $pin_size 0]
         }
     }
 }
@@ -69,7 +71,7 @@ foreach inst [macros_of dphy_rx] {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [[$iterm getMTerm] getIoType] eq "INPUT"
             && ![string match rx_* [[$iterm getMTerm] getName]]} {
-            incr placed [place_above_or_below $iterm 0 $pin_size]
+            incr placed [place_above_or_below $iterm 0 $pin_size 1]
         }
     }
 }

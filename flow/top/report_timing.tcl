@@ -1,16 +1,33 @@
-# placed timing of the top at one corner, with the sign-off derates
+# timing of a saved stage of the top at one corner, with the sign-off derates
 foreach lib $::env(TIMING_LIBS) {
     read_liberty $lib
 }
 read_db $::env(TIMING_ODB)
+
+# behind a tree the port budgets follow its mean arrival
+set stage placed
+if {[info exists ::env(TIMING_TREE)]} {
+    set ::clock_tree_built 1
+    set stage "clock tree built"
+}
 read_sdc $::env(TIMING_SDC)
+if {[info exists ::env(TIMING_TREE)]} {
+    set_propagated_clock [all_clocks]
+}
+
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set wires "estimated parasitics"
+if {[info exists ::env(TIMING_SPEF)]} {
+    read_spef $::env(TIMING_SPEF)
+    set wires "extracted parasitics"
+} else {
+    estimate_parasitics -placement
+}
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 set report [open $::env(TIMING_REPORT) w]
-puts $report "corner $::env(TIMING_CORNER), placed, estimated parasitics, 5% derates"
+puts $report "corner $::env(TIMING_CORNER), $stage, $wires, 5% derates"
 
 proc worst {args} {
     set paths [find_timing_paths {*}$args -group_path_count 1]
@@ -57,3 +74,4 @@ report_checks -path_delay max -from [get_pins u_dphy/rx_*] -format full_clock_ex
 report_checks -path_delay min -from [get_pins u_dphy/rx_*] -format full_clock_expanded -digits 3 >> $report_file
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+report_clock_skew -digits 3 >> $report_file

@@ -31,12 +31,17 @@ define top_excerpt
 	  $(1) | sort | uniq -c | sort -rn | head -200 > $(TOP_EXCERPTS)/$(2).log || true
 endef
 
-.PHONY: top phy-views top-views top-synth top-floorplan top-place top-timing top-image clean-top
-top: top-place
+.PHONY: top phy-views top-views top-synth top-floorplan top-place top-cts top-route top-final top-gds top-timing \
+  top-image top-route-image clean-top
+top: top-final
 top-views: $(TOP_STAMPS)/views.done
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place: $(TOP_STAMPS)/place.done
+top-cts: $(TOP_STAMPS)/cts.done
+top-route: $(TOP_STAMPS)/route.done
+top-final: $(TOP_STAMPS)/final.done
+top-gds: $(TOP_RESULTS)/6_final.gds
 
 # receiver views, written from its figures
 phy-views: $(PHY_VIEWS)
@@ -44,21 +49,9 @@ phy-views: $(PHY_VIEWS)
 $(PHY_VIEWS) &: $(TOP_FLOW)/write_phy_views.tcl
 	tclsh $(TOP_FLOW)/write_phy_views.tcl views
 
-# partition abstract and timing views from the placed partition, one corner a session
-$(TOP_STAMPS)/views.hash: $(PART_STAMPS)/place.done FORCE
-	$(call stamp,$(PART_RESULTS)/3_place.def $(PART_SDC) $(TOP_FLOW)/partition_views.tcl)
-
-$(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.hash
-	@mkdir -p $(TOP_VIEWS) $(TOP_LOGS)
-	VIEW_CORNER=slow VIEW_LIBS="$(PART_LIBS)" VIEW_ODB=$(PART_RESULTS)/3_place.odb VIEW_SDC=$(PART_SDC) \
-	  VIEW_LIB=$(TOP_VIEWS)/column_partition_slow.lib VIEW_LEF=$(TOP_VIEWS)/column_partition.lef \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) $(TOP_FLOW)/partition_views.tcl > $(TOP_LOGS)/views_slow.log 2>&1
-	VIEW_CORNER=typ VIEW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib" \
-	  VIEW_ODB=$(PART_RESULTS)/3_place.odb VIEW_SDC=$(PART_SDC) VIEW_LIB=$(TOP_VIEWS)/column_partition_typ.lib \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) $(TOP_FLOW)/partition_views.tcl > $(TOP_LOGS)/views_typ.log 2>&1
-	VIEW_CORNER=fast VIEW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" \
-	  VIEW_ODB=$(PART_RESULTS)/3_place.odb VIEW_SDC=$(PART_SDC) VIEW_LIB=$(TOP_VIEWS)/column_partition_fast.lib \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) $(TOP_FLOW)/partition_views.tcl > $(TOP_LOGS)/views_fast.log 2>&1
+# partition abstract and timing views, written by the partition flow from its routed layout
+$(TOP_STAMPS)/views.done: $(PART_STAMPS)/views.done
+	@mkdir -p $(@D)
 	@touch $@
 
 # synthesis, partitions and macros by their views
@@ -90,7 +83,7 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.hash
 
 # global placement with the scan stitch, then detailed placement
 $(TOP_STAMPS)/place.hash: $(TOP_STAMPS)/floorplan.done FORCE
-	$(call stamp,$(TOP_RESULTS)/2_floorplan.def $(TOP_CONFIG) $(SCRIPTS)/scan_stitch.tcl)
+	$(call stamp,$(TOP_RESULTS)/2_floorplan.def $(TOP_CONFIG) $(SCRIPTS)/scan_stitch.tcl $(TOP_FLOW)/plain_names.tcl)
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash
 	$(TOP_ORFS) do-place
@@ -98,19 +91,73 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash
 	$(call top_excerpt,$(TOP_LOGS)/3_*.log,place)
 	@touch $@
 
+# clock tree, with setup and hold repaired against the port budgets behind it
+$(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.done FORCE
+	$(call stamp,$(TOP_RESULTS)/3_place.def $(TOP_SDC) $(TOP_CONFIG) $(TOP_FLOW)/post_cts.tcl $(TOP_LIBS) \
+	  $(TOP_FAST_LIBS))
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash
+	$(TOP_ORFS) do-cts
+	$(call write_def,$(TOP_RESULTS)/4_cts.odb,$(TOP_RESULTS)/4_cts.def)
+	$(call top_excerpt,$(TOP_LOGS)/4_*.log,cts)
+	$(call top_timing,4_cts,TIMING_TREE=1)
+	@touch $@
+
+# global and detailed routing, antenna diodes at the partitions' pins, filler
+$(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/cts.done FORCE
+	$(call stamp,$(TOP_RESULTS)/4_cts.def $(TOP_CONFIG) $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/partition_antennas.tcl)
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
+	$(TOP_ORFS) do-5_1_grt
+	$(call write_def,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_RESULTS)/5_1_grt.def)
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/5_route.def)
+	$(call top_excerpt,$(TOP_LOGS)/5_*.log,route)
+	@touch $@
+
+# final database, extraction and the flow's own drop analysis; the DEF is the flow's, without routing obstructions
+$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/route.done FORCE
+	$(call stamp,$(TOP_RESULTS)/5_route.def $(TOP_CONFIG))
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash
+	$(TOP_ORFS) do-finish
+	$(call top_excerpt,$(TOP_LOGS)/6_*.log,final)
+	$(call top_timing,6_final,TIMING_TREE=1 TIMING_SPEF=$(TOP_RESULTS)/6_final.spef)
+	@touch $@
+
+# layout merged with the partition's and the lookup memories' GDS
+# The receiver is a black box with no layout, so its cell may stay empty, like the memories' placeholder cells.
+PART_GDS := $(PART_RESULTS)/6_final.gds
+EMPTY_CELLS := dphy_rx|RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.done $(PART_GDS)
+	$(TOP_ORFS) ADDITIONAL_GDS="$(SRAM_DIR)/gds/$(LOOKUP_SRAM).gds $(ROOT)/$(PART_GDS)" GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' \
+	  do-gds > $(TOP_LOGS)/6_gds.log 2>&1
+
+# timing of a saved stage at both corners
+define top_timing
+	$(2) TIMING_CORNER=slow TIMING_LIBS="$(TOP_LIBS)" TIMING_ODB=$(TOP_RESULTS)/$(1).odb TIMING_SDC=$(TOP_SDC) \
+	  TIMING_REPORT=$(TOP_REPORTS)/$(1)_timing_slow.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR) $(TOP_FLOW)/report_timing.tcl > $(TOP_LOGS)/$(1)_timing_slow.log 2>&1
+	$(2) TIMING_CORNER=fast TIMING_LIBS="$(TOP_FAST_LIBS)" TIMING_ODB=$(TOP_RESULTS)/$(1).odb TIMING_SDC=$(TOP_SDC) \
+	  TIMING_REPORT=$(TOP_REPORTS)/$(1)_timing_fast.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR) $(TOP_FLOW)/report_timing.tcl > $(TOP_LOGS)/$(1)_timing_fast.log 2>&1
+endef
+
 # placed timing at both corners
 top-timing: $(TOP_STAMPS)/place.done
-	TIMING_CORNER=slow TIMING_LIBS="$(TOP_LIBS)" TIMING_ODB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=$(TOP_SDC) \
-	  TIMING_REPORT=$(TOP_REPORTS)/3_place_timing_slow.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR) $(TOP_FLOW)/report_timing.tcl > $(TOP_LOGS)/3_place_timing_slow.log 2>&1
-	TIMING_CORNER=fast TIMING_LIBS="$(TOP_FAST_LIBS)" TIMING_ODB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=$(TOP_SDC) \
-	  TIMING_REPORT=$(TOP_REPORTS)/3_place_timing_fast.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR) $(TOP_FLOW)/report_timing.tcl > $(TOP_LOGS)/3_place_timing_fast.log 2>&1
+	$(call top_timing,3_place,)
 
+# pictures of the placed and the routed layout
 top-image: $(TOP_STAMPS)/place.done
 	IMAGE_LEFS="$(TOP_LEFS)" IMAGE_DEF=$(TOP_RESULTS)/3_place.def IMAGE_FILE=$(TOP_REPORTS)/3_place.png \
 	  IMAGE_RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit $(SCRIPTS)/save_image.tcl > $(TOP_LOGS)/image.log 2>&1
+
+top-route-image: $(TOP_STAMPS)/final.done
+	IMAGE_LEFS="$(TOP_LEFS)" IMAGE_DEF=$(TOP_RESULTS)/6_final.def IMAGE_FILE=$(TOP_REPORTS)/6_final.png \
+  IMAGE_CORNER_FILE=$(TOP_REPORTS)/6_final_receiver.png \
+	  IMAGE_RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/route_image.tcl > $(TOP_LOGS)/route_image.log 2>&1
 
 clean-top:
 	rm -rf $(TOP_DIR)/results $(TOP_DIR)/reports $(TOP_DIR)/logs $(TOP_DIR)/objects $(TOP_DIR)/stamps
