@@ -62,7 +62,16 @@
     "seconds": 40,
     "instance": "dut.u_partition0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=porch",
+      "+test=lookup",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=phy_reset",
+      "+test=apb_reset",
+      "+test=reset_sweep",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=link_errors"
     ],
     "timescale": "1ns/1ps"
   },

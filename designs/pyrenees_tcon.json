@@ -91,7 +91,7 @@
       "+test=phy_reset",
       "+test=apb_reset",
       "+test=reset_sweep",
-      "+test=random_start",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=link_errors"
     ],
     "timescale": "1ns/1ps"

@@ -1,0 +1,1223 @@
+module pyrenees_tcon_tb;
+
+  import tcon_model_pkg::*;
+
+  // clocks and resets
+  real core_period;
+  real apb_period;
+  logic clk_core;
+  logic clk_apb;
+  logic clk_scan;
+  logic rst_core_n;
+  logic rst_phy_n;
+  logic rst_apb_n;
+  logic scan_en;
+  logic scan_mode;
+  logic [10:0] scan_in;
+  logic [10:0] scan_out;
+
+  // apb
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [3:0] apb_pstrb;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  // lanes
+  logic dphy_clk_p;
+  logic dphy_clk_n;
+  logic dphy_d0_p;
+  logic dphy_d0_n;
+  logic dphy_d1_p;
+  logic dphy_d1_n;
+
+  // row port and column buses
+  logic [8:0] row_addr;
+  logic [1:0] row_kind;
+  logic row_strobe;
+  logic row_line;
+  logic [127:0] col_data[PARTITIONS];
+  logic [3:0] col_beat[PARTITIONS];
+  logic [1:0] col_kind[PARTITIONS];
+  logic col_valid[PARTITIONS];
+  logic col_latch[PARTITIONS];
+
+  pyrenees_tcon dut (
+    .clk_core    (clk_core),
+    .clk_apb     (clk_apb),
+    .clk_scan    (clk_scan),
+    .rst_core_n  (rst_core_n),
+    .rst_phy_n   (rst_phy_n),
+    .rst_apb_n   (rst_apb_n),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .dphy_clk_p  (dphy_clk_p),
+    .dphy_clk_n  (dphy_clk_n),
+    .dphy_d0_p   (dphy_d0_p),
+    .dphy_d0_n   (dphy_d0_n),
+    .dphy_d1_p   (dphy_d1_p),
+    .dphy_d1_n   (dphy_d1_n),
+    .row_addr    (row_addr),
+    .row_kind    (row_kind),
+    .row_strobe  (row_strobe),
+    .row_line    (row_line),
+    .col0_data   (col_data[0]),
+    .col0_beat   (col_beat[0]),
+    .col0_kind   (col_kind[0]),
+    .col0_valid  (col_valid[0]),
+    .col0_latch  (col_latch[0]),
+    .col1_data   (col_data[1]),
+    .col1_beat   (col_beat[1]),
+    .col1_kind   (col_kind[1]),
+    .col1_valid  (col_valid[1]),
+    .col1_latch  (col_latch[1]),
+    .col2_data   (col_data[2]),
+    .col2_beat   (col_beat[2]),
+    .col2_kind   (col_kind[2]),
+    .col2_valid  (col_valid[2]),
+    .col2_latch  (col_latch[2]),
+    .col3_data   (col_data[3]),
+    .col3_beat   (col_beat[3]),
+    .col3_kind   (col_kind[3]),
+    .col3_valid  (col_valid[3]),
+    .col3_latch  (col_latch[3])
+  );
+
+  dsi_host u_host (
+    .clk_p (dphy_clk_p),
+    .clk_n (dphy_clk_n),
+    .d0_p  (dphy_d0_p),
+    .d0_n  (dphy_d0_n),
+    .d1_p  (dphy_d1_p),
+    .d1_n  (dphy_d1_n)
+  );
+
+  apb_master u_apb (
+    .clk     (clk_apb),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .pstrb   (apb_pstrb),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // column monitors
+  longint cycle;
+  logic monitor_enable;
+
+  column_monitor #(.INDEX(0)) u_monitor0 (
+    .clk     (clk_core),
+    .cycle   (cycle),
+    .data    (col_data[0]),
+    .beat    (col_beat[0]),
+    .kind    (col_kind[0]),
+    .valid   (col_valid[0]),
+    .latch   (col_latch[0]),
+    .enabled (monitor_enable)
+  );
+
+  column_monitor #(.INDEX(1)) u_monitor1 (
+    .clk     (clk_core),
+    .cycle   (cycle),
+    .data    (col_data[1]),
+    .beat    (col_beat[1]),
+    .kind    (col_kind[1]),
+    .valid   (col_valid[1]),
+    .latch   (col_latch[1]),
+    .enabled (monitor_enable)
+  );
+
+  column_monitor #(.INDEX(2)) u_monitor2 (
+    .clk     (clk_core),
+    .cycle   (cycle),
+    .data    (col_data[2]),
+    .beat    (col_beat[2]),
+    .kind    (col_kind[2]),
+    .valid   (col_valid[2]),
+    .latch   (col_latch[2]),
+    .enabled (monitor_enable)
+  );
+
+  column_monitor #(.INDEX(3)) u_monitor3 (
+    .clk     (clk_core),
+    .cycle   (cycle),
+    .data    (col_data[3]),
+    .beat    (col_beat[3]),
+    .kind    (col_kind[3]),
+    .valid   (col_valid[3]),
+    .latch   (col_latch[3]),
+    .enabled (monitor_enable)
+  );
+
+  // run state
+  string test;
+  int seed;
+  real watchdog_ns;
+  bit finished;
+
+  // model and checker
+  lookup_model lookup;
+  scheduler_model model;
+  bench_checker check;
+
+  function automatic void fail(string text);
+    check.fail(text);
+  endfunction
+
+  // clocks
+  initial begin
+    core_period = 10.0;
+    apb_period = 40.0;
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+    end
+    clk_core = 1'b0;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_apb = 1'b0;
+    #2.5;
+    forever #(apb_period / 2.0) clk_apb = ~clk_apb;
+  end
+
+  initial begin
+    cycle = 0;
+    forever begin
+      @(posedge clk_core);
+      cycle = cycle + 1;
+    end
+  end
+
+  // row port against the column buses, every cycle
+  always @(negedge clk_core) begin
+    check.cycle = cycle;
+    if (monitor_enable) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (col_latch[p] !== row_strobe) fail($sformatf("row_strobe %b but col%0d_latch %b", row_strobe, p, col_latch[p]));
+        if (row_strobe === 1'b1 && col_kind[p] !== row_kind) fail($sformatf("row_kind %0d but col%0d_kind %0d", row_kind, p, col_kind[p]));
+      end
+      if (row_strobe === 1'b1) begin
+        check.strobe_row[cycle] = int'(row_addr);
+      end
+      if (row_line === 1'b1) check.open_line();
+    end
+    collect_slots();
+    check.finish_lines();
+  end
+
+  function automatic void collect_slots();
+    while (u_monitor0.done.size() > 0) check.take_slot(u_monitor0.done.pop_front());
+    while (u_monitor1.done.size() > 0) check.take_slot(u_monitor1.done.pop_front());
+    while (u_monitor2.done.size() > 0) check.take_slot(u_monitor2.done.pop_front());
+    while (u_monitor3.done.size() > 0) check.take_slot(u_monitor3.done.pop_front());
+  endfunction
+
+  task automatic close_locked();
+    repeat (120) @(negedge clk_core);
+    check.close_locked();
+  endtask
+
+  // host
+  task automatic send_packets(input dsi_packet packets[$], input int cut_bytes, input int skew_bits);
+    byte_queue_t data;
+    check.prepare_burst(packets, cut_bytes, $realtime, u_host.timing, data);
+    u_host.send_burst(data, skew_bits);
+  endtask
+
+  function automatic dsi_packet pixel_packet(int frame_seed, int row);
+    return check.pixel_packet(frame_seed, row);
+  endfunction
+
+  // kind 0 vsync line, 1 blanking line, 2 pixel line
+  task automatic send_line(int kind, int row, int frame_seed);
+    dsi_packet packets[$];
+    packets.push_back(short_packet(kind == 0 ? DT_VSYNC_START : DT_HSYNC_START, check.reg_vc));
+    if (kind == 2) packets.push_back(pixel_packet(frame_seed, row));
+    packets.push_back(short_packet(DT_END_OF_TRANSMISSION, check.reg_vc, 16'h0F0F));
+    send_packets(packets, -1, 0);
+  endtask
+
+  task automatic wait_until(real time_ns);
+    if (time_ns > $realtime) #(time_ns - $realtime);
+  endtask
+
+  // vsync line, blanking lines (the first silent ones without any packet), then the rows; next_ns is the start
+  // of the next line
+  task automatic send_frame(int pitch, int blanking, int rows, int frame_seed, inout real next_ns, input int silent = 0);
+    for (int k = 0; k < blanking + rows; k++) begin
+      wait_until(next_ns);
+      if (k == 0) send_line(0, 0, frame_seed);
+      else if (k <= silent) begin
+      end else if (k < blanking) send_line(1, 0, frame_seed);
+      else send_line(2, k - blanking, frame_seed);
+      next_ns += real'(pitch) * core_period;
+    end
+  endtask
+
+  // a frame closed by the next vsync start, so that its last row is issued, then compared
+  task automatic close_frames(int pitch, inout real next_ns);
+    wait_until(next_ns);
+    send_line(0, 0, 0);
+    next_ns += real'(pitch) * core_period;
+    repeat (300) @(negedge clk_core);
+    close_locked();
+  endtask
+
+  task automatic set_widths(int w1, int w2);
+    reg_write(ADDR_PLANE_W1, 32'(w1));
+    reg_write(ADDR_PLANE_W2, 32'(w2));
+  endtask
+
+  // timer lines from now on: the cycles between two row_line pulses
+  task automatic line_spacing(output longint spacing, input int limit);
+    longint first;
+    longint seen;
+    spacing = -1;
+    seen = check.row_lines;
+    for (int i = 0; i < limit && check.row_lines == seen; i++) @(negedge clk_core);
+    if (check.row_lines == seen) return;
+    first = cycle;
+    seen = check.row_lines;
+    for (int i = 0; i < limit && check.row_lines == seen; i++) @(negedge clk_core);
+    if (check.row_lines != seen) spacing = cycle - first;
+  endtask
+
+  // a line start right after a timer line, so that no timer line time comes between
+  task automatic wait_line_gap();
+    longint seen;
+    seen = check.row_lines;
+    for (int i = 0; i < 4000 && check.row_lines == seen; i++) @(negedge clk_core);
+    repeat (40) @(negedge clk_core);
+  endtask
+
+  // apb through the master's queue
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                            output logic [31:0] read_data, output bit error, output int waited);
+    apb_job job;
+    job = new();
+    job.write = write;
+    job.address = address;
+    job.data = data;
+    job.strobe = strobe;
+    u_apb.submit(job);
+    while (!job.done) @(u_apb.finished);
+    read_data = job.read_data;
+    error = job.error;
+    waited = job.waited;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, output bit error, output int waited);
+    logic [31:0] unused;
+    apb_access(1'b1, address, data, 4'hF, unused, error, waited);
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data, output bit error, output int waited);
+    apb_access(1'b0, address, 32'd0, 4'h0, data, error, waited);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, bit error_expected = 1'b0);
+    bit error;
+    int waited;
+    apb_write(address, data, error, waited);
+    if (error != error_expected) fail($sformatf("write %h to %h: pslverr %0d, expected %0d", data, address, error, error_expected));
+    if (!error) check.note_write(address, data);
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data, input bit error_expected = 1'b0);
+    bit error;
+    int waited;
+    apb_read(address, data, error, waited);
+    if (error != error_expected) fail($sformatf("read of %h: pslverr %0d, expected %0d", address, error, error_expected));
+  endtask
+
+  task automatic reg_check(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) fail($sformatf("read of %h gave %h, expected %h (mask %h)", address, data, expected, mask));
+  endtask
+
+  // sticky bits against the model, then cleared
+  task automatic check_status();
+    logic [31:0] data;
+    logic [31:0] wanted;
+    repeat (40) @(negedge clk_apb);
+    wanted = (check.status_expected | model.status) & STATUS_STICKY;
+    reg_read(ADDR_STATUS, data);
+    if ((data & STATUS_STICKY) !== wanted) fail($sformatf("STATUS sticky bits %h, expected %h", data & STATUS_STICKY, wanted));
+    if (data[STATUS_SWAP_PENDING] !== lookup.swap_requested) fail($sformatf("STATUS swap_pending %b, expected %b", data[STATUS_SWAP_PENDING], lookup.swap_requested));
+    if (data[STATUS_ACTIVE_TABLE] !== 1'(lookup.active)) fail($sformatf("STATUS active_table %b, expected %0d", data[STATUS_ACTIVE_TABLE], lookup.active));
+    reg_write(ADDR_STATUS, STATUS_STICKY);
+    check.status_expected = 32'd0;
+    model.status = 32'd0;
+    reg_read(ADDR_STATUS, data);
+    if ((data & STATUS_STICKY) !== 32'd0) fail($sformatf("STATUS sticky bits %h after clearing", data & STATUS_STICKY));
+  endtask
+
+  task automatic load_lut(int table_seed);
+    for (int i = 0; i < 256; i++)
+      reg_write(ADDR_LUT + 12'(4 * i), {16'd0, pattern_level(table_seed, 1000 + i, 0), pattern_level(table_seed, 2000 + i, 1)});
+  endtask
+
+  // a core reset ends any locked stretch: the slots in flight are cut
+  task automatic hold_resets(bit core, bit phy, bit apb, real length_ns);
+    if (core) begin
+      monitor_enable = 1'b0;
+      rst_core_n = 1'b0;
+      check.set_mode(MODE_QUIET);
+      check.open_lines.delete();
+      model.core_reset();
+      check.last_start_ns = -1.0;
+      check.timer_line = 1'b0;
+    end
+    if (phy) begin
+      rst_phy_n = 1'b0;
+      model.waiting_vsync = 1'b1;
+    end
+    if (apb) begin
+      rst_apb_n = 1'b0;
+      check.apb_reset_model();
+    end
+    if (core && apb) begin
+      lookup.active = 0;
+      lookup.swap_requested = 1'b0;
+    end
+    #(length_ns);
+    if (core) rst_core_n = 1'b1;
+    if (phy) rst_phy_n = 1'b1;
+    if (apb) rst_apb_n = 1'b1;
+    if (core) begin
+      repeat (2) @(negedge clk_core);
+      monitor_enable = 1'b1;
+    end
+  endtask
+
+  task automatic start_up();
+    rst_core_n = 1'b0;
+    rst_phy_n = 1'b0;
+    rst_apb_n = 1'b0;
+    monitor_enable = 1'b0;
+    #(400.0);
+    rst_apb_n = 1'b1;
+    rst_phy_n = 1'b1;
+    rst_core_n = 1'b1;
+    repeat (4) @(negedge clk_core);
+    monitor_enable = 1'b1;
+    #(3000.0);
+  endtask
+
+  task automatic finish_run();
+    int framing;
+    collect_slots();
+    framing = u_monitor0.framing_errors + u_monitor1.framing_errors + u_monitor2.framing_errors + u_monitor3.framing_errors;
+    if (framing > 0) fail($sformatf("%0d framing errors on the column buses", framing));
+    if (u_apb.hangs > 0) fail($sformatf("%0d apb transfers never ended", u_apb.hangs));
+    if (model.outside_timing > 0) fail($sformatf("bench: %0d plane slots outside the accepted host timing", model.outside_timing));
+    begin
+      longint writes;
+      writes = 0;
+      foreach (check.writes_of_line[i]) writes += check.writes_of_line[i];
+      $display("checked %0d line times with %0d slots, %0d slot contents, %0d beats, %0d apb transfers, %0d bursts",
+               check.lines_matched, writes, check.slots_checked, check.beats_checked, u_apb.accesses, u_host.bursts_sent);
+    end
+    finished = 1'b1;
+    if (check.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", check.errors);
+    $finish;
+  endtask
+
+  // shortest pitch with one blanking line, pitch equal to the line timer, and blanking lines left to the timer
+  task automatic test_porch();
+    real next_ns;
+    watchdog_ns = 3.0e6;
+    start_up();
+    load_lut(seed);
+    reg_write(ADDR_CONTROL, 32'd1);
+    set_widths(5, 11);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    send_frame(720, 1, 16, seed + 1, next_ns);
+    send_frame(720, 1, 16, seed + 2, next_ns);
+    send_frame(LINE_TIMER_RESET, 1, 16, seed + 3, next_ns);
+
+    // each line start a cycle after the timer: the timer's line time takes it
+    reg_write(ADDR_LINE_TIMER, LINE_TIMER_RESET - 1);
+    send_frame(LINE_TIMER_RESET, 1, 16, seed + 4, next_ns);
+    reg_write(ADDR_LINE_TIMER, LINE_TIMER_RESET);
+    send_frame(1680, 4, 16, seed + 5, next_ns, 3);
+    send_frame(720, 1, 16, seed + 6, next_ns);
+    close_frames(720, next_ns);
+    reg_check(ADDR_FRAME_LINES, 32'(model.frame_lines), 32'h3FF);
+    check_status();
+    check.report_latency();
+    finish_run();
+  endtask
+
+  // lookup: swap, partial update, second swap, write while pending, an apb reset during a
+  // shadow update, and a core reset during the copy
+  task automatic test_lookup();
+    real next_ns;
+    logic [31:0] data;
+    real reset_at;
+    real write_start[$];
+    real write_end[$];
+    watchdog_ns = 4.0e6;
+    start_up();
+    set_widths(5, 10);
+    load_lut(seed);
+    reg_write(ADDR_CONTROL, 32'd1);
+    reg_check(ADDR_STATUS, 32'h1, 32'h3);
+    reg_write(ADDR_LUT + 12'd28, 32'h0000_1234, 1'b1);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    send_frame(720, 2, 12, seed + 1, next_ns);
+    close_frames(720, next_ns);
+    reg_check(ADDR_STATUS, 32'h2, 32'h3);
+
+    // apb reset while the shadow is written: the active table stays
+    fork
+      begin
+        for (int i = 0; i < 8; i++) begin
+          write_start.push_back($realtime);
+          reg_write(ADDR_LUT + 12'(4 * (40 + i)), 32'(16'h5A00 + i));
+          write_end.push_back($realtime);
+        end
+      end
+      begin
+        repeat (30) @(negedge clk_apb);
+        reset_at = $realtime;
+        hold_resets(1'b0, 1'b0, 1'b1, 400.0);
+      end
+    join
+    for (int i = 0; i < 8; i++)
+      if (write_end[i] > reset_at && write_start[i] < reset_at + 400.0) lookup.known[1 - lookup.active][40 + i] = 1'b0;
+    reg_check(ADDR_STATUS, 32'h2, 32'h3);
+    reg_check(ADDR_PLANE_W1, PLANE_W1_RESET, 32'h1FF);
+    set_widths(5, 10);
+    for (int i = 0; i < 8; i++) if (!lookup.known[1 - lookup.active][40 + i]) reg_write(ADDR_LUT + 12'(4 * (40 + i)), 32'h0000_0777);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    send_frame(720, 2, 12, seed + 2, next_ns);
+    close_frames(720, next_ns);
+
+    // partial update, second swap, a write while it is pending
+    for (int i = 0; i < 16; i++) reg_write(ADDR_LUT + 12'(4 * (i * 13 % 256)), 32'(16'hC000 + 16'(i * 97)));
+    reg_write(ADDR_CONTROL, 32'd1);
+    reg_check(ADDR_STATUS, 32'h3, 32'h3);
+    reg_write(ADDR_LUT + 12'(4 * 13), 32'h0000_0BAD, 1'b1);
+    reg_check(ADDR_LUT + 12'(4 * 13), 32'(lookup.tables[1 - lookup.active][13]), 32'hFFFF);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    send_frame(720, 2, 12, seed + 3, next_ns);
+    close_frames(720, next_ns);
+    reg_check(ADDR_STATUS, 32'h0, 32'h3);
+    for (int i = 0; i < 256; i++) reg_check(ADDR_LUT + 12'(4 * i), 32'(lookup.tables[1 - lookup.active][i]), 32'hFFFF);
+
+    // core reset during the copy: the swap and the whole copy are repeated at the next vsync start
+    for (int i = 0; i < 32; i++) reg_write(ADDR_LUT + 12'(4 * (i * 7 + 3)), 32'(16'h3100 + 16'(i)));
+    reg_write(ADDR_CONTROL, 32'd1);
+    wait_line_gap();
+    begin
+      longint seen;
+      seen = check.row_lines;
+      send_line(0, 0, 0);
+      for (int i = 0; i < 2000 && check.row_lines == seen; i++) @(negedge clk_core);
+      repeat (60) @(negedge clk_core);
+    end
+    hold_resets(1'b1, 1'b0, 1'b0, 400.0);
+    lookup.active = 1 - lookup.active;
+    lookup.swap_requested = 1'b1;
+    for (int i = 0; i < 256; i++)
+      if (lookup.tables[0][i] != lookup.tables[1][i]) lookup.known[1 - lookup.active][i] = 1'b0;
+    #(3000.0);
+    reg_check(ADDR_STATUS, {30'd0, 1'(lookup.active), 1'b1}, 32'h7);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    send_frame(720, 2, 12, seed + 4, next_ns);
+    close_frames(720, next_ns);
+    reg_check(ADDR_STATUS, {30'd0, 1'(lookup.active), 1'b0}, 32'h7);
+    for (int i = 0; i < 256; i++) reg_check(ADDR_LUT + 12'(4 * i), 32'(lookup.tables[1 - lookup.active][i]), 32'hFFFF);
+    check_status();
+    check.report_latency();
+    finish_run();
+  endtask
+
+  // one access in the first apb cycle after a reset ends: either the core is still seen in reset (pslverr) or
+  // the value is right
+  task automatic first_access(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, bit core_side, string after);
+    logic [31:0] data;
+    bit error;
+    int waited;
+    apb_read(address, data, error, waited);
+    if (error && !core_side) fail($sformatf("read of %h right after the %s reset ended with pslverr", address, after));
+    else if (!error && (data & mask) !== (expected & mask))
+      fail($sformatf("read of %h right after the %s reset gave %h, expected %h", address, after, data, expected));
+    $display("first access after the %s reset: %h %s after %0d wait cycles", after, address, error ? "pslverr" : "ok", waited);
+  endtask
+
+  // registers, and accesses during each reset and in the first cycle after it
+  task automatic test_registers();
+    logic [31:0] data;
+    bit error;
+    real next_ns;
+    watchdog_ns = 2.0e6;
+    start_up();
+    reg_check(ADDR_ID, ID_VALUE);
+    reg_check(ADDR_CONTROL, 32'd0);
+    reg_check(ADDR_STATUS, 32'd0, 32'h0000_FF0F);
+    reg_check(ADDR_LINE_TIMER, LINE_TIMER_RESET, 32'h7FF);
+    reg_check(ADDR_PLANE_W1, PLANE_W1_RESET, 32'h1FF);
+    reg_check(ADDR_PLANE_W2, PLANE_W2_RESET, 32'h1FF);
+    reg_check(ADDR_DSI_CONFIG, 32'h0000_3E00, 32'h3F03);
+    reg_read(ADDR_FRAME_LINES, data);
+    reg_read(12'h020, data, 1'b1);
+    reg_read(12'h3FC, data, 1'b1);
+    reg_read(12'h800, data, 1'b1);
+    reg_read(12'hFFC, data, 1'b1);
+    reg_write(ADDR_LINE_TIMER, 32'd1700);
+    reg_check(ADDR_LINE_TIMER, 32'd1700, 32'h7FF);
+    begin
+      logic [31:0] unused;
+      int waited;
+      apb_access(1'b1, ADDR_LINE_TIMER, 32'hFFFF_FF11, 4'b0001, unused, error, waited);
+      if (error) fail("write with one byte strobe failed");
+    end
+    reg_check(ADDR_LINE_TIMER, (32'd1700 & 32'hFFFF_FF00) | 32'h11, 32'h7FF);
+    reg_write(ADDR_LINE_TIMER, 32'd1736);
+    reg_write(ADDR_PLANE_W1, 32'h0000_FE05);
+    reg_check(ADDR_PLANE_W1, 32'd5, 32'h1FF);
+    reg_write(ADDR_PLANE_W2, 32'd6);
+    reg_check(ADDR_PLANE_W2, 32'd6, 32'h1FF);
+    reg_write(ADDR_DSI_CONFIG, 32'h0000_3E00);
+    reg_write(ADDR_LUT + 12'h00C, 32'hFFFF_ABCD);
+    reg_check(ADDR_LUT + 12'h00C, 32'h0000_ABCD, 32'hFFFF);
+    load_lut(seed);
+    reg_write(ADDR_CONTROL, 32'd1);
+
+    // a frame, with a corrected header to see a sticky bit set and cleared
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    send_frame(720, 2, 6, seed + 1, next_ns);
+    wait_until(next_ns);
+    begin
+      dsi_packet packets[$];
+      packets.push_back(short_packet(DT_VSYNC_START));
+      packets[0].header_flip = 32'h0000_0010;
+      send_packets(packets, -1, 0);
+      next_ns += 720.0 * core_period;
+    end
+    send_frame(720, 1, 6, seed + 2, next_ns);
+    close_frames(720, next_ns);
+    reg_check(ADDR_FRAME_LINES, 32'(model.frame_lines), 32'h3FF);
+    reg_check(ADDR_STATUS, 32'h0000_0100, 32'h0000_0100);
+    check_status();
+
+    // core reset: core-side registers and the lookup end at once with pslverr
+    fork
+      hold_resets(1'b1, 1'b0, 1'b0, 2000.0);
+      begin
+        int waited;
+        repeat (4) @(negedge clk_apb);
+        reg_check(ADDR_STATUS, 32'h4, 32'hC);
+        apb_write(ADDR_LINE_TIMER, 32'd1000, error, waited);
+        if (!error || waited != 0) fail("LINE_TIMER write in core reset: not an immediate pslverr");
+        apb_read(ADDR_PLANE_W1, data, error, waited);
+        if (!error || waited != 0) fail("PLANE_W1 read in core reset: not an immediate pslverr");
+        apb_read(ADDR_LUT + 12'h010, data, error, waited);
+        if (!error || waited != 0) fail("lookup read in core reset: not an immediate pslverr");
+        apb_write(ADDR_LUT + 12'h010, 32'h1111, error, waited);
+        if (!error || waited != 0) fail("lookup write in core reset: not an immediate pslverr");
+        apb_read(ADDR_FRAME_LINES, data, error, waited);
+        if (!error) fail("FRAME_LINES read in core reset: no pslverr");
+        reg_check(ADDR_ID, ID_VALUE);
+      end
+    join
+    first_access(ADDR_PLANE_W1, 32'd5, 32'h1FF, 1'b1, "core");
+    first_access(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b0, "core");
+    #(3000.0);
+    reg_check(ADDR_STATUS, 32'h0, 32'h4);
+    reg_check(ADDR_LINE_TIMER, 32'd1736, 32'h7FF);
+    reg_check(ADDR_LUT + 12'h010, 32'(lookup.tables[1 - lookup.active][4]), 32'hFFFF);
+
+    // phy reset: every register stays accessible
+    fork
+      hold_resets(1'b0, 1'b1, 1'b0, 2000.0);
+      begin
+        repeat (6) @(negedge clk_apb);
+        reg_check(ADDR_STATUS, 32'h8, 32'hC);
+        reg_write(ADDR_LINE_TIMER, 32'd1736);
+        reg_check(ADDR_LUT + 12'h010, 32'(lookup.tables[1 - lookup.active][4]), 32'hFFFF);
+      end
+    join
+    first_access(ADDR_PLANE_W2, 32'd6, 32'h1FF, 1'b0, "phy");
+    #(1000.0);
+    reg_check(ADDR_STATUS, 32'h0, 32'hC);
+
+    // apb reset: a transfer started inside it waits, then ends normally
+    fork
+      hold_resets(1'b0, 1'b0, 1'b1, 1200.0);
+      begin
+        bit seen_ready;
+        repeat (3) @(negedge clk_apb);
+        seen_ready = 1'b0;
+        fork
+          begin
+            int waited;
+            apb_read(ADDR_ID, data, error, waited);
+            if (error || data !== ID_VALUE) fail($sformatf("read started in apb reset: %h, pslverr %0d", data, error));
+          end
+          begin
+            while (rst_apb_n === 1'b0) begin
+              @(negedge clk_apb);
+              if (apb_pready === 1'b1 && apb_psel === 1'b1) seen_ready = 1'b1;
+            end
+          end
+        join
+        if (seen_ready) fail("PREADY high while the apb reset was asserted");
+      end
+    join
+    first_access(ADDR_PLANE_W1, PLANE_W1_RESET, 32'h1FF, 1'b0, "apb");
+    reg_check(ADDR_STATUS, 32'h2, 32'h3);
+    reg_check(ADDR_LINE_TIMER, LINE_TIMER_RESET, 32'h7FF);
+    fork
+      hold_resets(1'b0, 1'b0, 1'b1, 400.0);
+      begin
+        @(posedge rst_apb_n);
+        first_access(ADDR_LUT + 12'h010, 32'(lookup.tables[1 - lookup.active][4]), 32'hFFFF, 1'b1, "apb");
+      end
+    join
+    check_status();
+    check.report_latency();
+    finish_run();
+  endtask
+
+  // a core reset alone mid-frame keeps the swapped table and the widths, then every reset together
+  task automatic test_core_reset();
+    real next_ns;
+    watchdog_ns = 3.0e6;
+    start_up();
+    set_widths(5, 11);
+    load_lut(seed);
+    reg_write(ADDR_CONTROL, 32'd1);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    send_frame(720, 2, 16, seed + 1, next_ns);
+    close_frames(720, next_ns);
+    for (int i = 0; i < 64; i++) reg_write(ADDR_LUT + 12'(4 * (i * 4 + 1)), 32'(16'hE000 + 16'(i * 33)));
+
+    // core reset inside row 6; the host sends the rest of the frame, which the core drops
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    fork
+      send_frame(720, 2, 16, seed + 2, next_ns);
+      begin
+        wait_until(next_ns + 8.0 * 720.0 * core_period + 3000.0);
+        close_locked();
+        hold_resets(1'b1, 1'b0, 1'b0, 400.0);
+        model.forget_row(6);
+        check.set_mode(MODE_LOOSE);
+      end
+    join
+    #(3000.0);
+    reg_check(ADDR_STATUS, 32'h2, 32'h7);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    send_frame(720, 2, 16, seed + 3, next_ns);
+    send_frame(720, 2, 16, seed + 4, next_ns);
+    close_frames(720, next_ns);
+
+    // all three resets together, at the minimum length, mid-frame
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    fork
+      send_frame(720, 2, 8, seed + 5, next_ns);
+      begin
+        wait_until(next_ns + 5.0 * 720.0 * core_period + 2000.0);
+        close_locked();
+        hold_resets(1'b1, 1'b1, 1'b1, 400.0);
+        check.set_mode(MODE_LOOSE);
+        model.forget_row(3);
+      end
+    join
+    #(3000.0);
+    reg_check(ADDR_STATUS, 32'h0, 32'hF);
+    set_widths(5, 11);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    send_frame(720, 2, 16, seed + 6, next_ns);
+    close_frames(720, next_ns);
+    check.status_expected[STATUS_TRUNCATED] = 1'b0;
+    check_status();
+    check.report_latency();
+    finish_run();
+  endtask
+
+  // an apb reset alone in mid-frame: the core keeps its table and takes the reset widths at the next line time
+  task automatic test_apb_reset();
+    real next_ns;
+    watchdog_ns = 2.0e6;
+    start_up();
+    set_widths(5, 10);
+    load_lut(seed);
+    reg_write(ADDR_CONTROL, 32'd1);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    fork
+      send_frame(720, 2, 24, seed + 1, next_ns);
+      begin
+        wait_until(next_ns + 10.0 * 720.0 * core_period + 500.0);
+        hold_resets(1'b0, 1'b0, 1'b1, 400.0);
+      end
+    join
+    close_frames(720, next_ns);
+    reg_check(ADDR_STATUS, {30'd0, 1'(lookup.active), 1'b0}, 32'h3);
+    reg_check(ADDR_PLANE_W1, PLANE_W1_RESET, 32'h1FF);
+    check_status();
+    check.report_latency();
+    finish_run();
+  endtask
+
+  // a phy reset alone, inside a pixel line and at rest
+  task automatic test_phy_reset();
+    real next_ns;
+    watchdog_ns = 3.0e6;
+    start_up();
+    set_widths(5, 11);
+    load_lut(seed);
+    reg_write(ADDR_CONTROL, 32'd1);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    send_frame(720, 2, 16, seed + 1, next_ns);
+    fork
+      send_frame(720, 2, 8, seed + 2, next_ns);
+      begin
+        wait_until(next_ns + 7.0 * 720.0 * core_period + 3000.0);
+        hold_resets(1'b0, 1'b1, 1'b0, 400.0);
+        model.forget_row(5);
+        check.status_expected[STATUS_TRUNCATED] = 1'b1;
+      end
+    join
+    #(5000.0);
+    wait_line_gap();
+    next_ns = $realtime;
+    send_frame(720, 2, 16, seed + 3, next_ns);
+    send_frame(720, 2, 16, seed + 4, next_ns);
+    close_frames(720, next_ns);
+    check_status();
+    hold_resets(1'b0, 1'b1, 1'b0, 400.0);
+    #(3000.0);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    send_frame(720, 2, 16, seed + 5, next_ns);
+    close_frames(720, next_ns);
+    check_status();
+    check.report_latency();
+    finish_run();
+  endtask
+
+  // resets swept across an apb handshake and across the pixel fifo, one core cycle a step
+  task automatic test_reset_sweep();
+    real next_ns;
+    real start;
+    longint spacing;
+    longint latency;
+    logic [31:0] data;
+    int old_timer;
+    watchdog_ns = 4.0e6;
+    start_up();
+    set_widths(5, 11);
+    load_lut(seed);
+    reg_write(ADDR_CONTROL, 32'd1);
+    set_widths(400, 450);
+    check.set_mode(MODE_LOOSE);
+    reg_write(ADDR_LINE_TIMER, 32'd200);
+    old_timer = 200;
+
+    // core reset across a LINE_TIMER write: the apb copy and the core's timer agree afterwards
+    for (int i = 0; i < 32; i++) begin
+      bit error;
+      int value;
+      value = 220 + 2 * i;
+      @(negedge clk_apb);
+      fork
+        begin
+          int waited;
+          apb_write(ADDR_LINE_TIMER, 32'(value), error, waited);
+        end
+        begin
+          #(0.5 + 10.0 * real'(i));
+          hold_resets(1'b1, 1'b0, 1'b0, 400.0);
+        end
+      join
+      #(3000.0);
+      reg_read(ADDR_LINE_TIMER, data);
+      if (!error && data[10:0] != 11'(value)) fail($sformatf("sweep %0d: LINE_TIMER write accepted but reads %0d", i, data[10:0]));
+      if (data[10:0] != 11'(value) && data[10:0] != 11'(old_timer)) fail($sformatf("sweep %0d: LINE_TIMER reads %0d", i, data[10:0]));
+      line_spacing(spacing, 2000);
+      if (spacing != longint'(data[10:0])) fail($sformatf("sweep %0d: timer lines %0d cycles apart, LINE_TIMER reads %0d", i, spacing, data[10:0]));
+      old_timer = int'(data[10:0]);
+      check.reg_line_timer = old_timer;
+      model.line_timer = old_timer;
+    end
+
+    // apb reset across the same write: a transfer caught by the reset waits and is taken after it
+    for (int i = 0; i < 16; i++) begin
+      bit error;
+      longint seen;
+      real released;
+      real ended;
+      int wanted;
+      reg_write(ADDR_LINE_TIMER, 32'd300);
+      @(negedge clk_apb);
+      fork
+        begin
+          int waited;
+          apb_write(ADDR_LINE_TIMER, 32'd260, error, waited);
+          ended = $realtime;
+        end
+        begin
+          #(0.5 + 20.0 * real'(i));
+          hold_resets(1'b0, 1'b0, 1'b1, 400.0);
+          released = $realtime;
+        end
+      join
+      wanted = !error && ended > released ? 260 : LINE_TIMER_RESET;
+      #(2000.0);
+      reg_check(ADDR_LINE_TIMER, 32'(wanted), 32'h7FF);
+      reg_check(ADDR_PLANE_W1, PLANE_W1_RESET, 32'h1FF);
+      reg_check(ADDR_STATUS, {30'd0, 1'(lookup.active), lookup.swap_requested}, 32'h3);
+      check.reg_line_timer = wanted;
+      model.line_timer = wanted;
+      if (wanted == 260) begin
+        line_spacing(spacing, 2000);
+        if (spacing != 260) fail($sformatf("apb sweep %0d: timer lines %0d cycles apart, LINE_TIMER reads 260", i, spacing));
+      end else begin
+        seen = check.row_lines;
+        repeat (700) @(negedge clk_core);
+        if (check.row_lines > seen + 1) fail($sformatf("apb sweep %0d: %0d timer lines in 700 cycles after the reset", i, check.row_lines - seen));
+      end
+    end
+    set_widths(5, 11);
+    reg_write(ADDR_LINE_TIMER, 32'd760);
+
+    // the latency from a sent line start to its row_line
+    wait_line_gap();
+    start = $realtime;
+    latency = cycle;
+    begin
+      longint seen;
+      seen = check.row_lines;
+      send_line(1, 0, 0);
+      for (int i = 0; i < 2000 && check.row_lines == seen; i++) @(negedge clk_core);
+      latency = check.last_row_line - latency;
+    end
+    $display("line start to row_line: %0d cycles", latency);
+
+    // core reset, then phy reset, across the crossing of a vsync start
+    for (int which = 0; which < 2; which++)
+      for (int i = 0; i < 16; i++) begin
+        wait_line_gap();
+        start = $realtime;
+        fork
+          send_line(0, 0, 0);
+          begin
+            wait_until(start + real'(latency - 14 + i) * core_period);
+            hold_resets(which == 0, which == 1, 1'b0, 400.0);
+          end
+        join
+        #(3000.0);
+        if (which == 1) check.set_mode(MODE_LOOSE);
+        wait_line_gap();
+        if (which == 0) check.lock_next_line($realtime);
+        next_ns = $realtime;
+        send_frame(720, 1, 1, seed + i, next_ns);
+        close_frames(720, next_ns);
+      end
+    check.status_expected[STATUS_TRUNCATED] = 1'b0;
+    reg_write(ADDR_STATUS, STATUS_STICKY);
+    check_status();
+    check.report_latency();
+    finish_run();
+  endtask
+
+  // every reset together at the minimum length from a random start state, then a checked frame
+  task automatic test_random_start();
+    real next_ns;
+    watchdog_ns = 2.0e6;
+    monitor_enable = 1'b0;
+    #(1000.0);
+    hold_resets(1'b1, 1'b1, 1'b1, 400.0);
+    #(3000.0);
+    reg_check(ADDR_ID, ID_VALUE);
+    reg_check(ADDR_STATUS, 32'd0, 32'h0000_FF0F);
+    reg_check(ADDR_PLANE_W2, PLANE_W2_RESET, 32'h1FF);
+    set_widths(5, 11);
+    load_lut(seed);
+    reg_write(ADDR_CONTROL, 32'd1);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    send_frame(720, 2, 16, seed + 1, next_ns);
+    send_frame(720, 2, 16, seed + 2, next_ns);
+    close_frames(720, next_ns);
+    check_status();
+    check.report_latency();
+    finish_run();
+  endtask
+
+  // one line's burst at its slot of the line grid
+  task automatic send_at(inout real next_ns, input int pitch, input dsi_packet packets[$], input int cut_bytes = -1,
+                         input int skew_bits = 0);
+    wait_until(next_ns);
+    send_packets(packets, cut_bytes, skew_bits);
+    next_ns += real'(pitch) * core_period;
+  endtask
+
+  // link layer errors and packet placement, all in a checked stretch
+  task automatic test_link_errors();
+    real next_ns;
+    int pitch;
+    byte unsigned filler[$];
+    dsi_packet packets[$];
+    dsi_packet pixels;
+    watchdog_ns = 3.0e6;
+    pitch = 800;
+    start_up();
+    set_widths(5, 11);
+    load_lut(seed);
+    reg_write(ADDR_CONTROL, 32'd1);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    send_frame(pitch, 2, 16, seed + 1, next_ns);
+
+    // vsync line, then a blanking line carrying a pixel line of another channel
+    packets = {short_packet(DT_VSYNC_START)};
+    send_at(next_ns, pitch, packets);
+    pixels = pixel_packet(seed + 2, 99);
+    pixels.vc = 2'd1;
+    packets = {short_packet(DT_HSYNC_START), pixels};
+    send_at(next_ns, pitch, packets);
+
+    // corrected headers
+    packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 0)};
+    send_at(next_ns, pitch, packets);
+    packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 1)};
+    packets[0].header_flip = 32'h0000_0020;
+    send_at(next_ns, pitch, packets);
+    packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 2)};
+    packets[1].header_flip = 32'h0400_0000;
+    send_at(next_ns, pitch, packets);
+
+    // checksum error: the pixels stay
+    packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 3)};
+    packets[1].bad_checksum = 1'b1;
+    send_at(next_ns, pitch, packets);
+
+    // odd-length packets put the next ones on lane 1
+    filler = {8'h11, 8'h22, 8'h33, 8'h44, 8'h55};
+    packets = {long_packet(DT_BLANKING, filler), short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 4)};
+    send_at(next_ns, pitch, packets);
+
+    // lane skew of 3 bits, and of a whole byte with the line on lane 1
+    packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 5)};
+    send_at(next_ns, pitch, packets, -1, 3);
+    filler = {8'h5A};
+    packets = {long_packet(DT_NULL, filler), short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 6)};
+    send_at(next_ns, pitch, packets, -1, 8);
+
+    // another virtual channel's line start, ignored
+    filler = {8'h01, 8'h02, 8'h03};
+    packets = {short_packet(DT_HSYNC_START, 2'd1), long_packet(DT_NULL, filler), short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 7)};
+    send_at(next_ns, pitch, packets);
+
+    // packets that are parsed and ignored
+    packets = {short_packet(DT_HSYNC_END), short_packet(DT_VSYNC_END), short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 8),
+               short_packet(DT_END_OF_TRANSMISSION, 2'd0, 16'h0F0F)};
+    send_at(next_ns, pitch, packets);
+
+    // a pixel line of the wrong length is skipped whole
+    filler.delete();
+    for (int i = 0; i < 600; i++) filler.push_back(pattern_level(seed, 5, i));
+    packets = {short_packet(DT_HSYNC_START), long_packet(check.reg_pixel_type, filler)};
+    send_at(next_ns, pitch, packets);
+
+    // a double header error drops the rest of the burst, so this line time goes on
+    packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 10)};
+    packets[0].header_flip = 32'h0000_0104;
+    send_at(next_ns, pitch, packets);
+
+    // a burst cut inside the pixels: the line is completed with level 0
+    packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 11)};
+    send_at(next_ns, pitch, packets, 4 + 4 + 300);
+    packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 12)};
+    send_at(next_ns, pitch, packets);
+
+    // a second pixel line with no line start between
+    packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 13)};
+    send_at(next_ns, pitch, packets);
+    packets = {pixel_packet(seed + 2, 14)};
+    send_at(next_ns, pitch, packets);
+
+    // a corrected word count
+    packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 15)};
+    packets[1].header_flip = 32'h0000_1000;
+    send_at(next_ns, pitch, packets);
+    send_frame(pitch, 2, 16, seed + 3, next_ns);
+    close_frames(pitch, next_ns);
+    check_status();
+
+    // another channel and pixel type; a vsync start and an hsync start in one burst
+    reg_write(ADDR_DSI_CONFIG, 32'h0000_2E02);
+    reg_check(ADDR_DSI_CONFIG, 32'h0000_2E02, 32'h3F03);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    packets = {short_packet(DT_VSYNC_START, 2'd2), short_packet(DT_HSYNC_START, 2'd2)};
+    send_at(next_ns, pitch, packets);
+    for (int r = 0; r < 12; r++) begin
+      packets = {short_packet(DT_HSYNC_START), short_packet(DT_HSYNC_START, 2'd2), pixel_packet(seed + 4, r)};
+      send_at(next_ns, pitch, packets);
+    end
+    packets = {short_packet(DT_VSYNC_START, 2'd2)};
+    send_at(next_ns, pitch, packets);
+    for (int r = 0; r < 12; r++) begin
+      pixels = pixel_packet(seed + 5, r);
+      pixels.dt = 6'h3E;
+      packets = {short_packet(DT_HSYNC_START, 2'd2), pixel_packet(seed + 5, r), pixels};
+      send_at(next_ns, pitch, packets);
+    end
+    packets = {short_packet(DT_VSYNC_START, 2'd2)};
+    send_at(next_ns, pitch, packets);
+    repeat (300) @(negedge clk_core);
+    close_locked();
+    check_status();
+    check.report_latency();
+    finish_run();
+  endtask
+
+  // sustained 120 Hz host: 480 rows and 16 blanking lines at 1,680 cycles, two whole frames
+  task automatic test_workload();
+    real next_ns;
+    int first;
+    int last;
+    int writes;
+    longint cycles;
+    watchdog_ns = 20.0e6;
+    start_up();
+    reg_check(ADDR_ID, ID_VALUE);
+    load_lut(seed);
+    reg_write(ADDR_CONTROL, 32'd1);
+    check.watch_row = 450;
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    send_frame(1680, 16, ROWS, seed + 1, next_ns);
+    send_frame(1680, 16, ROWS, seed + 2, next_ns);
+    wait_until(next_ns);
+    send_line(0, 0, 0);
+    repeat (600) @(negedge clk_core);
+    close_locked();
+    check_status();
+    first = check.vsync_lines[check.vsync_lines.size() - 2];
+    last = check.vsync_lines[check.vsync_lines.size() - 1];
+    writes = 0;
+    for (int i = first; i < last; i++) if (check.writes_of_line.exists(i)) writes += check.writes_of_line[i];
+    if (check.start_of_line.exists(first) && check.start_of_line.exists(last)) begin
+      cycles = check.start_of_line[last] - check.start_of_line[first];
+      $display("second frame: %0d line times, %0d row writes in %0d cycles", last - first, writes, cycles);
+      $display("FIGURE row_writes_per_line %0.4f", real'(writes) * 1736.0 / real'(cycles));
+    end else begin
+      fail("the second frame's line times were not all seen");
+    end
+    check.report_latency();
+    finish_run();
+  endtask
+
+  task automatic run_test();
+    case (test)
+      "workload": test_workload();
+      "porch": test_porch();
+      "lookup": test_lookup();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "phy_reset": test_phy_reset();
+      "apb_reset": test_apb_reset();
+      "reset_sweep": test_reset_sweep();
+      "random_start": test_random_start();
+      "link_errors": test_link_errors();
+      default: begin
+        fail($sformatf("no test named %s", test));
+        finish_run();
+      end
+    endcase
+  endtask
+
+  initial begin
+    real period;
+    period = 10.0;
+    if ($value$plusargs("period_ns=%f", period)) begin
+    end
+    lookup = new();
+    model = new(lookup);
+    check = new(model, lookup, period);
+    finished = 1'b0;
+    seed = 1;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    clk_scan = 1'b0;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    rst_core_n = test == "random_start";
+    rst_phy_n = test == "random_start";
+    rst_apb_n = test == "random_start";
+    monitor_enable = 1'b0;
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    watchdog_ns = 30.0e6;
+    run_test();
+  end
+
+  // watchdog
+  initial begin
+    forever begin
+      #(100000.0);
+      if (!finished && $realtime > watchdog_ns) begin
+        $display("ERROR watchdog: test %s still running at %0.0f ns", test, $realtime);
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    end
+  end
+
+endmodule
