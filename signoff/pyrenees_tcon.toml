@@ -171,3 +171,7 @@ reason = "the byte side's synchronized reset clears the FIFO's write side, and i
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word aligned and at most 16 bits wide, so the byte offset, the upper write strobes and the upper write data are not decoded"
+
+[[mutants.keep]]
+module = "dphy_rx"
+reason = "behavioural model of the receiver macro; its output delay stands for the macro's clock-to-output and keeps the capture registers free of a race"

@@ -23,6 +23,12 @@ foreach port [all_inputs] {
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# port budgets count from the mean clock arrival at the registers, which the
+# constraints can find only once the tree is known, so they are read again
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
 # worst setup and hold of the paths that each clock captures
 set label "$::env(FLAT_MODE) $::env(FLAT_CORNER)"
 foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
