@@ -182,3 +182,14 @@ FORCE:
 -include flow/top/top.mk
 -include flow/ci.mk
 -include signoff/signoff.mk
+
+# pictures in the documents
+# Reduced copies of the final layouts' pictures, remade from the final DEFs; ImageMagick scales them.
+.PHONY: doc-images
+doc-images: $(PART_STAMPS)/final.done top-route-image
+	IMAGE_LEFS="$(PART_LEFS)" IMAGE_DEF=$(PART_RESULTS)/6_final.def IMAGE_FILE=$(PART_REPORTS)/6_final.png \
+	  IMAGE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit $(SCRIPTS)/save_image.tcl > $(PART_LOGS)/image_final.log 2>&1
+	@mkdir -p doc/images
+	convert $(TOP_REPORTS)/6_final.png -resize 1100x -strip -colors 64 doc/images/pyrenees_tcon.png
+	convert $(PART_REPORTS)/6_final.png -resize 700x -strip -colors 64 doc/images/column_partition.png

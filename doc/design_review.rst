@@ -325,6 +325,23 @@ Later findings
        The spare latency cycle remains for a repeater register if it
        cannot.
      - run T1, port budgets and flat timing in sign-off
+   * - L4
+     - With three entries the count rule of R2 is met, but no host timing
+       fills the third entry. Row ``a`` takes an entry when its first pixel
+       arrives, about 6 cycles after its line start, and frees it 10 to 14
+       cycles after the next line start; row ``a + 1`` arrives in that next
+       line time and takes the other entry, and row ``a + 2`` finds the first
+       one free again. Two pixel lines in one line time start a new line
+       time, and lines above 479 or before the frame's row 0 are not
+       broadcast, so at most two entries are ever full. The third entry's
+       logic (about 2,150 cells in each partition) is never occupied, and its
+       mutants cannot be caught by any run.
+     - serious
+     - Open. ``ANALOG_ROWS`` stays 3 as the plan's rule gives it. Two entries
+       are the smallest number that a burst-mode host needs, and the choice
+       between the rule and the host timing is taken back to the plan.
+     - mutants of ``u_analog_entries`` in run P11, ``entry_overrun`` staying
+       0 in every run
 
 The recomputed budgets hold apart from L3. At the first placement (run P10)
 the partition fills 72% of its core with its banks, its 181 pins fit its

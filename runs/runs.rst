@@ -86,3 +86,36 @@ give yet. Placement figures use estimated parasitics and ideal clocks.
      - —
      - —
      - :doc:`t1_top_placement`
+   * - P11
+     - column_partition
+     - 2242f32 (RTL fbc7371)
+     - sign-off
+     - +1.619
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 1,426,186
+     - :doc:`p11_partition_route`
+   * - T2
+     - pyrenees_tcon
+     - views of P11
+     - routed
+     - +2.59
+     - 0
+     - +0.073
+     - 1
+     - 0
+     - —
+     - :doc:`t2_t4_top_route`
+   * - T4
+     - pyrenees_tcon
+     - 6490261
+     - GDS
+     - +2.75
+     - 0
+     - +0.057
+     - 2
+     - 0
+     - —
+     - :doc:`t2_t4_top_route`

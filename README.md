@@ -1,0 +1,61 @@
+# Pyrenees-TCON
+
+Pyrenees-TCON is the digital path of a 640 x 480 monochrome micro-OLED viewfinder refreshed at 120 Hz. MIPI DSI
+video arrives on a two-lane D-PHY receiver macro. Each 8-bit gray level is mapped through a lookup table to a
+3-bit PWM weight and a 7-bit analog code, and a row scheduler locked to the received lines writes four rows in
+every line time to the panel's column drivers, over four 128-bit buses from four hardened column partitions
+with sixteen frame-buffer SRAMs. The block is built in IHP SG13G2 at 100 MHz.
+
+![Routed top level: four column partitions along the north edge, the receiver macro at the southwest corner](doc/images/pyrenees_tcon.png)
+
+The design is **not signed off**. The open items stand in `signoff/pending` with their figures.
+
+## Targets and results
+
+Each figure names the run that made it (see `runs/runs.rst`) and the commit of that run's sources.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV | slack >= 0 at 10 ns | partition +1.619 ns, top +2.75 ns | P11 2242f32, T4 6490261 |
+| hold, slow and fast corners | slack >= 0 | partition +0.044 ns, top +0.057 ns | P11, T4 |
+| row writes per 1,736-cycle line time (120 Hz host) | at least 4 | 4.00 | P11 (workload run) |
+| slot command to first column beat | at most 6 cycles | 5 in every partition, every kind | P11 (workload run) |
+| receiver capture at both corners | view's 0.6 to 2.0 ns | hold +0.31 ns slow, +0.40 ns fast | T4 |
+| partition static IR drop | 1% | 0.031% (VSS) | P11 |
+| VDDA and VSSA drop, current density | 2%, technology LEF | 0.084% both nets together, 0.6 of 15 mA/um | T4 (own check) |
+| receiver keep-out, no signal over it | nothing inside | none | T4 (own check) |
+| TopMetal2 lines over 5 um wide | 5 um apart beside 50 um | nearest pair 10.41 um | T4 (own check) |
+| channels between partitions | under 30 um | 20 um | T4 |
+| DRC, LVS | clean | partition clean; top LVS clean, top DRC not finished | P11, T4 |
+| cells (estimate) | about 69,000 | 40,602 at first synthesis | S1 |
+| synthesized cells, partition and top | 28,000 and 26,000 at most | 8,875 and 5,165 | P11, T4 |
+| utilization, all levels over the top's core | 54% at RTL freeze | 57.1% | T4 (own check) |
+| flat timing across both levels, both modes, slow and fast | slack >= 0 | setup +1.618 ns, hold +0.044 ns | P11 and T4 (own check, 49f9f73) |
+| scan shift, 0011 through every chain | all chains | 11 chains at the top (8 of 2,246 cells, 624, 391, 207) | P11 and T4 (own check) |
+| control outputs known after each reset (four states) | none unknown | none in 14,762 cycles, five resets | own check, 884200a |
+| line and branch coverage | 90% | partition 93.4%, 91.8% | P11 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 80%, 60%; top not judged | P11 |
+
+## Using the repository
+
+The repository holds the RTL (`rtl/`), the receiver's model and views (`model/`, `views/`), the testbench and
+reference model (`tb/`), constraints by mode (`constraints/`), the flow scripts and settings (`flow/`), the
+sign-off configurations and the project's own checks (`signoff/`), the documents (`doc/`) and the run records
+(`runs/`). Everything that names the team's synthesis, place-and-route, simulation and equivalence tools, and
+their versions, stands in `tools/` (see `tools/README.rst`).
+
+Required tools: the machine's `signoff` command, Verilator, OpenROAD-flow-scripts with the IHP SG13G2 platform
+(`FLOW_HOME`, `PDK_ROOT`), KLayout, and the four team tools named in `tools/README.rst`.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: sign-off on the sources (lock, design, bench, mutants), the partition flow through placement with its checks, the equivalence proof, early sign-off of both levels, the floorplan and scan check |
+| `tests/run_bench.sh` | every testbench run in Verilator |
+| `make partition` | the partition from synthesis to GDS and its views for the top |
+| `make top-gds` | the top from synthesis to GDS |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
+| `make checks` | the project's own checks on what is built |
+| `make doc-images` | the pictures in `doc/images` from the final layouts |
+
+The documents are `doc/specification.rst` (the plan, with its floorplan and clocking), `doc/interface.rst`
+(ports and registers), `doc/design_review.rst` and `doc/integration.rst`.
