@@ -106,7 +106,13 @@ module dsi_packet (
             act = header_corrected ? ACT_SHORT_FIXED : ACT_SHORT;
           end
         end else begin
-          result.header_bytes[8 * current.header_count +: 8] = data;
+          // each byte has a fixed lane, because a variable part-select write becomes a select at
+          // a negative offset in the flattened netlist, and Verilator reads that as offset 0
+          case (current.header_count)
+            2'd0: result.header_bytes[7:0] = data;
+            2'd1: result.header_bytes[15:8] = data;
+            default: result.header_bytes[23:16] = data;
+          endcase
           result.header_count = current.header_count + 2'd1;
         end
       end
