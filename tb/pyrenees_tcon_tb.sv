@@ -444,13 +444,25 @@ module pyrenees_tcon_tb;
     $finish;
   endtask
 
-  // shortest pitch with one blanking line, pitch equal to the line timer, and blanking lines left to the timer
+  // a frame of 262 rows, the shortest pitch with one blanking line, pitch equal to the line timer, and blanking
+  // lines left to the timer
   task automatic test_porch();
     real next_ns;
-    watchdog_ns = 3.0e6;
+    watchdog_ns = 5.5e6;
     start_up();
     load_lut(seed);
     reg_write(ADDR_CONTROL, 32'd1);
+
+    // A 262-row frame with windows of 257 and 259 lines reads rows 0 to 4 after rows 256 to 260 are written to
+    // the same banks, which shows the top bit of the bank address. It comes first, since no frame shorter than
+    // its windows may precede it.
+    set_widths(257, 259);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    send_frame(720, 1, 262, seed + 7, next_ns);
+    close_frames(720, next_ns);
+
     set_widths(5, 11);
     wait_line_gap();
     check.lock_next_line($realtime);
