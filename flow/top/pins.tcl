@@ -103,7 +103,7 @@ proc place_column {names x layer centre pitch size} {
 # the strip's height above the core's south edge, where the side pins go
 set core [$block getCoreArea]
 set strip_bottom [ord::dbu_to_microns [$core yMin]]
-set strip_top 390.0
+set strip_top [ord::dbu_to_microns [$core yMax]]
 foreach inst [macros_of column_partition] {
     set strip_top [expr {min($strip_top, [ord::dbu_to_microns [[$inst getBBox] yMin]])}]
 }
