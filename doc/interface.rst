@@ -608,7 +608,7 @@ Where requests meet
      - slot read and a write of the incoming row in one cycle
      - the read wins. The write waits in the staging registers (at most 3
        words, at most 12 cycles) and the row is complete before its own
-       first read.
+       first read. Within the accepted host timing they never meet.
    * - frame-buffer bank
      - reads of two slots
      - never meet, because slots are 3 cycles apart with 3 reads each

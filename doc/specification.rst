@@ -378,6 +378,15 @@ PLANE_W1`` or ``e - PLANE_W2`` whenever the window is 3 modulo 4, or after a
 wrap by a frame length that is not a multiple of 4. The read wins, because it
 carries the latency bound. The write waits in the packer's staging registers.
 
+Within the accepted host timing the two never meet in a cycle, although they
+share banks. A line's reads fall in cycles 11 to 19 of its line time, while
+the incoming row's first word group completes at least 70 cycles after the
+line start in partition 0, and the last group of the previous row completes
+about 10 cycles before the next line's reads in partition 3 (measured over
+every run of the testbench). The order rule and the staging depth cover a
+host outside that timing, and its mutants cannot be reached by a host within
+it.
+
 The staging depth is 3 words. The packer completes words in groups: three
 words (``2p`` of each plane) at local column 63, three (``2p+1``) at column
 127, and two (words 6 and 7) at column 159. A group completes in one cycle, and
@@ -800,6 +809,18 @@ places 12,251 standard cells in 351,379 um2 and the top 6,498 in 123,630 um2,
 before clock trees and hold repair). The partitions keep their outline, so a
 change in ``H`` changes only the top strip, which must stay at least 360 um
 tall to hold the PHY, its halo and the capture registers north of it.
+
+At RTL freeze the routed levels give the figures (runs P11 and T4, standard
+cells without fill): 1,426,187 um2 in each partition with its four banks,
+145,800 um2 of the top's cells, and 165,454 um2 of the lookup SRAMs and the
+PHY, 6,016,002 um2 in all. This gives ``H`` = 1,740.7 um, so the die outline is
+6,400 x 1,741 um, 11,142,400 um2, which stands as a goal on the die area in the
+top's sign-off configuration. The layout is still 1,660 um tall (57.1%
+utilization). At other heights the top's power grid leaves the rows between
+the strip and the partitions without a strap (PDN-0179), because the
+partitions are placed from the north edge while the rows and the TopMetal2
+straps start at the south edge. The partitions must first be placed on the row
+and strap grid (run T6).
 
 .. list-table:: Regions (x and y in um, origin at the southwest corner)
    :header-rows: 1

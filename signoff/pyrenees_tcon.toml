@@ -175,3 +175,9 @@ reason = "registers are word aligned and at most 16 bits wide, so the byte offse
 [[mutants.keep]]
 module = "dphy_rx"
 reason = "behavioural model of the receiver macro; its output delay stands for the macro's clock-to-output and keeps the capture registers free of a race"
+
+# the outline set at RTL freeze: 6,400 x 1,741 um from 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 11142400
+max = 11142400

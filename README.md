@@ -10,6 +10,11 @@ with sixteen frame-buffer SRAMs. The block is built in IHP SG13G2 at 100 MHz.
 
 The design is **not signed off**. The open items stand in `signoff/pending` with their figures.
 
+The RTL is frozen at commit 6f742b0. A later RTL change names, in its commit, the report, review finding or
+failing test that calls for it. The die outline set at the freeze is 6,400 x 1,741 um (11,142,400 um2, 54%
+utilization of every level's cells and macros over the full width); the layout is still 6,400 x 1,660 um, because
+the top's power grid does not yet close at other heights (run T6).
+
 ## Targets and results
 
 Each figure names the run that made it (see `runs/runs.rst`) and the commit of that run's sources.
