@@ -2,6 +2,18 @@ name,figure,value
 column_partition,hold_slack_ns,0.044268
 column_partition,period_ns,10
 column_partition,setup_slack_ns,1.61873
-pyrenees_tcon,hold_slack_ns,0.056746
+pyrenees_tcon,bench_row_writes_per_line,4
+pyrenees_tcon,bench_slot_to_beat_cycles,5
+pyrenees_tcon,cell_area_um2,140471
+pyrenees_tcon,core_area_um2,1.05142e+07
+pyrenees_tcon,die_area_um2,1.0624e+07
+pyrenees_tcon,excepted_endpoints,496
+pyrenees_tcon,exceptions,26
+pyrenees_tcon,hold_slack_ns,0.084658
+pyrenees_tcon,max_delays_ns,50
 pyrenees_tcon,period_ns,10
-pyrenees_tcon,setup_slack_ns,2.75232
+pyrenees_tcon,power_mw,6.12231
+pyrenees_tcon,setup_slack_ns,1.8728
+pyrenees_tcon,synth_cells,5188
+pyrenees_tcon,timed_endpoints,7441
+pyrenees_tcon,wire_length_um,903179

@@ -26,6 +26,11 @@ lef = "views/dphy_rx.lef"
 lib = { slow = "views/dphy_rx_slow_1p08V_125C.lib", typical = "views/dphy_rx_typ_1p20V_25C.lib", fast = "views/dphy_rx_fast_1p32V_m40C.lib" }
 model = ["model/dphy_rx_model.sv"]
 
+[[extra_bench]]
+top = "column_partition_tb"
+files = ["tests/column_partition_tb.sv"]
+plusargs = ["+test=entries", "+test=banks", "+test=reset"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
