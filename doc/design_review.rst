@@ -334,14 +334,14 @@ Later findings
        one free again. Two pixel lines in one line time start a new line
        time, and lines above 479 or before the frame's row 0 are not
        broadcast, so at most two entries are ever full. The third entry's
-       logic (about 2,150 cells in each partition) is never occupied, and its
-       mutants cannot be caught by any run.
+       logic (about 2,150 cells in each partition) is never occupied, and no
+       run of the top-level bench reaches its mutants.
      - serious
      - Open. ``ANALOG_ROWS`` stays 3 as the plan's rule gives it. Two entries
        are the smallest number that a burst-mode host needs, and the choice
        between the rule and the host timing is taken back to the plan.
-     - mutants of ``u_analog_entries`` in run P11, ``entry_overrun`` staying
-       0 in every run
+     - mutants of ``u_analog_entries`` in run P11; the partition's own bench
+       (``+test=entries``) fills three entries by withholding slots
 
 The recomputed budgets hold apart from L3. At the first placement (run P10)
 the partition fills 72% of its core with its banks, its 181 pins fit its
