@@ -119,3 +119,25 @@ give yet. Placement figures use estimated parasitics and ideal clocks.
      - 0
      - —
      - :doc:`t2_t4_top_route`
+   * - T5
+     - pyrenees_tcon
+     - aa37186 (RTL 6f742b0)
+     - sign-off
+     - +1.873
+     - 0
+     - +0.085
+     - —
+     - 0
+     - —
+     - :doc:`t5_t6_outline`
+   * - T6
+     - pyrenees_tcon
+     - outline trial
+     - floorplan (stopped)
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - :doc:`t5_t6_outline`

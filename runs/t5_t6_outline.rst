@@ -19,3 +19,21 @@ above them happen to meet a strap; at the other heights they do not, and the gri
 channel. Moving the die by a whole strap pitch (1,740 um) keeps the straps in phase but not the rows. The fix is to
 place the partitions on the row and strap grid counted from the south edge and derive the north margin from it;
 until then the layout stays at 1,660 um and the die-area goal is open.
+
+Sign-off of T5 (``signoff run signoff/pyrenees_tcon.toml --only function,logic,timing,layout,lvs,project
+--record``), excerpt::
+
+  PASS  slack        42 of 42 items, setup +1.873 ns, hold +0.085 ns
+  PASS  gatesim      20 of 20 items
+  PASS  coverage     lines 98.5 %, branches 95.0 %
+  PASS  power, ir    6.12 mW; drop 0.020 % (limit 2 %)
+  OPEN  mutants      23 of 30 (76.7 %, bar 85 %), 18 of 20 in control logic (90 %)
+  ERROR lvs          inside/column_partition: nothing shows that this macro is clean
+  FAIL  levels       column_partition: no run of its own has judged this GDS
+
+The last two read the partition's own full run, which was being repeated at the time; DRC was left out of this
+run. The kit's deck on T4's GDS, run apart, reported four Metal4 minimum-area markers (M4.d) at the same place in
+each partition, 640 um from its west edge and 3.3 um above its south edge, where the top's wire meets the
+partition's pin; two parts of the deck's extra rules had not finished after two hours. The project's own checks on
+P11 and T5 all pass (make checks, 13 checks): flat timing setup +1.618 ns and hold +0.044 ns in both modes at both
+corners, 11 scan chains shift 0011, no control output unknown after five resets, VDDA and VSSA 0.084 % together.

@@ -21,25 +21,25 @@ Each figure names the run that made it (see `runs/runs.rst`) and the commit of t
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV | slack >= 0 at 10 ns | partition +1.619 ns, top +2.75 ns | P11 2242f32, T4 6490261 |
-| hold, slow and fast corners | slack >= 0 | partition +0.044 ns, top +0.057 ns | P11, T4 |
+| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV | slack >= 0 at 10 ns | partition +1.619 ns, top +1.873 ns | P11 2242f32, T5 aa37186 |
+| hold, slow and fast corners | slack >= 0 | partition +0.044 ns, top +0.085 ns | P11, T5 |
 | row writes per 1,736-cycle line time (120 Hz host) | at least 4 | 4.00 | P11 (workload run) |
 | slot command to first column beat | at most 6 cycles | 5 in every partition, every kind | P11 (workload run) |
 | receiver capture at both corners | view's 0.6 to 2.0 ns | hold +0.31 ns slow, +0.40 ns fast | T4 |
-| partition static IR drop | 1% | 0.031% (VSS) | P11 |
-| VDDA and VSSA drop, current density | 2%, technology LEF | 0.084% both nets together, 0.6 of 15 mA/um | T4 (own check) |
-| receiver keep-out, no signal over it | nothing inside | none | T4 (own check) |
-| TopMetal2 lines over 5 um wide | 5 um apart beside 50 um | nearest pair 10.41 um | T4 (own check) |
+| static IR drop, partition and top | 1% and 2% | 0.031% and 0.020% | P11, T5 |
+| VDDA and VSSA drop, current density | 2%, technology LEF | 0.084% both nets together, 0.6 of 15 mA/um | T5 (own check) |
+| receiver keep-out, no signal over it | nothing inside | none | T5 (own check) |
+| TopMetal2 lines over 5 um wide | 5 um apart beside 50 um | nearest pair 10.41 um | T5 (own check) |
 | channels between partitions | under 30 um | 20 um | T4 |
-| DRC, LVS | clean | partition clean; top LVS clean, top DRC not finished | P11, T4 |
+| DRC, LVS | clean | partition clean; top LVS clean (T4), top DRC 4 Metal4 minimum-area markers at the partition pins, two deck parts unfinished (T4) | P11, T4 |
 | cells (estimate) | about 69,000 | 40,602 at first synthesis | S1 |
-| synthesized cells, partition and top | 28,000 and 26,000 at most | 8,875 and 5,165 | P11, T4 |
-| utilization, all levels over the top's core | 54% at RTL freeze | 57.1% | T4 (own check) |
-| flat timing across both levels, both modes, slow and fast | slack >= 0 | setup +1.618 ns, hold +0.044 ns | P11 and T4 (own check, 49f9f73) |
-| scan shift, 0011 through every chain | all chains | 11 chains at the top (8 of 2,246 cells, 624, 391, 207) | P11 and T4 (own check) |
+| synthesized cells, partition and top | 28,000 and 26,000 at most | 8,875 and 5,188 | P11, T5 |
+| utilization, all levels over the top's core | 54% at RTL freeze | 57.1% (outline of 1,741 um not yet applied) | T5 (own check) |
+| flat timing across both levels, both modes, slow and fast | slack >= 0 | setup +1.618 ns, hold +0.044 ns | P11 and T5 (own check) |
+| scan shift, 0011 through every chain | all chains | 11 chains at the top (8 of 2,246 cells, 624, 391, 207) | P11 and T5 (own check) |
 | control outputs known after each reset (four states) | none unknown | none in 14,762 cycles, five resets | own check, 884200a |
-| line and branch coverage | 90% | partition 93.4%, 91.8% | P11 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 80%, 60%; top not judged | P11 |
+| line and branch coverage | 90% | partition 93.4%, 91.8%; top 98.5%, 95.0% | P11, T5 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 96.7%, 95% (with its own bench); top 76.7%, 90% | 9a7081d, T5 |
 
 ## Using the repository
 
