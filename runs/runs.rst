@@ -141,3 +141,14 @@ give yet. Placement figures use estimated parasitics and ideal clocks.
      - —
      - —
      - :doc:`t5_t6_outline`
+   * - P12
+     - column_partition
+     - 9a7081d (layout of P11)
+     - SIGNOFF PASS
+     - +1.619
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 1,426,186
+     - :doc:`p12_partition_signoff`

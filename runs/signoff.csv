@@ -1,7 +1,19 @@
 name,figure,value
+column_partition,bench_row_writes_per_line,4
+column_partition,bench_slot_to_beat_cycles,5
+column_partition,cell_area_um2,370403
+column_partition,core_area_um2,1.96445e+06
+column_partition,die_area_um2,1.9908e+06
+column_partition,excepted_endpoints,6
+column_partition,exceptions,6
 column_partition,hold_slack_ns,0.044268
+column_partition,max_delays_ns,5
 column_partition,period_ns,10
+column_partition,power_mw,2.92251
 column_partition,setup_slack_ns,1.61873
+column_partition,synth_cells,8871
+column_partition,timed_endpoints,27883
+column_partition,wire_length_um,1.2437e+06
 pyrenees_tcon,bench_row_writes_per_line,4
 pyrenees_tcon,bench_slot_to_beat_cycles,5
 pyrenees_tcon,cell_area_um2,140471

@@ -8,7 +8,8 @@ with sixteen frame-buffer SRAMs. The block is built in IHP SG13G2 at 100 MHz.
 
 ![Routed top level: four column partitions along the north edge, the receiver macro at the southwest corner](doc/images/pyrenees_tcon.png)
 
-The design is **not signed off**. The open items stand in `signoff/pending` with their figures.
+The design is **not signed off**. The column partition is signed off (SIGNOFF PASS, run P12); the top is open,
+with its open items in `signoff/pending` with their figures.
 
 The RTL is frozen at commit 6f742b0. A later RTL change names, in its commit, the report, review finding or
 failing test that calls for it. The die outline set at the freeze is 6,400 x 1,741 um (11,142,400 um2, 54%
@@ -38,8 +39,8 @@ Each figure names the run that made it (see `runs/runs.rst`) and the commit of t
 | flat timing across both levels, both modes, slow and fast | slack >= 0 | setup +1.618 ns, hold +0.044 ns | P11 and T5 (own check) |
 | scan shift, 0011 through every chain | all chains | 11 chains at the top (8 of 2,246 cells, 624, 391, 207) | P11 and T5 (own check) |
 | control outputs known after each reset (four states) | none unknown | none in 14,762 cycles, five resets | own check, 884200a |
-| line and branch coverage | 90% | partition 93.4%, 91.8%; top 98.5%, 95.0% | P11, T5 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 96.7%, 95% (with its own bench); top 76.7%, 90% | 9a7081d, T5 |
+| line and branch coverage | 90% | partition 100%, 100%; top 98.5%, 95.0% | P12, T5 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 96.7%, 95% (with its own bench); top 76.7%, 90% | P12, T5 |
 
 ## Using the repository
 
