@@ -1109,6 +1109,23 @@ module pyrenees_tcon_tb;
     close_frames(pitch, next_ns);
     check_status();
 
+    // a single header error at each of the 24 data and 6 ecc bits is corrected
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    packets = {short_packet(DT_VSYNC_START)};
+    send_at(next_ns, 1200, packets);
+    packets = {short_packet(DT_HSYNC_START)};
+    send_at(next_ns, 1200, packets);
+    for (int b = 0; b < 30; b++) begin
+      packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 6, b)};
+      packets[1].header_flip = 32'd1 << b;
+      send_at(next_ns, 1200, packets);
+      check_status();
+    end
+    close_frames(1200, next_ns);
+    check_status();
+
     // another channel and pixel type; a vsync start and an hsync start in one burst
     reg_write(ADDR_DSI_CONFIG, 32'h0000_2E02);
     reg_check(ADDR_DSI_CONFIG, 32'h0000_2E02, 32'h3F03);
