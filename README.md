@@ -40,7 +40,7 @@ Each figure names the run that made it (see `runs/runs.rst`) and the commit of t
 | scan shift, 0011 through every chain | all chains | 11 chains at the top (8 of 2,246 cells, 624, 391, 207) | P11 and T5 (own check) |
 | control outputs known after each reset (four states) | none unknown | none in 14,762 cycles, five resets | own check, 884200a |
 | line and branch coverage | 90% | partition 100%, 100%; top 98.5%, 95.0% | P12, T5 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 96.7%, 95% (with its own bench); top 76.7%, 90% | P12, T5 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 96.7%, 95% (with its own bench); top 80%, 90% | P12, 703ef61 |
 
 ## Using the repository
 
