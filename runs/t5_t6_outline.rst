@@ -31,8 +31,9 @@ Sign-off of T5 (``signoff run signoff/pyrenees_tcon.toml --only function,logic,t
   ERROR lvs          inside/column_partition: nothing shows that this macro is clean
   FAIL  levels       column_partition: no run of its own has judged this GDS
 
-The last two read the partition's own full run, which was being repeated at the time; DRC was left out of this
-run. The kit's deck on T4's GDS, run apart, reported four Metal4 minimum-area markers (M4.d) at the same place in
+The last two read the partition's own full run, which was being repeated at the time. Once the partition had
+passed (run P12), ``--only lvs,levels`` on T5 gave ``PASS lvs 11 of 11`` and ``PASS levels 1 of 1``. DRC was left
+out of these runs. The kit's deck on T4's GDS, run apart, reported four Metal4 minimum-area markers (M4.d) at the same place in
 each partition, 640 um from its west edge and 3.3 um above its south edge, where the top's wire meets the
 partition's pin; two parts of the deck's extra rules had not finished after two hours. The project's own checks on
 P11 and T5 all pass (make checks, 13 checks): flat timing setup +1.618 ns and hold +0.044 ns in both modes at both

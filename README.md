@@ -32,7 +32,7 @@ Each figure names the run that made it (see `runs/runs.rst`) and the commit of t
 | receiver keep-out, no signal over it | nothing inside | none | T5 (own check) |
 | TopMetal2 lines over 5 um wide | 5 um apart beside 50 um | nearest pair 10.41 um | T5 (own check) |
 | channels between partitions | under 30 um | 20 um | T4 |
-| DRC, LVS | clean | partition clean; top LVS clean (T4), top DRC 4 Metal4 minimum-area markers at the partition pins, two deck parts unfinished (T4) | P11, T4 |
+| DRC, LVS | clean | partition clean; top LVS clean with the partition signed off beneath it; top DRC: 4 Metal4 minimum-area markers at the partition pins, two deck parts unfinished | P12, T5 (LVS), T4 (DRC) |
 | cells (estimate) | about 69,000 | 40,602 at first synthesis | S1 |
 | synthesized cells, partition and top | 28,000 and 26,000 at most | 8,875 and 5,188 | P11, T5 |
 | utilization, all levels over the top's core | 54% at RTL freeze | 57.1% (outline of 1,741 um not yet applied) | T5 (own check) |
