@@ -57,7 +57,13 @@ if {[llength $partitions]} {
     if {$margin < 5.0} {
         error "floorplan: $count partitions of $partition_width um leave $margin um at the sides"
     }
+    # The south edge sits 0.66 um above a row boundary, as at the first estimate of the die: the row beneath is cut
+    # and the nearest kept row ends 4.44 um below the partition. Closer, its rails find no via up to the grid
+    # (PDN-0179), whatever the phase of the TopMetal2 straps.
+    set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
     set partition_y [expr {$die_height - $margin - $partition_height}]
+    set partition_y [expr {floor(($partition_y - 4.44) / $row_height) * $row_height + 4.44}]
+    set partition_y [expr {round($partition_y * 1000.0) / 1000.0}]
     set x $margin
     foreach inst $partitions {
         place_fixed $inst $x $partition_y R0
