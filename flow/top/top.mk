@@ -125,13 +125,19 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash
 	$(call top_timing,6_final,TIMING_TREE=1 TIMING_SPEF=$(TOP_RESULTS)/6_final.spef)
 	@touch $@
 
-# layout merged with the partition's and the lookup memories' GDS
+# layout merged with the lookup memories' GDS, then with the partition's GDS by a script of its own
 # The receiver is a black box with no layout, so its cell may stay empty, like the memories' placeholder cells.
+# The stock merge would add the partition's copies of the standard cells and vias to the top's, and the two
+# memory sizes' shared leaf cells to each other (see flow/scripts/merge_block_gds.py).
 PART_GDS := $(PART_RESULTS)/6_final.gds
 EMPTY_CELLS := dphy_rx|RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.done $(PART_GDS)
-	$(TOP_ORFS) ADDITIONAL_GDS="$(SRAM_DIR)/gds/$(LOOKUP_SRAM).gds $(ROOT)/$(PART_GDS)" GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' \
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.done $(PART_GDS) $(SCRIPTS)/merge_block_gds.py
+	$(TOP_ORFS) ADDITIONAL_GDS="$(SRAM_DIR)/gds/$(LOOKUP_SRAM).gds" GDS_ALLOW_EMPTY='column_partition|$(EMPTY_CELLS)' \
 	  do-gds > $(TOP_LOGS)/6_gds.log 2>&1
+	klayout -b -r $(SCRIPTS)/merge_block_gds.py -rd top_gds=$@ -rd block_gds=$(PART_GDS) -rd block=column_partition \
+	  -rd output=$(TOP_RESULTS)/6_final_merged.gds >> $(TOP_LOGS)/6_gds.log 2>&1
+	mv $(TOP_RESULTS)/6_final_merged.gds $@
+	@grep merge_block_gds $(TOP_LOGS)/6_gds.log
 
 # timing of a saved stage at both corners
 define top_timing
