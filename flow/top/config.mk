@@ -69,4 +69,6 @@ export HOLD_SLACK_MARGIN = 0.1
 # routing
 export FASTROUTE_TCL = $(ROOT)/flow/top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(ROOT)/flow/top/partition_antennas.tcl
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Wide filler first: sg13g2_fill_8 draws a fifth as many shapes per um as sg13g2_fill_1, and the mostly empty strip's
+# filler is most of what the decks read.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
