@@ -72,3 +72,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(ROOT)/flow/top/partition_antennas.tcl
 # Wide filler first: sg13g2_fill_8 draws a fifth as many shapes per um as sg13g2_fill_1, and the mostly empty strip's
 # filler is most of what the decks read.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# rows where no cell stands are cut first, so that filler stays near the cells
+export PRE_FILLCELL_TCL = $(ROOT)/flow/top/trim_rows.tcl

@@ -105,7 +105,8 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash
 
 # global and detailed routing, antenna diodes at the partitions' pins, filler
 $(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/cts.done FORCE
-	$(call stamp,$(TOP_RESULTS)/4_cts.def $(TOP_CONFIG) $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/partition_antennas.tcl)
+	$(call stamp,$(TOP_RESULTS)/4_cts.def $(TOP_CONFIG) $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/partition_antennas.tcl \
+	  $(TOP_FLOW)/trim_rows.tcl)
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
 	$(TOP_ORFS) do-5_1_grt
