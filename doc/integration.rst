@@ -2,8 +2,8 @@ Integration notes
 =================
 
 Pyrenees-TCON is delivered as one hard block, ``pyrenees_tcon``, 6,400 um wide
-and 1,660 um tall in its first floorplan. The height is fixed at RTL freeze,
-and the first placements put it at about 1,712 um. It
+and 1,741 um tall (11,142,400 um2), the outline set at RTL freeze from 54%
+utilization. It
 contains four placed copies of the hardened ``column_partition``, the PHY
 macro ``dphy_rx`` and the lookup SRAMs. It is built in the IHP SG13G2 PDK for a
 100 MHz core clock. The ports and registers are specified in the interface

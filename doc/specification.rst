@@ -815,12 +815,13 @@ cells without fill): 1,426,187 um2 in each partition with its four banks,
 145,800 um2 of the top's cells, and 165,454 um2 of the lookup SRAMs and the
 PHY, 6,016,002 um2 in all. This gives ``H`` = 1,740.7 um, so the die outline is
 6,400 x 1,741 um, 11,142,400 um2, which stands as a goal on the die area in the
-top's sign-off configuration. The layout is still 1,660 um tall (57.1%
-utilization). At other heights the top's power grid leaves the rows between
-the strip and the partitions without a strap (PDN-0179), because the
-partitions are placed from the north edge while the rows and the TopMetal2
-straps start at the south edge. The partitions must first be placed on the row
-and strap grid (run T6).
+top's sign-off configuration, and the layout has it (run T7 and later). The
+partitions' south edge is placed 0.66 um above a row boundary, as it was at
+1,660 um: the row beneath is then cut, and the nearest kept row ends 4.44 um
+below the partition. Placed 10 um below the north edge instead (y 471), the
+row beneath kept its rails 2.28 um from the partition, where the grid
+generator finds no via for them and stops (PDN-0179, run T6); the phase of the
+TopMetal2 straps made no difference.
 
 .. list-table:: Regions (x and y in um, origin at the southwest corner)
    :header-rows: 1
@@ -830,12 +831,12 @@ and strap grid (run T6).
      - Place
      - Contents
    * - partitions
-     - four of 1,580 x 1,260, x from 10.08 at a pitch of about 1,600, y 390
-       to 1,650
+     - four of 1,580 x 1,260, x from 10.08 at a pitch of about 1,600, y
+       469.38 to 1,729.38
      - ``u_partition0`` to ``u_partition3``, R0, 20 um plain channels, 10 um
-       side and north margins
+       side margins, 11.62 um north margin
    * - top strip
-     - full width, y 10 to 390
+     - full width, y 10 to 469.38
      - top logic
    * - PHY
      - x 60 to 480, y 40 to 300, halo to x 35 to 505, y 15 to 325
@@ -863,9 +864,13 @@ The partition x origins are 10.08, 1,609.92, 3,210.24 and 4,810.08, the ideal
 10, 1,610, 3,210 and 4,810 snapped to the 0.48 um site. The channels between
 partitions are 19.84 to 20.32 um, under the 30 um allowed, and hold no cells,
 nor do the side margins and the 20 um of strip below each. The top's core area
-is inset 10 um from the die edge, and the partitions keep the same 10 um from
-the north edge, so the strip spans y 10 to 390. Placement rows are cut at every
-hard keep-out, so that no rail is left without a strap.
+is inset 10 um from the die edge at the south, east and west, and runs to the
+north edge, so that two rows above the partitions hold the column ports'
+buffers; the strip spans y 10 to 469.38. Placement rows are cut at every hard
+keep-out, so that no rail is left without a strap. After routing, rows are
+also cut where no cell stands, in tiles of 19.2 x 15.12 um on one grid, before
+filler goes in: the strip is mostly empty, and its filler was most of what the
+design rule decks read.
 
 No signal crosses the PHY. The macro is obstructed on every routing layer
 except at its pin bands, its 25 um halo holds no cells, and the corridor holds

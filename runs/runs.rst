@@ -152,3 +152,25 @@ give yet. Placement figures use estimated parasitics and ideal clocks.
      - 0
      - 1,426,186
      - :doc:`p12_partition_signoff`
+   * - T7
+     - pyrenees_tcon
+     - deb23ee (RTL 6f742b0)
+     - sign-off, no DRC
+     - +1.996
+     - 0
+     - +0.078
+     - —
+     - 0
+     - 148,986
+     - :doc:`t7_t8_outline_drc`
+   * - T8
+     - pyrenees_tcon
+     - 3304746 (RTL 6f742b0)
+     - sign-off
+     - +1.996
+     - 0
+     - +0.078
+     - —
+     - 0
+     - 148,986
+     - :doc:`t7_t8_outline_drc`

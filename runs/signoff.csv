@@ -16,16 +16,16 @@ column_partition,timed_endpoints,27883
 column_partition,wire_length_um,1.2437e+06
 pyrenees_tcon,bench_row_writes_per_line,4
 pyrenees_tcon,bench_slot_to_beat_cycles,5
-pyrenees_tcon,cell_area_um2,140471
-pyrenees_tcon,core_area_um2,1.05142e+07
-pyrenees_tcon,die_area_um2,1.0624e+07
+pyrenees_tcon,cell_area_um2,148986
+pyrenees_tcon,core_area_um2,1.09242e+07
+pyrenees_tcon,die_area_um2,1.11424e+07
 pyrenees_tcon,excepted_endpoints,496
 pyrenees_tcon,exceptions,26
-pyrenees_tcon,hold_slack_ns,0.084658
+pyrenees_tcon,hold_slack_ns,0.077605
 pyrenees_tcon,max_delays_ns,50
 pyrenees_tcon,period_ns,10
-pyrenees_tcon,power_mw,6.12231
-pyrenees_tcon,setup_slack_ns,1.8728
+pyrenees_tcon,power_mw,17.8747
+pyrenees_tcon,setup_slack_ns,1.9957
 pyrenees_tcon,synth_cells,5188
 pyrenees_tcon,timed_endpoints,7441
-pyrenees_tcon,wire_length_um,903179
+pyrenees_tcon,wire_length_um,900027
