@@ -76,3 +76,11 @@ corners, worst setup +1.618 ns (func slow clk_core) and worst hold +0.044 ns (fu
 at the top shift 0011 (8 of 2,246 cells through the partitions, 624, 391 and 207 in the top); no control output
 unknown in 14,762 core cycles through five resets; every level 54.5% of the top's core against the 54% of the
 freeze (fill not counted); top clock skew 0.079 ns on clk_core at the slow corner, without derates.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff THREADS=8`` on a fresh clone of f1712ca with an empty HOME (32 minutes): both levels rebuilt from
+synthesis to GDS, then ``column_partition``: SIGNOFF PASS (30 passed, its record within 2%); ``pyrenees_tcon``:
+SIGNOFF OPEN (31 passed, its record among them; open: mutants), with the same setup (+1.996 ns) and hold
+(+0.078 ns) as T8; ``checks: PASS 13 checks``.
