@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 26000
+cells = 11000
 
 [limits]
 ir_drop_pct = 2.0
