@@ -7,7 +7,7 @@ package pyrenees_pkg;
   localparam int PARTITION_COLUMNS = 160;
 
   // analog row entries in each partition
-  localparam int ANALOG_ROWS = 3;
+  localparam int ANALOG_ROWS = 2;
 
   // frame buffer words
   localparam int WORDS_PER_ROW = 8;
