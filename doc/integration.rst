@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Pyrenees-TCON is delivered as one hard block, ``pyrenees_tcon``, 6,400 um wide
-and 1,741 um tall (11,142,400 um2), the outline set at RTL freeze from 54%
+and 1,642 um tall (10,508,800 um2), the outline set at RTL freeze from 54%
 utilization. It
 contains four placed copies of the hardened ``column_partition``, the PHY
 macro ``dphy_rx`` and the lookup SRAMs. It is built in the IHP SG13G2 PDK for a

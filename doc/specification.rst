@@ -31,29 +31,32 @@ top, selects the 160 columns of each copy from the broadcast pixel stream.
    * - Level
      - Module
      - Contents
-     - Cells, planned and first synthesis
+     - Cells, estimate and synthesized
    * - top
      - ``pyrenees_tcon``
      - PHY macro ``u_dphy``, PPI capture, DSI packet layer, pixel FIFO, gray
        lookup with two SRAMs, row scheduler, APB registers, broadcast and
        row-port registers
-     - 13,000 and 5,150
+     - 13,000 and 5,180
    * - partition
      - ``column_partition`` (``u_partition0`` to ``u_partition3``, west to
        east)
      - pixel capture, PWM plane packer with staging registers, four
        frame-buffer banks and their controller, analog row entries, beat
        sequencer with the column-bus output register
-     - 14,000 and 8,863 each
+     - 14,000 and 6,672 each
 
 The sizing parameter is ``ANALOG_ROWS``, the number of analog row entries in
-each partition. It is 2 or 3, whichever brings four partitions and the top
-nearest 69,000 cells at the first synthesis. Both levels were synthesized at
-the slow corner with the technology LEF and every register kept. A partition's
-count includes its four SRAMs. The top's count is its standard cells alone
-(2,736 of its own logic and 2,414 of the DSI receiver), and the totals leave
-out the two lookup SRAMs. Three entries give 40,602, which is nearer 69,000
-than the 31,846 of two, so ``ANALOG_ROWS`` is 3.
+each partition, and it is 2. A row holds its entry from its pixel line start
+to its analog slot in the next line time, so no accepted host timing fills
+more than two entries (section Host timing accepted), and a third would never
+hold data (design review document, finding L4). With one entry the panel runs
+at 90 Hz.
+
+The first synthesis (run S1) counted each value at the slow corner with the
+technology LEF and every register kept. A partition's count includes its four
+SRAMs. The top's count is its standard cells alone (2,736 of its own logic and
+2,414 of the DSI receiver), and the totals leave out the two lookup SRAMs.
 
 .. list-table:: First synthesis
    :header-rows: 1
@@ -76,11 +79,33 @@ than the 31,846 of two, so ``ANALOG_ROWS`` is 3.
      - 4,492
      - 40,602
 
-An entry costs about 2,190 cells, not the 3,900 that the requirements give,
-and both levels are well below the plan. The design review document gives the
-reasons (finding L1). Nothing is added to reach the planned size, and the host
-timing accepted is the same for 2 and 3 entries (section Host timing
-accepted).
+The requirements estimate 14,000 cells for each partition and 13,000 for the
+top, about 69,000 in all. The design has about 32,000, for two reasons. An
+entry is a clock-gated shift register of 1,120 flops with its beat select,
+about 2,150 cells where the estimate allows 3,900. The top's own logic is
+small, about 5,150 cells with the DSI receiver. Nothing is added to reach the
+estimate.
+
+.. list-table:: Estimate and measured size
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - Level
+     - Estimate
+     - First synthesis (run S1)
+     - Synthesis at the second freeze
+   * - ``column_partition``, each
+     - 14,000
+     - 6,674
+     - 6,672 (run P13)
+   * - ``pyrenees_tcon``, own cells
+     - 13,000
+     - 5,150
+     - 5,180 (run T9)
+   * - total
+     - about 69,000
+     - 31,846
+     - 31,868
 
 .. list-table:: Memories
    :header-rows: 1
@@ -810,18 +835,23 @@ before clock trees and hold repair). The partitions keep their outline, so a
 change in ``H`` changes only the top strip, which must stay at least 360 um
 tall to hold the PHY, its halo and the capture registers north of it.
 
-At RTL freeze the routed levels give the figures (runs P11 and T4, standard
-cells without fill): 1,426,187 um2 in each partition with its four banks,
-145,800 um2 of the top's cells, and 165,454 um2 of the lookup SRAMs and the
-PHY, 6,016,002 um2 in all. This gives ``H`` = 1,740.7 um, so the die outline is
-6,400 x 1,741 um, 11,142,400 um2, which stands as a goal on the die area in the
-top's sign-off configuration, and the layout has it (run T7 and later). The
-partitions' south edge is placed 0.66 um above a row boundary, as it was at
-1,660 um: the row beneath is then cut, and the nearest kept row ends 4.44 um
-below the partition. Placed 10 um below the north edge instead (y 471), the
-row beneath kept its rails 2.28 um from the partition, where the grid
-generator finds no via for them and stops (PDN-0179, run T6); the phase of the
-TopMetal2 straps made no difference.
+At the first RTL freeze (three analog entries) the routed levels gave
+6,016,002 um2 (runs P11 and T4), and the outline was 6,400 x 1,741 um (runs T7
+and T8). The second freeze, at two entries, sets the outline again from the
+routed levels (runs P13 and T9, standard cells without fill): 1,340,069 um2 in
+each partition with its four banks (284,284 um2 of cells), 148,986 um2 of the
+top's cells, and 165,454 um2 of the lookup SRAMs and the PHY, 5,674,716 um2 in
+all. This gives ``H`` = 1,642.0 um, so the die outline is 6,400 x 1,642 um,
+10,508,800 um2, which stands as a goal on the die area in the top's sign-off
+configuration. The top strip is then 361 um tall, which still holds the PHY,
+its halo and the capture registers north of it.
+
+The partitions' south edge is placed 0.66 um above a row boundary: the row
+beneath is then cut, and the nearest kept row ends 4.44 um below the
+partition. Placed 10 um below the north edge instead, the row beneath kept its
+rails 2.28 um from the partition, where the grid generator finds no via for
+them and stops (PDN-0179, run T6). The phase of the TopMetal2 straps made no
+difference.
 
 .. list-table:: Regions (x and y in um, origin at the southwest corner)
    :header-rows: 1
@@ -832,11 +862,11 @@ TopMetal2 straps made no difference.
      - Contents
    * - partitions
      - four of 1,580 x 1,260, x from 10.08 at a pitch of about 1,600, y
-       469.38 to 1,729.38
+       371.1 to 1,631.1
      - ``u_partition0`` to ``u_partition3``, R0, 20 um plain channels, 10 um
-       side margins, 11.62 um north margin
+       side margins, 10.9 um north margin
    * - top strip
-     - full width, y 10 to 469.38
+     - full width, y 10 to 371.1
      - top logic
    * - PHY
      - x 60 to 480, y 40 to 300, halo to x 35 to 505, y 15 to 325
@@ -866,7 +896,7 @@ partitions are 19.84 to 20.32 um, under the 30 um allowed, and hold no cells,
 nor do the side margins and the 20 um of strip below each. The top's core area
 is inset 10 um from the die edge at the south, east and west, and runs to the
 north edge, so that two rows above the partitions hold the column ports'
-buffers; the strip spans y 10 to 469.38. Placement rows are cut at every hard
+buffers; the strip spans y 10 to 371.1. Placement rows are cut at every hard
 keep-out, so that no rail is left without a strap. After routing, rows are
 also cut where no cell stands, in tiles of 19.2 x 15.12 um on one grid, before
 filler goes in: the strip is mostly empty, and its filler was most of what the

@@ -33,9 +33,9 @@ export LOAD_ADDITIONAL_FILES = 0
 export CORNERS = slow fast
 
 # floorplan
-export DIE_AREA = 0 0 6400 1741
+export DIE_AREA = 0 0 6400 1642
 # The core runs up to the north edge, so that two rows above the partitions hold the column ports' buffers.
-export CORE_AREA = 10 10 6390 1741
+export CORE_AREA = 10 10 6390 1642
 export MAKE_TRACKS = $(ROOT)/flow/scripts/tracks.tcl
 export MACRO_PLACE_HALO = 0 0
 export MACRO_PLACEMENT_TCL = $(ROOT)/flow/top/floorplan.tcl
