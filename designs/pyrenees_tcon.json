@@ -92,7 +92,8 @@
       "+test=apb_reset",
       "+test=reset_sweep",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=link_errors"
+      "+test=link_errors",
+      "+test=tall_frame"
     ],
     "timescale": "1ns/1ps"
   },

@@ -337,11 +337,15 @@ Later findings
        logic (about 2,150 cells in each partition) is never occupied, and no
        run of the top-level bench reaches its mutants.
      - serious
-     - Open. ``ANALOG_ROWS`` stays 3 as the plan's rule gives it. Two entries
-       are the smallest number that a burst-mode host needs, and the choice
-       between the rule and the host timing is taken back to the plan.
-     - mutants of ``u_analog_entries`` in run P11; the partition's own bench
-       (``+test=entries``) fills three entries by withholding slots
+     - Fixed. ``ANALOG_ROWS`` is 2, the planned value and the smallest that a
+       burst-mode host needs. The count rule is withdrawn, the RTL freeze is
+       declared again at this change, and the outline is derived again from
+       54% utilization (6,400 x 1,642 um).
+     - the partition's own bench (``+test=entries`` fills both entries, and
+       a third row overruns and misses), the row writes per line time of
+       ``+test=workload`` and the model's count of full entries, which every
+       run holds to two, and the layouts on the new outline (the runs after
+       P13 and T9)
 
 The recomputed budgets hold apart from L3. At the first placement (run P10)
 the partition fills 72% of its core with its banks, its 181 pins fit its

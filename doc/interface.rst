@@ -536,15 +536,20 @@ Every other address is unmapped.
    * - 14
      - ``entry_overrun``
      - W1C
-     - a partition had no free analog entry
+     - a partition pulsed ``entry_overrun`` (a pixel line found both analog
+       entries full)
    * - 15
      - ``slot_miss``
      - W1C
-     - a partition's analog slot found no entry
+     - a partition pulsed ``slot_miss`` (an analog slot found no entry for
+       its row)
 
 The sticky bits 8 to 15 are set by events in the core and cleared by writing 1
 with ``PSTRB[1]`` set. They reset with ``rst_apb_n`` only. Events closer
 together than the crossing (about 3 ``clk_apb`` cycles) may set a bit once.
+With two analog entries no input sequence at the ports sets ``entry_overrun``
+or ``slot_miss``, because at most two rows hold an entry at once
+(specification, section Analog row entries), so both bits read 0.
 
 Transfers
 ~~~~~~~~~

@@ -177,6 +177,43 @@ lookup use the shadow table. The copy after a swap reads the active table in
 cycles with no pixel lookup and writes the shadow table in cycles with no APB
 access.
 
+The wrapper ``sram_256x16`` drives each lookup SRAM's pins as below. The read
+enable is the inverse of the write enable, so a write never passes its data
+to ``A_DOUT`` (the macro's write-through), and ``A_DOUT`` keeps the word of the
+last read. The bit mask is all ones, ``A_DLY`` is 1 and the BIST pins are 0.
+
+.. list-table:: Lookup SRAM pins
+   :header-rows: 1
+   :widths: 22 13 13 13 39
+
+   * - Operation
+     - ``A_MEN``
+     - ``A_WEN``
+     - ``A_REN``
+     - ``A_DOUT`` after the clock edge
+   * - idle
+     - 0
+     - 0
+     - 1
+     - unchanged
+   * - read
+     - 1
+     - 0
+     - 1
+     - the entry at ``A_ADDR``
+   * - write
+     - 1
+     - 1
+     - 0
+     - unchanged
+
+The read data register takes ``A_DOUT`` in every cycle, but each of its users
+(the pixel lookup, the copy and the APB read) takes it exactly two edges after
+its own read of that SRAM, and no write of that SRAM comes between. A
+write-through would therefore change no port, and the testbench, which sees
+only the ports, cannot check ``A_REN``. The pin values rest on the wrapper's
+code.
+
 A swap is requested by writing 1 to ``CONTROL.swap``. The core keeps the table
 state as a two-bit Gray code (idle on table 0, pending from table 0, idle on
 table 1, pending from table 1). At the next VSYNC start after the request the
@@ -444,14 +481,48 @@ entry holds ``r``, ``slot_miss`` pulses for one cycle and the 9 beats carry
 zeros. Each entry is loaded through its own clock gate, enabled
 while its row's pixels arrive.
 
-The design has three entries. Row ``e`` holds one from its pixel line start
-in line time ``e`` until cycle 10 of line time ``e + 1``, and row ``e + 1``
-takes another at its own pixel line start, a few cycles after cycle 0 of line
-time ``e + 1``. Row ``e + 2`` then finds the first entry free again. At most
-two entries are full at once for any accepted host timing, so two would never
-overrun. The third entry, which the cell-count rule brings in, adds margin but
-no accepted host timing, because the scheduler never starts two pixel lines in
-one line time.
+The design has two entries (``ANALOG_ROWS`` = 2). Row ``e`` takes one at its
+pixel line start in line time ``e`` and holds it until its analog slot, issued
+at cycle 0 of line time ``e + 1``, has read it out at cycle 10. A host that
+sends the pixel packet directly behind the HSYNC start puts the pixel line
+start of row ``e + 1`` about 6 cycles into line time ``e + 1``, so row ``e + 1``
+takes the second entry while row ``e`` still holds the first.
+
+.. list-table:: Entry occupancy for a burst-mode host
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Cycle of line time ``e + 1``
+     - Entry of row ``e``
+     - Other entry
+   * - before 0
+     - row ``e``, filling and then full
+     - free
+   * - 0
+     - row ``e``, analog slot issued
+     - free
+   * - about 6
+     - row ``e``, being read out
+     - row ``e + 1``, taken at its pixel line start
+   * - 10 on
+     - free
+     - row ``e + 1`` until cycle 10 of line time ``e + 2``
+
+The pixel line of row ``e + 2`` reaches the partitions only after the 640
+pixels of row ``e + 1``, long after cycle 10, and takes the first entry
+again. A pixel line that arrives in a line time that already holds one begins
+a new line time, which issues the analog slot of the line before it. Lines
+above 479, and lines that arrive while the core waits for a VSYNC start, are
+not broadcast and take no entry. At most two entries are therefore full at
+once, for any input sequence at the top's ports, and ``entry_overrun`` and
+``slot_miss`` never pulse in the assembled design. A third entry would never
+hold data (design review document, finding L4).
+
+When a pixel line starts with both entries full, which only the partition's
+own pins can bring about, the partition pulses ``entry_overrun``, drops the
+row's codes, and answers the row's analog slot with ``slot_miss`` and 9 beats
+of zeros. At the top, either pulse in any partition sets the sticky bit of the
+same name in ``STATUS``.
 
 One entry and the frame rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -477,10 +548,9 @@ excluded by the requirements in any case.
 Host timing accepted
 --------------------
 
-The host timing below holds for the three entries built, and it would be the
-same with two. ``P`` is the line pitch in core cycles (the time between line
-start events), ``B`` the number of blanking lines, and ``N = 480 + B`` the
-frame length in line times.
+The host timing below is accepted with the two entries built. ``P`` is the
+line pitch in core cycles (the time between line start events), ``B`` the
+number of blanking lines, and ``N = 480 + B`` the frame length in line times.
 
 .. list-table::
    :header-rows: 1
@@ -529,8 +599,12 @@ both would fall in one line time and the old plane 2 could be read after the
 new row's words were written. ``PLANE_W2 <= N - 2`` puts the read one line time
 ahead.
 
-Outside these ranges the design keeps running and recovers at the next VSYNC
-start, but the picture is not specified.
+A frame with more than 480 pixel lines is handled as well. The lines from
+row 480 on are suppressed (section Line counter and frame length), take no
+entry and get no slot, plane slots that wrap to rows above 479 are skipped,
+and the frame's rows 0 to 479 and the next frame are emitted as usual. Outside
+these ranges the design keeps running and recovers at the next VSYNC start,
+but the picture is not specified.
 
 Throughput
 ~~~~~~~~~~
@@ -1166,3 +1240,135 @@ are transparent in shift. The reset synchronizers, including
 ``reset_sync_assert``, pass their port through when ``scan_mode`` is 1, so
 shifting never clears a chain. Shifting toggles the SRAM inputs, so the
 lookup tables and the frame buffer hold no valid data after a scan test.
+
+Verification
+------------
+
+The top-level testbench ``pyrenees_tcon_tb`` sees only the ports. A DSI host
+drives the lanes, an APB master the registers, and a monitor on each column
+bus collects the slots. The reference model (package ``tcon_model_pkg``) is
+written from this specification. It decodes each burst as the core will
+receive it and keeps the line counter, the frame length, the frame store and
+both lookup tables, so it predicts every slot of every line time with its row
+and its beats. It also counts the analog entries that the host timing needs,
+and a run fails if that count exceeds ``ANALOG_ROWS``. While a run is locked to
+the model, each line time is compared slot by slot, and after a reset every
+slot must carry a row that the model holds. Every ``row_strobe`` must come with
+the column latches and name a row below 480. Each run ends by comparing the
+sticky ``STATUS`` bits with the model and by reporting ``slot_to_beat_cycles``.
+
+.. list-table:: Runs of the top-level testbench
+   :header-rows: 1
+   :widths: 18 48 34
+
+   * - Run
+     - Stimulus
+     - Further checks
+   * - ``+test=workload``
+     - two frames of 480 rows and 16 blanking lines at a pitch of 1,680
+       cycles (section Throughput)
+     - ``row_writes_per_line``, the activity for power
+   * - ``+test=porch``
+     - a 262-row frame with windows of 257 and 259, 16-row frames at
+       pitches of 720 and 1,736, with ``LINE_TIMER`` one cycle short, and
+       with silent blanking lines
+     - ``FRAME_LINES``, the top bit of the bank address
+   * - ``+test=lookup``
+     - swap, partial update, second swap, a write while pending, an APB
+       reset during shadow writes, a core reset during the copy
+     - every shadow entry read back
+   * - ``+test=registers``
+     - every register, unmapped addresses, partial strobes, accesses during
+       each reset and in the first cycle after it
+     - ``PSLVERR`` and wait states
+   * - ``+test=core_reset``
+     - a core reset alone in mid-frame, all three resets together, and all
+       three in mode ``shift`` (``scan_mode`` = 1) with the clocks stopped
+     - tables and windows kept, every output at its reset value with no
+       clock edge
+   * - ``+test=phy_reset``
+     - PHY resets inside a pixel line and at rest
+     - ``truncated``
+   * - ``+test=apb_reset``
+     - an APB reset alone in mid-frame
+     - the core keeps its table
+   * - ``+test=reset_sweep``
+     - core and APB resets stepped one core cycle at a time across a
+       ``LINE_TIMER`` write, core and PHY resets across a VSYNC start
+     - line times after each reset
+   * - ``+test=random_start``
+     - all resets together from a random start state
+     - register reset values
+   * - ``+test=link_errors``
+     - header errors at every bit, checksum errors, pixel-type packets of
+       600 and 1,664 bytes, odd packet lengths, lane skew, other channels and types, a cut burst, two pixel
+       lines in one line time
+     - the error bits of ``STATUS``
+   * - ``+test=tall_frame``
+     - a frame of 520 pixel lines with blanking lines, from a host whose
+       clock is 400 ppm slow, so the FIFO leaves idle cycles inside lines
+     - no slot and no ``row_strobe`` above row 479, ``row_overflow``,
+       ``FRAME_LINES``, the next frame
+
+The partition's testbench ``column_partition_tb`` drives the partition's pins
+with what the top cannot send, and checks every beat, ``entry_overrun`` and
+``slot_miss`` against its own model.
+
+.. list-table:: Runs of the partition's testbench
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Stimulus
+   * - ``+test=entries``
+     - both entries filled, a third row that overruns and whose slot misses
+       with zero beats, entries freed and taken again 10 cycles after their
+       slot, analog slots right after the last kept pixel
+   * - ``+test=banks``
+     - plane reads in the cycles in which the incoming row's word groups
+       complete, so that writes wait in the staging registers
+   * - ``+test=reset``
+     - pixels and slots in the cycles around the reset release, a row number
+       that changes inside a line, a reset in mid-traffic, partitions 2 and 3
+
+The partition's sign-off takes the top-level testbench as its main bench,
+with ``u_partition0`` as the design, and the partition's testbench as an
+extra bench. The mutants below change no port of the assembled design, so no
+run of the top-level testbench can catch them.
+
+.. list-table:: Mutants of the top that no input sequence tells apart
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - ``pixel_fifo``, bit 3 of the decoded write pointer inverted
+     - Inverting the top bit adds 8 modulo 16. The read pointer is loaded
+       only from the decoded value (the flush after every reset and during a
+       PHY reset) and then counts by one, so both pointers carry the same
+       offset, their comparison is unchanged, and the memory index uses bits
+       2:0. No item is read before the first flush.
+   * - ``u_partition1``, bit 9 of the column count stuck at 0
+     - Partition 1 counts 864 to 1,023, then 0 to 160, where it holds. Bit 9
+       is set only from 864 to 1,023, which the mutant turns into 352 to 511.
+       Neither range passes any compare of the count (below 160, equal to 63,
+       127, 159 or 160), and both wrap to 0 at the same pixel. A line start
+       reloads 864, idle cycles hold both, and a count past 1,024 pixels
+       holds at 160. Only ``partition_index`` = 3 (544 turned into 32) tells
+       them apart, which the partition's testbench drives.
+   * - ``u_partition0``, reset bypass select stuck at 0
+     - The assertion clears the synchronizer at once in both, so the outputs
+       go to 0 with no clock edge either way. The two differ only in the two
+       ``clk_core`` edges after a release with ``scan_mode`` = 1, and then the
+       top's core logic, which shares the port and the bypass, has only just
+       left reset and sends no pixel and no slot for at least 7 cycles.
+   * - ``u_table0``, read enable high during writes
+     - The SRAM model then writes through to ``A_DOUT``, but no user of the
+       read data register takes it after a write (section Pixel path at the
+       top).
+   * - ``row_scheduler``, ``frame_valid`` not reset
+     - ``frame_valid`` matters only when a plane row difference is negative,
+       and the wrapped row is then the difference plus ``FRAME_LINES``. After
+       a core reset ``FRAME_LINES`` is 0 until the cycle that sets
+       ``frame_valid``, so the wrapped row stays negative and the slot is
+       skipped either way.

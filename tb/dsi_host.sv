@@ -9,7 +9,7 @@ module dsi_host (
 
   import tcon_model_pkg::*;
 
-  lane_timing timing;
+  lane_timing timing = new();
   bit clock_on;
   longint bursts_sent;
   logic [1:0] queued0[$];
@@ -17,7 +17,6 @@ module dsi_host (
   event drained;
 
   initial begin
-    timing = new();
     clock_on = 1'b1;
     bursts_sent = 0;
     d0_p = 1'b1;
@@ -32,7 +31,7 @@ module dsi_host (
     clk_p = 1'b0;
     clk_n = 1'b1;
     forever begin
-      #2.5;
+      #(timing.bit_ns);
       if (queued0.size() > 0 || queued1.size() > 0) begin
         {d0_p, d0_n} = queued0.size() > 0 ? queued0.pop_front() : 2'b11;
         {d1_p, d1_n} = queued1.size() > 0 ? queued1.pop_front() : 2'b11;

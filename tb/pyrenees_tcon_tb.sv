@@ -183,20 +183,28 @@ module pyrenees_tcon_tb;
     check.fail(text);
   endfunction
 
-  // clocks
+  // clocks, which stop low while clocks_stopped is set
+  bit clocks_stopped = 1'b0;
+
   initial begin
     core_period = 10.0;
     apb_period = 40.0;
     if ($value$plusargs("period_ns=%f", core_period)) begin
     end
     clk_core = 1'b0;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period / 2.0);
+      if (!clocks_stopped || clk_core) clk_core = ~clk_core;
+    end
   end
 
   initial begin
     clk_apb = 1'b0;
     #2.5;
-    forever #(apb_period / 2.0) clk_apb = ~clk_apb;
+    forever begin
+      #(apb_period / 2.0);
+      if (!clocks_stopped || clk_apb) clk_apb = ~clk_apb;
+    end
   end
 
   initial begin
@@ -217,6 +225,7 @@ module pyrenees_tcon_tb;
       end
       if (row_strobe === 1'b1) begin
         check.strobe_row[cycle] = int'(row_addr);
+        if (int'(row_addr) >= ROWS) fail($sformatf("row_strobe for row %0d", row_addr));
       end
       if (row_line === 1'b1) check.open_line();
     end
@@ -431,6 +440,9 @@ module pyrenees_tcon_tb;
     if (framing > 0) fail($sformatf("%0d framing errors on the column buses", framing));
     if (u_apb.hangs > 0) fail($sformatf("%0d apb transfers never ended", u_apb.hangs));
     if (model.outside_timing > 0) fail($sformatf("bench: %0d plane slots outside the accepted host timing", model.outside_timing));
+    if (model.entries_peak > ANALOG_ROWS)
+      fail($sformatf("the host timing of this run needs %0d analog entries, the partitions have %0d", model.entries_peak, ANALOG_ROWS));
+    $display("analog entries: at most %0d of %0d full", model.entries_peak, ANALOG_ROWS);
     begin
       longint writes;
       writes = 0;
@@ -787,8 +799,56 @@ module pyrenees_tcon_tb;
     close_frames(720, next_ns);
     check.status_expected[STATUS_TRUNCATED] = 1'b0;
     check_status();
+
+    // scan mode with the clocks stopped, in mid-frame: every reset port clears its domain at once
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    fork
+      send_frame(720, 2, 8, seed + 7, next_ns);
+      begin
+        wait_until(next_ns + 4.0 * 720.0 * core_period);
+        scan_resets();
+      end
+    join
+    #(3000.0);
+    reg_check(ADDR_STATUS, 32'h0, 32'hF);
+    set_widths(5, 11);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    send_frame(720, 2, 16, seed + 8, next_ns);
+    close_frames(720, next_ns);
+    check.status_expected[STATUS_TRUNCATED] = 1'b0;
+    check_status();
     check.report_latency();
     finish_run();
+  endtask
+
+  // the first beat of a slot is on the buses when the clocks stop and the resets are asserted
+  task automatic scan_resets();
+    close_locked();
+    for (int i = 0; i < 4000 && col_latch[0] !== 1'b1; i++) @(negedge clk_core);
+    if (col_latch[0] !== 1'b1 || row_strobe !== 1'b1) fail("scan mode resets: no slot on the column buses");
+    scan_mode = 1'b1;
+    clocks_stopped = 1'b1;
+    #(core_period);
+    fork
+      hold_resets(1'b1, 1'b1, 1'b1, 400.0);
+      begin
+        #1.0;
+        for (int p = 0; p < PARTITIONS; p++)
+          if ({col_valid[p], col_latch[p], col_kind[p], col_beat[p], col_data[p]} !== '0)
+            fail($sformatf("scan mode resets: column bus %0d not 0 with the clocks stopped", p));
+        if ({row_strobe, row_line, row_kind, row_addr} !== '0) fail("scan mode resets: row port not 0 with the clocks stopped");
+        if ({apb_pready, apb_pslverr, apb_prdata} !== '0) fail("scan mode resets: apb outputs not 0 with the clocks stopped");
+        #(450.0);
+        clocks_stopped = 1'b0;
+      end
+    join
+    repeat (20) @(negedge clk_core);
+    scan_mode = 1'b0;
+    check.set_mode(MODE_LOOSE);
   endtask
 
   // an apb reset alone in mid-frame: the core keeps its table and takes the reset widths at the next line time
@@ -1083,6 +1143,13 @@ module pyrenees_tcon_tb;
     for (int i = 0; i < 600; i++) filler.push_back(pattern_level(seed, 5, i));
     packets = {short_packet(DT_HSYNC_START), long_packet(check.reg_pixel_type, filler)};
     send_at(next_ns, pitch, packets);
+    check_status();
+
+    // so is one of 1,664 bytes, which differs from 640 only in bit 10 of the word count
+    filler.delete();
+    for (int i = 0; i < 1664; i++) filler.push_back(pattern_level(seed, 6, i));
+    packets = {short_packet(DT_HSYNC_START), long_packet(check.reg_pixel_type, filler)};
+    send_at(next_ns, 1720, packets);
 
     // a double header error drops the rest of the burst, so this line time goes on
     packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 10)};
@@ -1155,6 +1222,29 @@ module pyrenees_tcon_tb;
     finish_run();
   endtask
 
+  // A frame of 520 pixel lines between blanking lines: rows above 479 get no slot and no row strobe, and plane
+  // slots that wrap to them are skipped. The host's clock is 400 ppm slow, so the fifo runs empty now and then
+  // and leaves idle cycles inside the lines.
+  task automatic test_tall_frame();
+    real next_ns;
+    watchdog_ns = 9.0e6;
+    u_host.timing.bit_ns = 2.501;
+    start_up();
+    set_widths(5, 11);
+    load_lut(seed);
+    reg_write(ADDR_CONTROL, 32'd1);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    send_frame(720, 3, 520, seed + 1, next_ns);
+    send_frame(720, 3, 16, seed + 2, next_ns);
+    close_frames(720, next_ns);
+    reg_check(ADDR_FRAME_LINES, 32'(model.frame_lines), 32'h3FF);
+    check_status();
+    check.report_latency();
+    finish_run();
+  endtask
+
   // sustained 120 Hz host: 480 rows and 16 blanking lines at 1,680 cycles, two whole frames
   task automatic test_workload();
     real next_ns;
@@ -1205,6 +1295,7 @@ module pyrenees_tcon_tb;
       "reset_sweep": test_reset_sweep();
       "random_start": test_random_start();
       "link_errors": test_link_errors();
+      "tall_frame": test_tall_frame();
       default: begin
         fail($sformatf("no test named %s", test));
         finish_run();

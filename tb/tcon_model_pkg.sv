@@ -6,6 +6,9 @@ package tcon_model_pkg;
   localparam int PARTITIONS = 4;
   localparam int PARTITION_COLUMNS = 160;
 
+  // analog row entries in each partition
+  localparam int ANALOG_ROWS = 2;
+
   // column bus
   localparam int ANALOG_BEATS = 9;
   localparam int PLANE_BEATS = 2;
@@ -380,6 +383,12 @@ package tcon_model_pkg;
     logic [31:0] status;
     int outside_timing;
 
+    // a row whose analog slot was issued at the last line start still holds its entry when the next row
+    // arrives, since the slot frees it only 10 cycles into the line time
+    int entries_held;
+    int entries_freeing;
+    int entries_peak;
+
     function new(lookup_model lookup_table);
       lookup = lookup_table;
       foreach (rows[r]) begin
@@ -394,6 +403,7 @@ package tcon_model_pkg;
       locked = 1'b0;
       status = 32'd0;
       outside_timing = 0;
+      entries_peak = 0;
       core_reset();
     endfunction
 
@@ -405,6 +415,8 @@ package tcon_model_pkg;
       vsync_seen = 1'b0;
       pixel_in_line = 1'b0;
       waiting_vsync = 1'b1;
+      entries_held = 0;
+      entries_freeing = 0;
     endfunction
 
     function void forget_row(int row);
@@ -459,6 +471,8 @@ package tcon_model_pkg;
       end
       plane_slot(entry, KIND_PLANE1, plane_w1);
       plane_slot(entry, KIND_PLANE2, plane_w2);
+      entries_freeing = entries_held;
+      entries_held = 0;
       if (line_known && line < 1023) line++;
       pixel_in_line = 1'b0;
       if (locked) lines.push_back(entry);
@@ -507,6 +521,9 @@ package tcon_model_pkg;
       replaced[line] = rows[line];
       rows[line] = record;
       pixel_in_line = 1'b1;
+      if (entries_held + entries_freeing + 1 > entries_peak) entries_peak = entries_held + entries_freeing + 1;
+      entries_held++;
+      entries_freeing = 0;
     endfunction
 
     function void apply(core_event item);

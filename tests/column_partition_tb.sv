@@ -367,12 +367,13 @@ module column_partition_tb;
     end
   endtask
 
-  // three full entries, an overrun, misses, and lowest-index reuse
+  // both entries full, a third row that overruns, misses, and lowest-index reuse
   task automatic test_entries();
     longint start;
     longint finish;
     longint first;
     longint slot;
+    int overruns_before;
     logic [8:0] held[ANALOG_ROWS];
 
     partition_index = 2'd0;
@@ -380,34 +381,35 @@ module column_partition_tb;
     release_reset(first);
     wait_cycles(6);
 
-    // rows 10, 11, 12 fill entries 0, 1, 2; row 13 overruns
-    for (int r = 10; r <= 13; r++) begin
+    // Rows 10 and 11 fill both entries. Row 12 would need a third: entry_overrun pulses, its codes are dropped,
+    // and its analog slot misses with zero beats.
+    for (int r = 10; r <= 10 + ANALOG_ROWS; r++) begin
       start = cycle + 3;
       finish = send_line(start, 9'(r), 5, 1'b0);
       wait_cycles(int'(finish - cycle) + 3);
     end
-    send_slot(cycle + 1, KIND_ANALOG, 9'd13);
+    send_slot(cycle + 1, KIND_ANALOG, 9'(10 + ANALOG_ROWS));
     wait_cycles(12);
+    if (overruns_seen != 1 || misses_seen != 1)
+      fail($sformatf("a row beyond %0d full entries: %0d overruns and %0d misses, expected one each", ANALOG_ROWS, overruns_seen, misses_seen));
 
-    // free entries 1 and 2, then rows 14 and 15 take them and row 16 overruns
+    // free entry 1, then row 13 takes it and row 14 overruns
     send_slot(cycle + 1, KIND_ANALOG, 9'd11);
     wait_cycles(12);
-    send_slot(cycle + 1, KIND_ANALOG, 9'd12);
-    wait_cycles(12);
-    for (int r = 14; r <= 16; r++) begin
+    overruns_before = overruns_seen;
+    for (int r = 13; r <= 14; r++) begin
       start = cycle + 3;
       finish = send_line(start, 9'(r), 0, 1'b0);
       wait_cycles(int'(finish - cycle) + 3);
     end
-    send_slot(cycle + 1, KIND_ANALOG, 9'd16);
-    wait_cycles(12);
-    send_slot(cycle + 1, KIND_ANALOG, 9'd15);
+    if (overruns_seen != overruns_before + 1) fail("row 14: no overrun with both entries full");
+    send_slot(cycle + 1, KIND_ANALOG, 9'd14);
     wait_cycles(12);
     send_slot(cycle + 1, KIND_ANALOG, 9'd10);
     wait_cycles(12);
-    send_slot(cycle + 1, KIND_ANALOG, 9'd14);
+    send_slot(cycle + 1, KIND_ANALOG, 9'd13);
     wait_cycles(14);
-    send_slot(cycle + 1, KIND_ANALOG, 9'd14);
+    send_slot(cycle + 1, KIND_ANALOG, 9'd13);
     wait_cycles(12);
 
     // with all entries full, each entry in turn is freed and taken again FREE_CYCLES after its slot
@@ -446,7 +448,7 @@ module column_partition_tb;
     end
 
     // planes of the rows written here
-    for (int r = 10; r <= 16; r++) begin
+    for (int r = 10; r <= 14; r++) begin
       for (int p = 1; p <= 3; p++) begin
         send_slot(cycle + 1, 2'(p), 9'(r));
         wait_cycles(3);

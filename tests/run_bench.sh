@@ -20,6 +20,7 @@ runs="
 +test=reset_sweep
 +test=random_start +verilator+rand+reset+2 +verilator+seed+7
 +test=link_errors
++test=tall_frame
 "
 
 # the PHY's behavioural model stands in for its stub
