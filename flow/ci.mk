@@ -22,10 +22,10 @@ ci:
 
 # sign-off on the sources
 # Mutants are judged at the top, whose bench drives every unit. The partition's bench is the same testbench
-# seen from one partition.
+# seen from one partition. Coverage is judged at both levels since the RTL freeze.
 ci-signoff:
-	signoff run -j $(THREADS) signoff/pyrenees_tcon.toml --only lock,design,bench,mutants
-	signoff run -j $(THREADS) signoff/column_partition.toml --only lock,design,bench
+	signoff run -j $(THREADS) signoff/pyrenees_tcon.toml --only lock,design,bench,coverage,mutants
+	signoff run -j $(THREADS) signoff/column_partition.toml --only lock,design,bench,coverage
 
 # partition flow from a clean folder
 # The flow goes on past global placement and the scan stitch to detailed placement, because check_placement
