@@ -182,6 +182,7 @@ FORCE:
 -include flow/top/top.mk
 -include flow/ci.mk
 -include signoff/signoff.mk
+-include flow/handoff/handoff.mk
 
 # pictures in the documents
 # Reduced copies of the final layouts' pictures, remade from the final DEFs; ImageMagick scales them.

@@ -12,41 +12,197 @@ document, and the floorplan, clocks and resets in the specification.
 Views handed over
 -----------------
 
+``make handoff`` writes the views below into ``build/handoff``, one folder for
+each level and one for the PHY. It reads the parasitics and slacks of the
+sign-off run of the same layouts, so it follows ``make signoff``. It stops
+when either level's sign-off report was made from another layout, or the top's
+from other partition views. In the names,
+``CORNER`` is ``slow_1p08V_125C`` (1.08 V, 125 C), ``typ_1p20V_25C`` (1.20 V,
+25 C) or ``fast_1p32V_m40C`` (1.32 V, -40 C), and ``MODE`` is ``func`` or
+``shift``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 42 58
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - ``pyrenees_tcon`` with the partitions and SRAMs merged, and
-       ``column_partition`` alone. The PHY appears only as its outline, and
-       its layout is merged by the integrator.
-   * - LEF
-     - abstracts of ``pyrenees_tcon`` and ``column_partition``, with pins,
-       supply straps and obstructions
-   * - Liberty
-     - timing views of ``pyrenees_tcon`` and ``column_partition`` at slow
-       (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
-   * - netlist
-     - routed Verilog netlists of both levels, with scan chains stitched
-   * - SPEF
-     - extracted parasitics of both levels, per corner
-   * - SDC
-     - constraints of both levels for modes ``func`` and ``shift``
-   * - PHY views
-     - ``dphy_rx`` LEF, Liberty at slow, typical and fast, and its
-       behavioural model. These are written by the project from the
-       requirements' figures and stand in for the PHY vendor's views.
-   * - north pin order
-     - the 544 north pins, west to east, with their x positions and layer,
-       generated from the placed design for the driver-strip team
-   * - budgets
-     - port budgets of both levels (specification, section Port budgets of
-       the partition, and the interface document, section Top-level ports)
+   * - ``pyrenees_tcon/pyrenees_tcon.gds``
+     - the top with the four partitions and the lookup SRAMs merged. The PHY
+       is an empty cell, and its layout is merged by the integrator.
+   * - ``column_partition/column_partition.gds``
+     - the partition alone
+   * - ``pyrenees_tcon/pyrenees_tcon.lef``,
+       ``column_partition/column_partition.lef``
+     - abstracts with pins and antenna figures, every layer in use obstructed
+       over the outline
+   * - ``pyrenees_tcon/pyrenees_tcon_CORNER.lib``
+     - timing view of the top in mode ``func``
+   * - ``column_partition/column_partition_CORNER.lib``
+     - timing view of the partition, the one that the top was built and signed
+       off with
+   * - ``pyrenees_tcon/pyrenees_tcon.v``,
+       ``column_partition/column_partition.v``
+     - routed netlists with the scan chains stitched. The top instantiates
+       ``column_partition``, ``dphy_rx`` and the SRAMs as cells.
+   * - ``pyrenees_tcon/pyrenees_tcon_CORNER.spef``,
+       ``column_partition/column_partition_CORNER.spef``
+     - extracted parasitics of each level's own nets
+   * - ``pyrenees_tcon/pyrenees_tcon.MODE.sdc``,
+       ``column_partition/column_partition.MODE.sdc``
+     - constraints of each mode, which read no other file
+   * - ``dphy_rx/dphy_rx.lef``, ``dphy_rx/dphy_rx_CORNER.lib``,
+       ``dphy_rx/dphy_rx_model.sv``
+     - the PHY's views, written by the project (section PHY views)
+   * - ``north_pins.csv``
+     - the 544 north pins in the driver strip's column order (section Pins)
 
-The SRAM views are the PDK's own and are not handed over. The views are
-built by the project's Makefile from a clean checkout.
+``make handoff-north-pins`` writes the pin table alone. The SRAM views are the
+PDK's own and are not handed over.
+
+Each level's SPEF is sign-off's extraction of its routed layout, made once with
+the PDK's rules file ``IHP_rcx_patterns.rules``, which has one process model,
+and with via resistances of 22 ohm a contact, 20 ohm a cut on Via1 to Via4,
+4 ohm on TopVia1 and 2.2 ohm on TopVia2. The three corner files are that one
+extraction. They differ only in the capacitance unit of their header, 1.12 pF
+at slow, 1 pF at typical and 0.88 pF at fast, so every capacitance is scaled by
+12% and resistance is the same at every corner. The top's file holds the top's
+nets alone, and each partition instance takes the partition's file. The
+antenna diodes are physical cells and are left out of the netlists, so a timer
+reading the SPEF warns about their pins and leaves out their input
+capacitance.
+
+The top's Liberty is written from its routed database, one corner in a session
+of its own, with that corner's SPEF, the partition's view and the SRAM and PHY
+views of the corner, and the ``func`` constraints without their driving cells,
+which a timing model would otherwise count into every arc. The model leaves out
+exceptions with ``-to`` or ``-through``, the bounds on the clock crossings
+among them, so it is tighter than the block on those paths. The partition's
+Liberty is the flow's own view, written the same way from its routed database
+after an extraction with the same rules, which the flow does not scale by
+corner.
+
+Each mode's SDC is written by the timer from the project's constraints, read on
+the routed netlist with the libraries and parasitics of all three corners. The
+port budgets are plain numbers against a reference pin, the clock pin of the
+register nearest the mean clock arrival at every corner, so that the file reads
+no other file. Sign-off picks that register at each corner apart, and on the
+partition of run P13 the two choices were 14 ps apart in latency at the slow
+corner. The driving cells name no library, so each corner takes its own
+``sg13g2_buf_4``.
+
+``make handoff`` then reads each SDC back with the handed netlist, SPEF and
+views alone, in a fresh OpenSTA session for each mode and corner, and fails
+where the worst setup or hold slack differs from sign-off's by more than
+20 ps. On the partition of run P13 the twelve slacks agreed within 12 ps (setup
+in ``shift`` at the slow corner, the reference pin above) and all others within
+2 ps. On the top of run T8 eleven agreed within 2.2 ps. The twelfth, setup in
+``func`` at the slow corner, ends at ``u_partition3``, and it read 0.32 ns less
+because the partition's views had been rebuilt for P13 after T8.
+
+Pins
+----
+
+Every signal pin is on the die edge, and the LEF abstract gives its place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 18 42
+
+   * - Edge
+     - Pins
+     - Layer
+     - Order
+   * - north
+     - 544 column-bus outputs, ``col0_`` to ``col3_``
+     - Metal4, 0.3 um wide
+     - the driver strip's column order, given by the pin table
+   * - west
+     - 13 row-port outputs, ``row_``
+     - Metal3
+     - from the south: ``row_addr[0]`` to ``[8]``, ``row_kind[0]``, ``[1]``,
+       ``row_line``, ``row_strobe``
+   * - south
+     - 6 D-PHY lane inputs, ``dphy_``
+     - Metal2, 0.3 um wide
+     - x 246.24 to 294.24 at a 9.6 um pitch: ``clk_p``, ``clk_n``, ``d0_p``,
+       ``d0_n``, ``d1_p``, ``d1_n``
+   * - south
+     - ``VDDA``, ``VSSA``
+     - TopMetal1, 20 um wide
+     - x 160 to 180 and 360 to 380
+   * - east
+     - 115: APB, clocks, resets and scan
+     - Metal3
+     - from the south: scan chains, ``scan_en``, ``scan_mode``, clocks and
+       resets, APB
+
+Over each partition the 136 pins of its bus stand straight above the
+partition's own pins, from ``colN_data[0]`` to ``[127]``, then ``colN_beat[0]``
+to ``[3]``, ``colN_kind[0]`` and ``[1]``, ``colN_valid`` and ``colN_latch``,
+with partition 0 at the west. Partition ``N`` drives panel columns ``160N`` to
+``160N + 159``. The pin table ``north_pins.csv`` is generated from the final
+DEF and committed beside this document. It has one row for each pin, west to
+east, with the columns below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Contents
+   * - ``column``
+     - place in the driver strip's order, 0 at the west
+   * - ``pin``
+     - port name
+   * - ``partition``
+     - instance that drives it, ``u_partition0`` to ``u_partition3``
+   * - ``bus``, ``bit``
+     - bus and bit index, empty for ``colN_valid`` and ``colN_latch``
+   * - ``x_um``
+     - centre of the pin from the die's west edge
+   * - ``layer``, ``width_um``
+     - layer and width of the pin
+
+The generator fails, and writes no table, where the order on the die differs
+from the one above.
+
+PHY views
+---------
+
+The project writes the views of ``dphy_rx`` from the requirements' figures,
+and they stand in for the PHY vendor's views. ``make phy-views`` writes them
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Figure
+     - How the views carry it
+   * - 420 x 260 um
+     - the LEF's size, and the Liberty's area of 109,200 um2
+   * - byte interface on the north side
+     - 25 pins on Metal2 along the north edge at a 4.8 um pitch (``rx_data``,
+       ``rx_valid``, ``rx_active``, ``rx_sync``, ``rx_enable``, ``byte_clk``),
+       with the lanes on Metal2 and the supplies on TopMetal1 along the south
+       edge, and every layer obstructed elsewhere
+   * - data changing 0.6 to 2.0 ns after the byte clock rises
+     - two rising-edge arcs from ``byte_clk`` on every PPI output, 2.0 ns and
+       0.6 ns, under complementary conditions, because the timer keeps only
+       one of two equal arcs. The model changes its outputs 1.0 ns after the
+       byte clock rises.
+   * - control inputs 1.5 ns setup and 0.5 ns hold
+     - setup and hold checks on ``rx_enable`` against the rising ``byte_clk``
+   * - ``VDDA`` and ``VSSA``, 1.2 V and 12 mA
+     - the LEF's supply pins and the Liberty's power and ground pins. No view
+       carries the current, which the project's supply-drop check takes as
+       12 mA.
+
+The figures are the same at every corner, so the constraints give ``u_dphy``
+the 10% derates of a block with typical views only. The model is behavioural:
+it receives the lanes' bits on both clock edges, hunts for the sync byte and
+delivers one byte a lane per byte clock.
 
 Supplies
 --------
@@ -60,9 +216,11 @@ Supplies
      - Connection
    * - ``VDD``
      - 1.2 V
-     - TopMetal2 straps, 10 um wide, running east-west over the whole die.
-       Connect both ends of every strap at the east and west die edges. The
-       SRAMs' ``VDDARRAY!`` is joined to ``VDD`` inside the block.
+     - TopMetal2 straps, 10 um wide, running east-west over the whole die,
+       alternating with ``VSS`` every 40 um. Connect both ends of every strap
+       at the east and west die edges. Inside the block they join the
+       partitions' TopMetal1 straps and the strip's own grid. The SRAMs'
+       ``VDDARRAY!`` is joined to ``VDD`` inside the block.
    * - ``VSS``
      - 0 V
      - TopMetal2 straps interleaved with ``VDD``, connected the same way
@@ -75,12 +233,32 @@ Supplies
      - PHY analog ground, TopMetal1 pin 20 um wide on the south edge at x 360
        to 380
 
-``VDDA`` and ``VSSA`` never join the core grid inside the block and must be
-supplied from the DSI pad ring's analog supply. The block's IR-drop budget is
-2% of the supply at the top level and 1% inside each partition. The chip's
-grid must hold its own drop to the block's strap ends within what remains of
-the chip's budget. The block uses every layer up to TopMetal2, so the chip
-routes nothing over it.
+``VDDA`` and ``VSSA`` run from the PHY's south pins to their die pins as
+TopMetal1 wires of their own, 20 um wide and about 40 um long, through the
+corridor below the PHY. They never join the core grid inside the block and
+must be supplied from the DSI pad ring's analog supply. Their drop is 0.084%
+of 1.2 V for both nets together, against 2% allowed, and their current density
+0.6 mA/um against the technology LEF's 15 mA/um (run T8, the project's own
+check).
+
+The core IR-drop limit of 3% of the supply per rail is shared as 1% (12 mV)
+inside each partition and 2% (24 mV) at the top, because the drops of the two
+levels add. Sign-off measured 0.031% in the partition (run P12) and 0.068% at
+the top (run T8). The chip's grid must hold its own drop to the block's strap
+ends within what remains of the chip's budget. The block uses every layer up
+to TopMetal2, so the chip routes nothing over it.
+
+PHY keep-out and corridor
+-------------------------
+
+``u_dphy`` stands at x 60 to 480 and y 40 to 300 um (R0). Its 25 um halo, x 35
+to 505 and y 15 to 325, holds no cell, and no signal is routed over the macro.
+The corridor between the PHY and the south edge, x 60 to 480 and y 0 to 40,
+holds no cell and no east-west wiring on Metal3 and Metal5, and carries only
+the six lane nets and ``VDDA`` and ``VSSA`` straight south. Run T8 found
+nothing inside the keep-out (the project's own check). The DSI pads must stand
+within 600 um of the block's southwest corner, and the chip adds no wiring of
+its own in the corridor.
 
 Clocks and resets to provide
 ----------------------------
@@ -106,15 +284,25 @@ Clocks and resets to provide
      - active low, asynchronous to every clock, each asserted for at least
        400 ns, alone or together in any order
 
+The 400 ns cover the slowest clearing step of each reset, the APB side seeing a
+core reset and ending its open handshake (160 ns), with margin (specification,
+section Minimum reset lengths). Each reset clears its own domain alone, and no
+port accepts a transfer while the logic behind it is in reset.
+
 The three functional clocks are asynchronous to each other and need no phase
 relation. The byte clock comes from the PHY, whose clock lane must run in
 continuous clock mode. The D-PHY lanes (``dphy_clk_p``, ``dphy_clk_n``,
 ``dphy_d0_p``, ``dphy_d0_n``, ``dphy_d1_p``, ``dphy_d1_n``) connect directly to
 the DSI pads, which must lie within 600 um of the block's southwest corner.
 
-``scan_mode`` and ``scan_en`` are 0 in functional operation. After a core reset
-the block resends its configuration and starts displaying at the next VSYNC
-start. Software polls ``STATUS.core_in_reset`` before it accesses core-side
+The block has two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0 and
+the clocks run at the rates above. In ``shift``, both are 1, the byte domain
+takes ``clk_scan`` in place of the PHY's byte clock, the reset ports are held
+high, and every chain shifts at 25 MHz (section Scan). Each mode has its own
+SDC in the hand-off.
+
+After a core reset the block resends its configuration and starts displaying
+at the next VSYNC start. Software polls ``STATUS.core_in_reset`` before it accesses core-side
 registers or the lookup.
 
 The lookup tables are not reset and start undefined. Software loads the
@@ -122,17 +310,112 @@ shadow table (all 256 entries), writes ``CONTROL.swap``, and waits until
 ``STATUS.swap_pending`` is 0. The hardware then copies the new table into the
 other SRAM, so one load suffices.
 
-Port timing
------------
+Budgets
+-------
 
-The column buses (``col*``) have an output delay budget of 3.5 ns and the row
-port (``row_*``) of 5.0 ns, both on ``clk_core``. APB has input and output
-delays of 18 ns on ``clk_apb``. The budgets count from the mean clock arrival
-at the block's registers. Each column port is driven straight from an output
-buffer of its partition, 10 um below the die edge, with no buffer at the top.
-The row and column drivers must latch on the same ``clk_core`` edge, because
-``row_strobe`` and every ``colN_latch`` of a slot are in the same cycle. Pin
-positions are given in the specification, section Pins.
+The top's port budgets below hold in both modes, except where a mode is named.
+They count from the mean clock arrival at the block's registers, and the handed
+SDC gives them against the clock pin of the register nearest that mean. Every
+output drives 10 fF, and every digital input is driven by an
+``sg13g2_buf_4``.
+
+.. list-table:: ``pyrenees_tcon``
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``col*``
+     - ``clk_core``
+     -
+     - 0.0 to 3.5 ns
+   * - ``row_*``
+     - ``clk_core``
+     -
+     - 0.0 to 5.0 ns
+   * - ``apb_*``
+     - ``clk_apb``
+     - 0.0 to 18.0 ns
+     - 0.0 to 18.0 ns
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - ``clk_core``
+     - 0.0 to 2.0 ns, 8.0 ns in ``shift``
+     - the same
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``clk_byte``, ``clk_scan`` in ``shift``
+     - 0.0 to 4.0 ns, 8.0 ns in ``shift``
+     - the same
+   * - ``scan_in[10]``, ``scan_out[10]``
+     - ``clk_apb``
+     - 0.0 to 8.0 ns
+     - the same
+   * - ``rst_core_n``, ``rst_phy_n``, ``rst_apb_n``
+     - their own domain's
+     - 10 ns from the port to the synchronizers, no hold check, held high in
+       ``shift``
+     -
+
+The scan ports get a fifth of their chain clock's period. The row and column
+drivers must latch on the same ``clk_core`` edge, because ``row_strobe`` and
+every ``colN_latch`` of a slot are in the same cycle. Each column port is
+driven by the top's port buffer and its hold buffers, in the two rows between
+the partition and the north edge.
+
+The partition's budgets follow from the top's floorplan. The broadcast and slot
+command registers sit at the east boundary of the top's west end, about
+x 1,300 um, and the partitions' input pins near the middle of their south
+edges, so the crossing to ``u_partition3`` is about 4.4 mm. The budget assumes
+4.8 mm and gives the top 6.5 ns of the 10 ns period for it. In ``func``, on
+``clk_core``:
+
+.. list-table:: ``column_partition``
+   :header-rows: 1
+   :widths: 32 18 18 32
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Reason
+   * - ``pix_*``, ``slot_*``, ``partition_index``
+     - 0.0 to 6.5 ns
+     -
+     - the top's crossing, which leaves 3.2 ns to the input register
+   * - ``col_*``
+     -
+     - 0.0 to 4.0 ns
+     - the top's 3.5 ns and 0.5 ns for its port buffer and at most 20 um of
+       wire above the partition
+   * - ``entry_overrun``, ``slot_miss``
+     -
+     - 0.0 to 6.5 ns
+     - they cross back to the top's status registers, as far as the broadcast
+   * - ``scan_en``
+     - 0.0 to 4.0 ns
+     -
+     - up to 6 mm of buffered wire from the east edge
+   * - ``scan_in``, ``scan_out``
+     - 0.0 to 6.5 ns, 20.0 ns in ``shift``
+     - the same
+     - the crossing, and half of the 40 ns period in ``shift``
+   * - ``rst_core_n``
+     - 5.0 ns on its wire, no hold check
+     -
+     - it enters only the partition's reset synchronizer
+
+In ``shift`` the partition's functional ports keep their ``func`` budgets. The
+top's own timing against the partition's view reads +2.605 ns of setup slack
+on the broadcast to ``u_partition3`` at the slow corner (run T7, whose timing
+run T8 keeps).
+
+Each partition builds its own ``clk_core`` tree, whose insertion from the
+partition's ``clk_core`` pin to its registers is 1.30 to 1.52 ns at the slow
+corner (run P11, the layout of P12). The partition's timing view carries it as
+the clock pin's insertion delay. The top's tree clocks each
+partition's ``clk_core`` pin about 1.45 ns ahead of the top's own registers,
+so that both levels' registers see the clock together (run T2, and every later
+top).
 
 Scan
 ----
@@ -140,7 +423,30 @@ Scan
 The block has 11 scan chains on ``scan_in[10:0]`` and ``scan_out[10:0]``. Bits
 0 to 7 are the partitions' chains and bit 8 the top's core chain, all on
 ``clk_core``. Bit 9 is the byte domain on ``clk_scan`` and bit 10 the APB
-registers on ``clk_apb``. In shift, ``scan_mode`` and ``scan_en`` are 1, the
+registers on ``clk_apb``. All of them enter and leave on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - ``scan_in`` / ``scan_out`` bit
+     - Clock in shift
+     - Cells
+   * - ``2p + j`` (``p`` = 0 to 3, ``j`` = 0, 1)
+     - ``clk_core``
+     - 2,246 in each chain, through partition ``p``
+   * - 8
+     - ``clk_core``
+     - 624, top core logic
+   * - 9
+     - ``clk_scan``
+     - 391, byte domain
+   * - 10
+     - ``clk_apb``
+     - 207, APB registers
+
+The lengths are those of run T8 on the partitions of run P11 (the project's
+scan shift check). In shift, ``scan_mode`` and ``scan_en`` are 1, the
 reset ports are held high, and all three clocks run at 25 MHz. Each chain is
 in one clock domain, so no chain needs a lock-up latch. Only the shift mode
 is constrained and signed off. Shifting destroys the contents of the lookup
@@ -150,5 +456,6 @@ test.
 Sign-off state
 --------------
 
-No level of the block has been signed off yet. The state of every sign-off
-check at hand-over is recorded here.
+The partition is signed off (SIGNOFF PASS, run P12). The top's sign-off is
+open on its mutants alone (SIGNOFF OPEN, run T8), so the block is not signed
+off. The open items stand in the project's pending list with their figures.

@@ -125,11 +125,23 @@ says = "phy_keepout: FAIL"
 needs = ["build/pyrenees_tcon/results/6_final.def"]
 
 [[fault]]
+name = "north_pins_swapped"
+build = "python3 tests/cases/checks_damage.py northpins build/pyrenees_tcon/results/6_final.def"
+command = "make --no-print-directory handoff-north-pins"
+says = "north_pins: FAIL"
+needs = ["build/pyrenees_tcon/results/6_final.def"]
+
+[[fault]]
 name = "topmetal2_strap_too_close"
 build = "python3 tests/cases/checks_damage.py topmetal2 build/pyrenees_tcon/results/6_final.def"
 command = "make --no-print-directory check-topmetal2-spacing"
 says = "topmetal2_spacing: FAIL"
 needs = ["build/pyrenees_tcon/results/6_final.def", "build/column_partition/results/6_final.def"]
+
+# north pin order for the driver strip, made from the final DEF by make handoff-north-pins
+[[rebuilt]]
+committed = "doc/north_pins.csv"
+built = "build/handoff/north_pins.csv"
 
 # crossings
 [[crossing]]

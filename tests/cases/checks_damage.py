@@ -9,6 +9,7 @@ Usage: checks_damage.py KIND FILE ...
   scan NETLIST       ties one scan cell's scan enable low
   resistance SPEF..  multiplies every resistance by 1000
   slewlimit SDC      limits the slew on clock paths to 50 ps
+  northpins DEF      swaps the places of col0_data[0] and col0_data[1]
   remove FILE..      deletes the files
 Paths may be patterns, and at least one file must match.
 """
@@ -72,13 +73,24 @@ def resistance(text):
     return re.sub(r"\*RES\n.*?\*END", scale, text, flags=re.S)
 
 
+def northpins(text):
+    pattern = r"(- col0_data\[{}\] \+ NET [^;]*?\+ (?:FIXED|PLACED) )(\( -?\d+ -?\d+ \))"
+    first = re.search(pattern.format(0), text, re.S)
+    second = re.search(pattern.format(1), text, re.S)
+    if not first or not second:
+        return text
+    for here, there in sorted([(first, second), (second, first)], key=lambda pair: -pair[0].start(2)):
+        text = text[:here.start(2)] + there.group(2) + text[here.end(2):]
+    return text
+
+
 def slewlimit(text):
     return text + "set_max_transition 0.05 -clock_path [all_clocks]\n"
 
 
 if __name__ == "__main__":
     kinds = {"keepout": keepout, "topmetal2": topmetal2, "analog": analog, "master": master, "scan": scan,
-             "resistance": resistance, "slewlimit": slewlimit, "remove": None}
+             "resistance": resistance, "slewlimit": slewlimit, "northpins": northpins, "remove": None}
     if len(sys.argv) < 3 or sys.argv[1] not in kinds:
         sys.exit(__doc__)
     paths = sorted({path for pattern in sys.argv[2:] for path in glob.glob(pattern)})
