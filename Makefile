@@ -147,13 +147,13 @@ PART_VIEWS := build/pyrenees_tcon/partition_views
 PART_SRAM_LIB := $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist
 
 define part_view
-	VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_ODB=$(PART_RESULTS)/6_final.odb VIEW_SDC=$(PART_SDC) \
+	VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_ODB=$(PART_RESULTS)/7_eco.odb VIEW_SDC=$(PART_SDC) \
 	  VIEW_LIB=$(PART_VIEWS)/$(PART)_$(1).lib $(3) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR) $(PART_FLOW)/views.tcl > $(PART_LOGS)/views_$(1).log 2>&1
 endef
 
-$(PART_STAMPS)/views.hash: $(PART_STAMPS)/final.done FORCE
-	$(call stamp,$(PART_RESULTS)/6_final.def $(PART_SDC) $(PART_FLOW)/views.tcl)
+$(PART_STAMPS)/views.hash: $(PART_STAMPS)/eco.done FORCE
+	$(call stamp,$(PART_RESULTS)/7_eco.def $(PART_SDC) $(PART_FLOW)/views.tcl)
 
 $(PART_STAMPS)/views.done: $(PART_STAMPS)/views.hash
 	@mkdir -p $(PART_VIEWS)
@@ -180,6 +180,7 @@ FORCE:
 
 # top level
 -include flow/top/top.mk
+-include flow/eco/eco.mk
 -include flow/ci.mk
 -include signoff/signoff.mk
 -include flow/handoff/handoff.mk
@@ -187,8 +188,8 @@ FORCE:
 # pictures in the documents
 # Reduced copies of the final layouts' pictures, remade from the final DEFs; ImageMagick scales them.
 .PHONY: doc-images
-doc-images: $(PART_STAMPS)/final.done top-route-image
-	IMAGE_LEFS="$(PART_LEFS)" IMAGE_DEF=$(PART_RESULTS)/6_final.def IMAGE_FILE=$(PART_REPORTS)/6_final.png \
+doc-images: $(PART_STAMPS)/eco.done top-route-image
+	IMAGE_LEFS="$(PART_LEFS)" IMAGE_DEF=$(PART_RESULTS)/7_eco.def IMAGE_FILE=$(PART_REPORTS)/6_final.png \
 	  IMAGE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit $(SCRIPTS)/save_image.tcl > $(PART_LOGS)/image_final.log 2>&1
 	@mkdir -p doc/images

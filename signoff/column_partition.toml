@@ -3,8 +3,8 @@ design = "designs/column_partition.json"
 
 [files]
 synth = "build/column_partition/results/1_2_yosys.v"
-def = "build/column_partition/results/6_final.def"
-gds = "build/column_partition/results/6_final.gds"
+def = "build/column_partition/results/7_eco.def"
+gds = "build/column_partition/results/7_eco.gds"
 
 [[mode]]
 name = "func"
@@ -120,28 +120,28 @@ needs = ["build/column_partition/results/3_place.odb"]
 # faults planted for the project's own checks (make check-NAME, signoff/signoff.mk)
 [[fault]]
 name = "scan_enable_tied_low"
-build = "python3 tests/cases/checks_damage.py scan build/column_partition/results/6_final.v"
+build = "python3 tests/cases/checks_damage.py scan build/column_partition/results/7_eco.v"
 command = "make --no-print-directory check-scan-partition"
 says = "scan_shift: FAIL"
-needs = ["build/column_partition/results/6_final.v"]
+needs = ["build/column_partition/results/7_eco.v"]
 
 [[fault]]
 name = "instance_without_lef"
-build = "python3 tests/cases/checks_damage.py master build/column_partition/results/6_final.def"
+build = "python3 tests/cases/checks_damage.py master build/column_partition/results/7_eco.def"
 command = "make --no-print-directory check-utilization-partition"
 says = "utilization: FAIL"
-needs = ["build/column_partition/results/6_final.def"]
+needs = ["build/column_partition/results/7_eco.def"]
 
 [[fault]]
 name = "parasitics_missing"
-build = "python3 tests/cases/checks_damage.py remove build/column_partition/results/6_final.spef build/signoff/column_partition/parasitics/*.spef"
+build = "python3 tests/cases/checks_damage.py remove build/column_partition/results/7_eco.spef build/signoff/column_partition/parasitics/*.spef"
 command = "make --no-print-directory check-clock-tree-partition"
 says = "clock_tree: FAIL"
-needs = ["build/column_partition/results/6_final.def", "build/column_partition/results/6_final.spef"]
+needs = ["build/column_partition/results/7_eco.def", "build/column_partition/results/7_eco.spef"]
 
 [[fault]]
 name = "clock_slew_limit"
 build = "python3 tests/cases/checks_damage.py slewlimit constraints/column_partition.func.sdc"
 command = "make --no-print-directory check-clock-slew-partition"
 says = "clock_slew: FAIL"
-needs = ["build/column_partition/results/6_final.def", "build/column_partition/results/6_final.spef"]
+needs = ["build/column_partition/results/7_eco.def", "build/column_partition/results/7_eco.spef"]

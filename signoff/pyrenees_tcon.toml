@@ -3,8 +3,8 @@ design = "designs/pyrenees_tcon.json"
 
 [files]
 synth = "build/pyrenees_tcon/results/1_2_yosys.v"
-def = "build/pyrenees_tcon/results/6_final.def"
-gds = "build/pyrenees_tcon/results/6_final.gds"
+def = "build/pyrenees_tcon/results/7_eco.def"
+gds = "build/pyrenees_tcon/results/7_eco.gds"
 
 [[mode]]
 name = "func"
@@ -29,7 +29,7 @@ model = ["model/dphy_rx_model.sv"]
 [[macro]]
 name = "column_partition"
 lef = "build/pyrenees_tcon/partition_views/column_partition.lef"
-gds = "build/column_partition/results/6_final.gds"
+gds = "build/column_partition/results/7_eco.gds"
 lib = { slow = "build/pyrenees_tcon/partition_views/column_partition_slow.lib", typical = "build/pyrenees_tcon/partition_views/column_partition_typ.lib", fast = "build/pyrenees_tcon/partition_views/column_partition_fast.lib" }
 
 [[timing.analog_port]]
@@ -71,10 +71,10 @@ load_ff = 10
 # faults planted for the project's own checks (make check-NAME, signoff/signoff.mk)
 [[fault]]
 name = "scan_enable_tied_low"
-build = "python3 tests/cases/checks_damage.py scan build/pyrenees_tcon/results/6_final.v"
+build = "python3 tests/cases/checks_damage.py scan build/pyrenees_tcon/results/7_eco.v"
 command = "make --no-print-directory check-scan-top"
 says = "scan_shift: FAIL"
-needs = ["build/pyrenees_tcon/results/6_final.v", "build/column_partition/results/6_final.v"]
+needs = ["build/pyrenees_tcon/results/7_eco.v", "build/column_partition/results/7_eco.v"]
 
 [[fault]]
 name = "row_strobe_without_reset"
@@ -84,59 +84,59 @@ says = "reset_outputs: FAIL"
 
 [[fault]]
 name = "resistance_thousandfold"
-build = "python3 tests/cases/checks_damage.py resistance build/pyrenees_tcon/results/6_final.spef build/signoff/pyrenees_tcon/parasitics/*.spef"
+build = "python3 tests/cases/checks_damage.py resistance build/pyrenees_tcon/results/7_eco.spef build/signoff/pyrenees_tcon/parasitics/*.spef"
 command = "make --no-print-directory check-flat-timing"
 says = "flat_timing: FAIL"
-needs = ["build/pyrenees_tcon/results/6_final.v", "build/pyrenees_tcon/results/6_final.def", "build/pyrenees_tcon/results/6_final.spef", "build/column_partition/results/6_final.v", "build/column_partition/results/6_final.def", "build/column_partition/results/6_final.spef"]
+needs = ["build/pyrenees_tcon/results/7_eco.v", "build/pyrenees_tcon/results/7_eco.def", "build/pyrenees_tcon/results/7_eco.spef", "build/column_partition/results/7_eco.v", "build/column_partition/results/7_eco.def", "build/column_partition/results/7_eco.spef"]
 
 [[fault]]
 name = "instance_without_lef"
-build = "python3 tests/cases/checks_damage.py master build/pyrenees_tcon/results/6_final.def"
+build = "python3 tests/cases/checks_damage.py master build/pyrenees_tcon/results/7_eco.def"
 command = "make --no-print-directory check-utilization-top"
 says = "utilization: FAIL"
-needs = ["build/pyrenees_tcon/results/6_final.def", "build/column_partition/results/6_final.def"]
+needs = ["build/pyrenees_tcon/results/7_eco.def", "build/column_partition/results/7_eco.def"]
 
 [[fault]]
 name = "parasitics_missing"
-build = "python3 tests/cases/checks_damage.py remove build/pyrenees_tcon/results/6_final.spef build/signoff/pyrenees_tcon/parasitics/*.spef"
+build = "python3 tests/cases/checks_damage.py remove build/pyrenees_tcon/results/7_eco.spef build/signoff/pyrenees_tcon/parasitics/*.spef"
 command = "make --no-print-directory check-clock-tree-top"
 says = "clock_tree: FAIL"
-needs = ["build/pyrenees_tcon/results/6_final.def", "build/pyrenees_tcon/results/6_final.spef"]
+needs = ["build/pyrenees_tcon/results/7_eco.def", "build/pyrenees_tcon/results/7_eco.spef"]
 
 [[fault]]
 name = "clock_slew_limit"
 build = "python3 tests/cases/checks_damage.py slewlimit constraints/pyrenees_tcon.func.sdc"
 command = "make --no-print-directory check-clock-slew-top"
 says = "clock_slew: FAIL"
-needs = ["build/pyrenees_tcon/results/6_final.def", "build/pyrenees_tcon/results/6_final.spef"]
+needs = ["build/pyrenees_tcon/results/7_eco.def", "build/pyrenees_tcon/results/7_eco.spef"]
 
 [[fault]]
 name = "vdda_wire_narrowed"
-build = "python3 tests/cases/checks_damage.py analog build/pyrenees_tcon/results/6_final.def"
+build = "python3 tests/cases/checks_damage.py analog build/pyrenees_tcon/results/7_eco.def"
 command = "make --no-print-directory check-analog-supply"
 says = "analog_supply: FAIL"
-needs = ["build/pyrenees_tcon/results/6_final.def"]
+needs = ["build/pyrenees_tcon/results/7_eco.def"]
 
 [[fault]]
 name = "cell_in_phy_keepout"
-build = "python3 tests/cases/checks_damage.py keepout build/pyrenees_tcon/results/6_final.def"
+build = "python3 tests/cases/checks_damage.py keepout build/pyrenees_tcon/results/7_eco.def"
 command = "make --no-print-directory check-phy-keepout"
 says = "phy_keepout: FAIL"
-needs = ["build/pyrenees_tcon/results/6_final.def"]
+needs = ["build/pyrenees_tcon/results/7_eco.def"]
 
 [[fault]]
 name = "north_pins_swapped"
-build = "python3 tests/cases/checks_damage.py northpins build/pyrenees_tcon/results/6_final.def"
+build = "python3 tests/cases/checks_damage.py northpins build/pyrenees_tcon/results/7_eco.def"
 command = "make --no-print-directory handoff-north-pins"
 says = "north_pins: FAIL"
-needs = ["build/pyrenees_tcon/results/6_final.def"]
+needs = ["build/pyrenees_tcon/results/7_eco.def"]
 
 [[fault]]
 name = "topmetal2_strap_too_close"
-build = "python3 tests/cases/checks_damage.py topmetal2 build/pyrenees_tcon/results/6_final.def"
+build = "python3 tests/cases/checks_damage.py topmetal2 build/pyrenees_tcon/results/7_eco.def"
 command = "make --no-print-directory check-topmetal2-spacing"
 says = "topmetal2_spacing: FAIL"
-needs = ["build/pyrenees_tcon/results/6_final.def", "build/column_partition/results/6_final.def"]
+needs = ["build/pyrenees_tcon/results/7_eco.def", "build/column_partition/results/7_eco.def"]
 
 # north pin order for the driver strip, made from the final DEF by make handoff-north-pins
 [[rebuilt]]

@@ -12,15 +12,18 @@ CHECK_NAMES := scan-partition scan-top reset-outputs flat-timing utilization-par
 # Every level is built to its GDS first. A stage reruns only where its inputs changed, so on a clean checkout
 # this is the whole flow.
 signoff-build:
-	$(MAKE) --no-print-directory partition-final partition-views top-gds
+	$(MAKE) --no-print-directory partition-eco partition-views top-eco
 
 # The partition is signed off before the top, whose levels check reads the partition's verdict. Every step runs,
 # and the target fails at the end if one of them failed.
+# The hand-off is made once both levels pass, from sign-off's own parasitics.
 signoff: signoff-build
-	@status=0; \
-	signoff run signoff/$(PART).toml || status=1; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	@status=0; levels=0; \
+	signoff run -j $(THREADS) signoff/$(PART).toml || { status=1; levels=1; }; \
+	signoff run -j $(THREADS) signoff/$(TOP).toml || { status=1; levels=1; }; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	if [ $$levels = 0 ]; then $(MAKE) --no-print-directory handoff || status=1; \
+	else echo "signoff: a level failed, so no hand-off is made"; status=1; fi; \
 	exit $$status
 
 # own checks on what is built
@@ -54,13 +57,13 @@ top_corners = --libs "slow=$(CHECK_SLOW_LIBS) $(TOP_VIEWS)/column_partition_slow
 # scan shift through every chain
 # The top is simulated with the partition's netlist in each of its instances, so its chains run through them.
 check-scan-partition:
-	THREADS=$(THREADS) python3 $(CHECKS)/scan_shift.py --netlist $(PART_RESULTS)/6_final.v --top $(PART) \
+	THREADS=$(THREADS) python3 $(CHECKS)/scan_shift.py --netlist $(PART_RESULTS)/7_eco.v --top $(PART) \
 	  $(addprefix --model ,$(KIT_SRAM_MODELS)) --clock clk_core --hold rst_core_n=1 --hold scan_en=1 \
 	  --hold scan_mode=1 --work $(CHECKS_DIR)/scan/$(PART) --simulate $(SIMULATE)
 
 check-scan-top:
-	THREADS=$(THREADS) python3 $(CHECKS)/scan_shift.py --netlist $(TOP_RESULTS)/6_final.v --top $(TOP) \
-	  --block $(PART_RESULTS)/6_final.v $(addprefix --model ,rtl/top/dphy_rx.sv $(KIT_SRAM_MODELS)) \
+	THREADS=$(THREADS) python3 $(CHECKS)/scan_shift.py --netlist $(TOP_RESULTS)/7_eco.v --top $(TOP) \
+	  --block $(PART_RESULTS)/7_eco.v $(addprefix --model ,rtl/top/dphy_rx.sv $(KIT_SRAM_MODELS)) \
 	  --clock clk_core --clock clk_apb --clock clk_scan --hold rst_core_n=1 --hold rst_phy_n=1 \
 	  --hold rst_apb_n=1 --hold scan_en=1 --hold scan_mode=1 --work $(CHECKS_DIR)/scan/$(TOP) \
 	  --simulate $(SIMULATE)
@@ -73,44 +76,44 @@ check-reset-outputs:
 # flat timing of both levels with their parasitics
 check-flat-timing:
 	python3 $(CHECKS)/flat_timing.py --top $(TOP) --top-results $(TOP_RESULTS) --block $(PART) \
-	  --block-results $(PART_RESULTS) $(call modes_of,$(TOP)) $(corners) --work $(CHECKS_DIR)/flat \
+	  --block-results $(PART_RESULTS) --stage 7_eco $(call modes_of,$(TOP)) $(corners) --work $(CHECKS_DIR)/flat \
 	  --pnr "$(PNR)"
 
 # measurements on the final layouts
 check-utilization-partition:
-	python3 $(CHECKS)/utilization.py --def $(PART_RESULTS)/6_final.def $(lef_options) --core $(PART_CORE)
+	python3 $(CHECKS)/utilization.py --def $(PART_RESULTS)/7_eco.def $(lef_options) --core $(PART_CORE)
 
 check-utilization-top:
-	python3 $(CHECKS)/utilization.py --def $(TOP_RESULTS)/6_final.def $(lef_options) --core $(TOP_CORE) \
-	  --block $(PART)=$(PART_RESULTS)/6_final.def
+	python3 $(CHECKS)/utilization.py --def $(TOP_RESULTS)/7_eco.def $(lef_options) --core $(TOP_CORE) \
+	  --block $(PART)=$(PART_RESULTS)/7_eco.def
 
 check-clock-tree-partition:
-	python3 $(CHECKS)/clock_tree.py --name $(PART) --results $(PART_RESULTS) $(lef_options) \
+	python3 $(CHECKS)/clock_tree.py --name $(PART) --results $(PART_RESULTS) --stage 7_eco $(lef_options) \
 	  $(call modes_of,$(PART)) $(corners) --work $(CHECKS_DIR)/clock_tree --pnr "$(PNR)"
 
 check-clock-tree-top:
-	python3 $(CHECKS)/clock_tree.py --name $(TOP) --results $(TOP_RESULTS) $(lef_options) \
+	python3 $(CHECKS)/clock_tree.py --name $(TOP) --results $(TOP_RESULTS) --stage 7_eco $(lef_options) \
 	  $(call modes_of,$(TOP)) $(top_corners) --work $(CHECKS_DIR)/clock_tree --pnr "$(PNR)"
 
 # clock-tree slew, where an SDC limits it on clock paths
 check-clock-slew-partition:
-	python3 $(CHECKS)/clock_slew.py --name $(PART) --results $(PART_RESULTS) $(lef_options) \
+	python3 $(CHECKS)/clock_slew.py --name $(PART) --results $(PART_RESULTS) --stage 7_eco $(lef_options) \
 	  $(call modes_of,$(PART)) $(corners) --work $(CHECKS_DIR)/clock_slew --pnr "$(PNR)"
 
 check-clock-slew-top:
-	python3 $(CHECKS)/clock_slew.py --name $(TOP) --results $(TOP_RESULTS) $(lef_options) \
+	python3 $(CHECKS)/clock_slew.py --name $(TOP) --results $(TOP_RESULTS) --stage 7_eco $(lef_options) \
 	  $(call modes_of,$(TOP)) $(top_corners) --work $(CHECKS_DIR)/clock_slew --pnr "$(PNR)"
 
 # The receiver draws 12 mA from 1.2 V, and the drops of VDDA and VSSA together stay within 2%.
 check-analog-supply:
-	python3 $(CHECKS)/analog_supply.py --def $(TOP_RESULTS)/6_final.def $(lef_options) --net VDDA --net VSSA \
+	python3 $(CHECKS)/analog_supply.py --def $(TOP_RESULTS)/7_eco.def $(lef_options) --net VDDA --net VSSA \
 	  --instance u_dphy --current-ma 12 --volts 1.2 --limit-pct 2
 
 check-phy-keepout:
-	python3 $(CHECKS)/phy_keepout.py --def $(TOP_RESULTS)/6_final.def $(lef_options) --instance u_dphy \
+	python3 $(CHECKS)/phy_keepout.py --def $(TOP_RESULTS)/7_eco.def $(lef_options) --instance u_dphy \
 	  --halo-um 25
 
 check-topmetal2-spacing:
-	python3 $(CHECKS)/topmetal2_spacing.py --def $(TOP_RESULTS)/6_final.def $(lef_options)
-	python3 $(CHECKS)/topmetal2_spacing.py --def $(PART_RESULTS)/6_final.def $(lef_options)
+	python3 $(CHECKS)/topmetal2_spacing.py --def $(TOP_RESULTS)/7_eco.def $(lef_options)
+	python3 $(CHECKS)/topmetal2_spacing.py --def $(PART_RESULTS)/7_eco.def $(lef_options)
 

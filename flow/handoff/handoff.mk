@@ -6,7 +6,7 @@ HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
 HANDOFF_PART_RESULTS ?= $(PART_RESULTS)
 HANDOFF_PART_VIEWS ?= $(TOP_VIEWS)
 HANDOFF_SIGNOFF ?= build/signoff
-HANDOFF_BUILD ?= top-gds partition-views
+HANDOFF_BUILD ?= top-eco partition-views
 # One reference pin serves every corner of a mode, where sign-off takes the nearest pin at each corner apart.
 # That moved the partition's scan port slacks by 12 ps in shift, so the read-back allows 20 ps.
 HANDOFF_TOLERANCE_NS ?= 0.020
@@ -32,8 +32,8 @@ handoff: handoff-top-views handoff-read-back
 	@cd $(HANDOFF_DIR) && find . -type f -not -path './logs/*' | sort
 
 # sign-off's reports must come from these layouts and partition views, or their parasitics and slacks are others'
-HANDOFF_PART_INPUTS = --input build/$(PART)/results/6_final.def=$(HANDOFF_PART_RESULTS)/6_final.def
-HANDOFF_TOP_INPUTS = --input build/$(TOP)/results/6_final.def=$(HANDOFF_TOP_RESULTS)/6_final.def \
+HANDOFF_PART_INPUTS = --input build/$(PART)/results/7_eco.def=$(HANDOFF_PART_RESULTS)/7_eco.def
+HANDOFF_TOP_INPUTS = --input build/$(TOP)/results/7_eco.def=$(HANDOFF_TOP_RESULTS)/7_eco.def \
   --input $(TOP_VIEWS)/$(PART).lef=$(HANDOFF_PART_VIEWS)/$(PART).lef \
   $(foreach corner,slow typ fast,--input $(TOP_VIEWS)/$(PART)_$(corner).lib=$(HANDOFF_PART_VIEWS)/$(PART)_$(corner).lib)
 
@@ -50,17 +50,17 @@ handoff-files: $(HANDOFF_BUILD)
 	python3 flow/handoff/compare_timing.py --report $(HANDOFF_SIGNOFF)/$(TOP)/report.json $(HANDOFF_TOP_INPUTS)
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_PART) $(HANDOFF_PHY) $(HANDOFF_LOGS)
-	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_TOP)/$(TOP).gds
-	cp $(HANDOFF_TOP_RESULTS)/6_final.v $(HANDOFF_TOP)/$(TOP).v
-	cp $(HANDOFF_PART_RESULTS)/6_final.gds $(HANDOFF_PART)/$(PART).gds
-	cp $(HANDOFF_PART_RESULTS)/6_final.v $(HANDOFF_PART)/$(PART).v
+	cp $(HANDOFF_TOP_RESULTS)/7_eco.gds $(HANDOFF_TOP)/$(TOP).gds
+	cp $(HANDOFF_TOP_RESULTS)/7_eco.v $(HANDOFF_TOP)/$(TOP).v
+	cp $(HANDOFF_PART_RESULTS)/7_eco.gds $(HANDOFF_PART)/$(PART).gds
+	cp $(HANDOFF_PART_RESULTS)/7_eco.v $(HANDOFF_PART)/$(PART).v
 	cp $(HANDOFF_PART_VIEWS)/$(PART).lef $(HANDOFF_PART)/$(PART).lef
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner_files,$(corner)))
 	cp $(PHY_VIEWS) model/dphy_rx_model.sv $(HANDOFF_PHY)
 
 # the top's timing views, one corner a session, with its abstract
 define handoff_top_view
-	HANDOFF_LIBS="$(call handoff_top_libs,$(1))" HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
+	HANDOFF_LIBS="$(call handoff_top_libs,$(1))" HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/7_eco.odb \
 	  HANDOFF_SPEF=$(HANDOFF_TOP)/$(TOP)_$(1).spef HANDOFF_SDC=$(TOP_SDC) \
 	  HANDOFF_SDC_COPY=$(HANDOFF_LOGS)/$(TOP)_$(1)_view.sdc HANDOFF_LIBRARY=$(TOP)_$(1) \
 	  HANDOFF_OUT=$(HANDOFF_TOP)/$(TOP)_$(1).lib $(2) $(PNR) flow/handoff/liberty.tcl > $(HANDOFF_LOGS)/liberty_$(1).log 2>&1
@@ -114,7 +114,7 @@ handoff-read-back: handoff-sdc
 handoff-north-pins:
 	@mkdir -p $(HANDOFF_DIR)
 	@rm -f $(HANDOFF_DIR)/north_pins.csv
-	python3 flow/handoff/north_pins.py --def $(HANDOFF_TOP_RESULTS)/6_final.def --out $(HANDOFF_DIR)/north_pins.csv
+	python3 flow/handoff/north_pins.py --def $(HANDOFF_TOP_RESULTS)/7_eco.def --out $(HANDOFF_DIR)/north_pins.csv
 
 # sign-off compares the committed pin table with one made from the layout that it judges
 # A wrong order leaves no table, which sign-off then reports, so the other steps still run.

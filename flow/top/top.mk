@@ -33,7 +33,7 @@ endef
 
 .PHONY: top phy-views top-views top-synth top-floorplan top-place top-cts top-route top-final top-gds top-timing \
   top-image top-route-image clean-top
-top: top-final
+top: top-eco
 top-views: $(TOP_STAMPS)/views.done
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
@@ -130,7 +130,7 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash
 # The receiver is a black box with no layout, so its cell may stay empty, like the memories' placeholder cells.
 # The stock merge would add the partition's copies of the standard cells and vias to the top's, and the two
 # memory sizes' shared leaf cells to each other (see flow/scripts/merge_block_gds.py).
-PART_GDS := $(PART_RESULTS)/6_final.gds
+PART_GDS := $(PART_RESULTS)/7_eco.gds
 EMPTY_CELLS := dphy_rx|RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.done $(PART_GDS) $(SCRIPTS)/merge_block_gds.py
 	$(TOP_ORFS) ADDITIONAL_GDS="$(SRAM_DIR)/gds/$(LOOKUP_SRAM).gds" GDS_ALLOW_EMPTY='column_partition|$(EMPTY_CELLS)' \
@@ -160,8 +160,8 @@ top-image: $(TOP_STAMPS)/place.done
 	  IMAGE_RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit $(SCRIPTS)/save_image.tcl > $(TOP_LOGS)/image.log 2>&1
 
-top-route-image: $(TOP_STAMPS)/final.done
-	IMAGE_LEFS="$(TOP_LEFS)" IMAGE_DEF=$(TOP_RESULTS)/6_final.def IMAGE_FILE=$(TOP_REPORTS)/6_final.png \
+top-route-image: $(TOP_STAMPS)/eco.done
+	IMAGE_LEFS="$(TOP_LEFS)" IMAGE_DEF=$(TOP_RESULTS)/7_eco.def IMAGE_FILE=$(TOP_REPORTS)/6_final.png \
   IMAGE_CORNER_FILE=$(TOP_REPORTS)/6_final_receiver.png \
 	  IMAGE_RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/route_image.tcl > $(TOP_LOGS)/route_image.log 2>&1

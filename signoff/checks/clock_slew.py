@@ -46,6 +46,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--name", required=True)
     parser.add_argument("--results", required=True)
+    parser.add_argument("--stage", default="6_final", help="the saved stage whose files are read")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--libs", action="append", required=True, help="CORNER=LIBERTY ...")
     parser.add_argument("--mode", action="append", required=True, help="NAME=SDC")
@@ -68,7 +69,7 @@ def main():
 
     if not args.pnr:
         fail("no timer command (--pnr or PNR)")
-    def_file = os.path.join(args.results, "6_final.def")
+    def_file = os.path.join(args.results, f"{args.stage}.def")
     corners = {corner: libraries.split() for corner, libraries in (item.split("=", 1) for item in args.libs)}
     for path in [def_file, *args.lef, *(lib for libs in corners.values() for lib in libs)]:
         if not os.path.isfile(path):
@@ -79,7 +80,7 @@ def main():
     measured = 0
     worst_ratio = (0.0, "")
     for corner, libraries in corners.items():
-        spef = parasitics(args.name, args.results, corner, notes, args.parasitics)
+        spef = parasitics(args.name, args.results, corner, notes, args.parasitics, args.stage)
         if spef is None:
             fail(f"no parasitics of {args.name} at the {corner} corner")
         for mode, sdc in modes.items():

@@ -21,6 +21,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--name", required=True)
     parser.add_argument("--results", required=True)
+    parser.add_argument("--stage", default="6_final", help="the saved stage whose files are read")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--libs", action="append", required=True, help="CORNER=LIBERTY ...")
     parser.add_argument("--mode", action="append", required=True, help="NAME=SDC")
@@ -30,7 +31,7 @@ def main():
     args = parser.parse_args()
     if not args.pnr:
         fail("no timer command (--pnr or PNR)")
-    def_file = os.path.join(args.results, "6_final.def")
+    def_file = os.path.join(args.results, f"{args.stage}.def")
     modes = dict(item.split("=", 1) for item in args.mode)
     corners = {corner: libraries.split() for corner, libraries in (item.split("=", 1) for item in args.libs)}
     for path in [def_file, *args.lef, *modes.values(), *(lib for libs in corners.values() for lib in libs)]:
@@ -41,9 +42,9 @@ def main():
     notes = set()
     rows = []
     for corner, libraries in corners.items():
-        spef = parasitics(args.name, args.results, corner, notes, args.parasitics)
+        spef = parasitics(args.name, args.results, corner, notes, args.parasitics, args.stage)
         if spef is None:
-            fail(f"no parasitics of {args.name} at the {corner} corner (sign-off's or the flow's 6_final.spef)")
+            fail(f"no parasitics of {args.name} at the {corner} corner (sign-off's or the flow's {args.stage}.spef)")
         for mode, sdc in modes.items():
             log = os.path.join(args.work, f"{args.name}_{mode}_{corner}.log")
             environment = dict(os.environ, TREE_LEFS=" ".join(args.lef), TREE_LIBS=" ".join(libraries),

@@ -16,16 +16,16 @@ def fail(message):
     sys.exit(1)
 
 
-def parasitics(name, results, corner, notes, signoff_dir="build/signoff"):
+def parasitics(name, results, corner, notes, signoff_dir="build/signoff", stage="6_final"):
     """The sign-off run's parasitics of a corner where they are newer than the final layout, else the flow's
     own extraction of it."""
-    final_def = os.path.join(results, "6_final.def")
+    final_def = os.path.join(results, f"{stage}.def")
     built = os.path.getmtime(final_def) if os.path.isfile(final_def) else 0
     found = sorted(path for path in glob.glob(f"{signoff_dir}/{name}/parasitics/*{corner}*.spef")
                    if os.path.getmtime(path) >= built)
     if found:
         return found[0]
-    final = os.path.join(results, "6_final.spef")
+    final = os.path.join(results, f"{stage}.spef")
     if os.path.isfile(final):
         notes.add(f"{name} has no sign-off parasitics of the {corner} corner newer than its layout, so the flow's "
                   f"nominal extraction {final} stands in")
@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--top-results", required=True)
     parser.add_argument("--block", required=True)
     parser.add_argument("--block-results", required=True)
+    parser.add_argument("--stage", default="6_final", help="the saved stage whose files are read")
     parser.add_argument("--mode", action="append", required=True, help="NAME=SDC")
     parser.add_argument("--libs", action="append", required=True, help="CORNER=LIBERTY ...")
     parser.add_argument("--parasitics", default="build/signoff", help="where the sign-off runs leave their files")
@@ -61,8 +62,8 @@ def main():
         fail("no timer command (--pnr or PNR)")
 
     # final netlists and the block's instances
-    top_netlist = os.path.join(args.top_results, "6_final.v")
-    block_netlist = os.path.join(args.block_results, "6_final.v")
+    top_netlist = os.path.join(args.top_results, f"{args.stage}.v")
+    block_netlist = os.path.join(args.block_results, f"{args.stage}.v")
     for path in (top_netlist, block_netlist):
         if not os.path.isfile(path):
             fail(f"missing final netlist {path}")
@@ -87,10 +88,10 @@ def main():
     trees = []
     command = args.pnr.split()
     for corner, libraries in corners.items():
-        top_spef = parasitics(args.top, args.top_results, corner, notes, args.parasitics)
-        block_spef = parasitics(args.block, args.block_results, corner, notes, args.parasitics)
+        top_spef = parasitics(args.top, args.top_results, corner, notes, args.parasitics, args.stage)
+        block_spef = parasitics(args.block, args.block_results, corner, notes, args.parasitics, args.stage)
         if top_spef is None or block_spef is None:
-            fail(f"no parasitics of both levels at the {corner} corner (sign-off's or the flow's 6_final.spef)")
+            fail(f"no parasitics of both levels at the {corner} corner (sign-off's or the flow's {args.stage}.spef)")
         for mode, sdc in modes.items():
             log = os.path.join(args.work, f"{mode}_{corner}.log")
             environment = dict(os.environ, FLAT_LIBS=" ".join(libraries),

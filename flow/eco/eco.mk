@@ -1,0 +1,127 @@
+ECO_SCRIPT := $(ROOT)/flow/eco/eco.tcl
+ECO_SETUP_MARGIN := 0.0
+# hold is repaired to 0.03 ns, which has left no hold miss at sign-off
+ECO_HOLD_MARGIN := 0.03
+# the router's own options that keep an ECO small come from tools/tools.mk
+ECO_REPAIR_OPTIONS ?=
+config_value = $(shell sed -n 's/^export $(2) *= *//p' $(1))
+
+.PHONY: partition-eco top-eco
+partition-eco: $(PART_STAMPS)/eco.done
+top-eco: $(TOP_STAMPS)/eco.done
+
+# outputs, for rules that name the files
+$(foreach kind,odb def v gds spef,$(PART_RESULTS)/7_eco.$(kind)): $(PART_STAMPS)/eco.done
+	@test -f $@
+$(foreach kind,odb def v gds spef,$(TOP_RESULTS)/7_eco.$(kind)): $(TOP_STAMPS)/eco.done
+	@test -f $@
+
+# sign-off's parasitics of a level's layout
+# The level's configuration is copied with [files] pointed at the DEF, and with the level's folder in place
+# of build/NAME, so that a copy of a level elsewhere reads its own files.
+define eco_parasitics
+sed -e 's|build/$(ECO_LEVEL)/|$(ECO_DIR)/|g' -e '/^\[files\]/,/^\[/s|^def = .*|def = "$(1)"|' \
+  signoff/$(ECO_LEVEL).toml > $(ECO_DIR)/eco/$(ECO_LEVEL).toml && \
+  signoff run $(ECO_DIR)/eco/$(ECO_LEVEL).toml --only parasitics --out $(2) -j $(THREADS) >> $(ECO_LOG) 2>&1
+endef
+
+# one ECO round, or with 0 as the repair flag a report of the figures alone
+define eco_round
+ECO_ODB=$(1) ECO_SLOW_SPEF=$(2)/parasitics/slow_1p08V_125C.spef ECO_FAST_SPEF=$(2)/parasitics/fast_1p32V_m40C.spef \
+  ECO_REPAIR=$(3) ECO_STATUS=$(4) ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
+  ECO_SDC=constraints/$(ECO_LEVEL).func.sdc ECO_SHIFT_SDC=constraints/$(ECO_LEVEL).shift.sdc \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" \
+  ECO_ROUTE_TCL=$(ECO_ROUTE_TCL) \
+  MIN_ROUTING_LAYER=$(call config_value,$(ECO_CONFIG),MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(call config_value,$(ECO_CONFIG),MAX_ROUTING_LAYER) \
+  ECO_FILL_CELLS="$(call config_value,$(ECO_CONFIG),FILL_CELLS)" ECO_DROP_OBSTRUCTIONS=$(ECO_DROP_OBSTRUCTIONS) \
+  ECO_DRC_REPORT=$(ECO_DIR)/reports/7_eco_drc.rpt ECO_OUTPUT=$(ECO_DIR)/results/7_eco PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(PNR) $(ECO_SCRIPT) >> $(ECO_LOG) 2>&1
+endef
+
+# The round reads sign-off's parasitics of the final layout. Where it finds nothing to repair, the final
+# files are copied unchanged.
+define eco_start
+@mkdir -p $(ECO_DIR)/eco $(ECO_DIR)/logs $(ECO_DIR)/reports $(ECO_DIR)/excerpts
+@rm -f $(ECO_DIR)/eco/status $(ECO_DIR)/eco/status_after $(ECO_DIR)/results/7_eco.*
+@echo "eco: sign-off parasitics of $(ECO_DIR)/results/6_final.def" > $(ECO_LOG)
+$(call eco_parasitics,$(ECO_DIR)/results/6_final.def,$(ECO_DIR)/eco/signoff)
+$(call eco_round,$(ECO_DIR)/results/6_final.odb,$(ECO_DIR)/eco/signoff,1,$(ECO_DIR)/eco/status)
+@if grep -qx unchanged $(ECO_DIR)/eco/status; then \
+  for kind in odb def v gds spef; do cp $(ECO_DIR)/results/6_final.$$kind $(ECO_DIR)/results/7_eco.$$kind; done; \
+  echo "eco: 7_eco.odb, .def, .v, .gds and .spef are copies of 6_final" >> $(ECO_LOG); \
+fi
+endef
+
+# A changed layout is extracted again by sign-off and its figures are read once more. Misses that the round
+# left are logged and left to sign-off.
+define eco_finish
+@if grep -qx changed $(ECO_DIR)/eco/status; then \
+  echo "eco: sign-off parasitics of $(ECO_DIR)/results/7_eco.def" >> $(ECO_LOG) && \
+  $(call eco_parasitics,$(ECO_DIR)/results/7_eco.def,$(ECO_DIR)/eco/signoff_after) && \
+  $(call eco_round,$(ECO_DIR)/results/7_eco.odb,$(ECO_DIR)/eco/signoff_after,0,$(ECO_DIR)/eco/status_after); \
+fi
+@grep -h -E '^eco:|^Found [0-9]+ (partially )?unannotated' $(ECO_LOG) > $(ECO_DIR)/excerpts/eco.log
+@grep -h -E '^\[(WARNING|ERROR)|^(Error|Warning):|^SIGNOFF|^(PASS|FAIL) ' $(ECO_LOG) | sort | uniq -c | sort -rn | \
+  head -50 >> $(ECO_DIR)/excerpts/eco.log || true
+@cat $(ECO_DIR)/excerpts/eco.log
+endef
+
+# column_partition
+$(PART_STAMPS)/eco.%: ECO_LEVEL := $(PART)
+$(PART_STAMPS)/eco.%: ECO_DIR := $(PART_DIR)
+$(PART_STAMPS)/eco.%: ECO_LOG := $(PART_LOGS)/7_eco.log
+$(PART_STAMPS)/eco.%: ECO_CONFIG := $(PART_CONFIG)
+$(PART_STAMPS)/eco.%: ECO_ROUTE_TCL := $(PART_FLOW)/fastroute.tcl
+$(PART_STAMPS)/eco.%: ECO_DROP_OBSTRUCTIONS := 0
+$(PART_STAMPS)/eco.%: ECO_SLOW_LIBS := $(PART_LIBS)
+$(PART_STAMPS)/eco.%: ECO_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PART_SRAM_LIB)_fast_1p32V_m55C.lib
+
+$(PART_STAMPS)/eco.hash: $(PART_STAMPS)/final.done FORCE
+	$(call stamp,$(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.gds $(PART_SDC) constraints/$(PART).shift.sdc \
+	  $(ECO_SCRIPT) $(PART_FLOW)/fastroute.tcl,$(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
+	  $(ECO_REPAIR_OPTIONS))
+
+# the flow's GDS step, pointed at a folder whose 6_final.def is the changed layout
+$(PART_STAMPS)/eco.done: $(PART_STAMPS)/eco.hash
+	$(eco_start)
+	@if grep -qx changed $(PART_DIR)/eco/status; then \
+	  mkdir -p $(PART_DIR)/eco/gds && cp $(PART_RESULTS)/7_eco.def $(PART_DIR)/eco/gds/6_final.def && \
+	  $(PART_ORFS) RESULTS_DIR=$(ROOT)/$(PART_DIR)/eco/gds LOG_DIR=$(ROOT)/$(PART_DIR)/eco/gds \
+	    OBJECTS_DIR=$(ROOT)/$(PART_DIR)/eco/objects do-gds > $(PART_LOGS)/7_eco_gds.log 2>&1 && \
+	  cp $(PART_DIR)/eco/gds/6_final.gds $(PART_RESULTS)/7_eco.gds; \
+	fi
+	$(eco_finish)
+	@touch $@
+
+# pyrenees_tcon
+$(TOP_STAMPS)/eco.%: ECO_LEVEL := $(TOP)
+$(TOP_STAMPS)/eco.%: ECO_DIR := $(TOP_DIR)
+$(TOP_STAMPS)/eco.%: ECO_LOG := $(TOP_LOGS)/7_eco.log
+$(TOP_STAMPS)/eco.%: ECO_CONFIG := $(TOP_CONFIG)
+$(TOP_STAMPS)/eco.%: ECO_ROUTE_TCL := $(TOP_FLOW)/fastroute.tcl
+$(TOP_STAMPS)/eco.%: ECO_DROP_OBSTRUCTIONS := 1
+$(TOP_STAMPS)/eco.%: ECO_SLOW_LIBS = $(TOP_LIBS)
+$(TOP_STAMPS)/eco.%: ECO_FAST_LIBS = $(TOP_FAST_LIBS)
+
+$(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/final.done $(TOP_RESULTS)/6_final.gds FORCE
+	$(call stamp,$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(TOP_SDC) constraints/$(TOP).shift.sdc \
+	  $(ECO_SCRIPT) $(TOP_FLOW)/fastroute.tcl $(TOP_VIEWS)/column_partition_slow.lib \
+	  $(TOP_VIEWS)/column_partition_fast.lib,$(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
+	  $(ECO_REPAIR_OPTIONS))
+
+# the top's own GDS step and partition merge, as for its final layout
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash
+	$(eco_start)
+	@if grep -qx changed $(TOP_DIR)/eco/status; then \
+	  mkdir -p $(TOP_DIR)/eco/gds && cp $(TOP_RESULTS)/7_eco.def $(TOP_DIR)/eco/gds/6_final.def && \
+	  $(TOP_ORFS) RESULTS_DIR=$(ROOT)/$(TOP_DIR)/eco/gds LOG_DIR=$(ROOT)/$(TOP_DIR)/eco/gds \
+	    OBJECTS_DIR=$(ROOT)/$(TOP_DIR)/eco/objects ADDITIONAL_GDS="$(SRAM_DIR)/gds/$(LOOKUP_SRAM).gds" \
+	    GDS_ALLOW_EMPTY='column_partition|$(EMPTY_CELLS)' do-gds > $(TOP_LOGS)/7_eco_gds.log 2>&1 && \
+	  klayout -b -r $(SCRIPTS)/merge_block_gds.py -rd top_gds=$(TOP_DIR)/eco/gds/6_final.gds \
+	    -rd block_gds=$(PART_GDS) -rd block=column_partition -rd output=$(TOP_RESULTS)/7_eco.gds \
+	    >> $(TOP_LOGS)/7_eco_gds.log 2>&1; \
+	fi
+	$(eco_finish)
+	@touch $@

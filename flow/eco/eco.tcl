@@ -1,0 +1,236 @@
+foreach lib [concat $::env(ECO_SLOW_LIBS) $::env(ECO_FAST_LIBS)] {
+  read_liberty $lib
+}
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+
+# sign-off parasitics
+read_spef -name slow $::env(ECO_SLOW_SPEF)
+read_spef -name fast $::env(ECO_FAST_SPEF)
+
+# one scene for each mode and corner
+set modes [list func $::env(ECO_SDC)]
+if {[info exists ::env(ECO_SHIFT_SDC)] && $::env(ECO_SHIFT_SDC) ne ""} {
+  lappend modes shift $::env(ECO_SHIFT_SDC)
+}
+foreach {mode sdc} $modes {
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty $::env(ECO_SLOW_LIBS) -spef slow
+  define_scene ${mode}_fast -mode $mode -liberty $::env(ECO_FAST_LIBS) -spef fast
+}
+
+# constraints behind the tree
+# The port budgets take their reference register from the clock arrivals at the time the constraints are
+# read, so the parasitics must be in place before read_sdc.
+set ::clock_tree_built 1
+foreach {mode sdc} $modes {
+  read_sdc -mode $mode $sdc
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+report_parasitic_annotation
+
+proc worst {side scene} {
+  set paths [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack -group_path_count 1]
+  if {![llength $paths]} {
+    return none
+  }
+  format %.3f [get_property [lindex $paths 0] slack]
+}
+
+# worst figures and failing counts
+proc figures {when} {
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts [format "eco: %-6s %-10s setup %8s  hold %8s" $when $name [worst max $name] [worst min $name]]
+  }
+  set counts [dict create setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min] \
+    slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+  puts "eco: $when failing: [join [lmap {kind count} $counts {format {%s %d} $kind $count}] {, }]"
+  return $counts
+}
+
+set status_file [open $::env(ECO_STATUS) w]
+
+# a changed layout, read again on its own sign-off parasitics
+if {!$::env(ECO_REPAIR)} {
+  set after [figures after]
+  if {[tcl::mathop::+ {*}[dict values $after]]} {
+    report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end -digits 3
+    report_checks -path_delay min -group_path_count 5 -sort_by_slack -format end -digits 3
+    puts "eco: violations remain after the round, for sign-off to judge"
+    puts $status_file failing
+  } else {
+    puts "eco: no violation remains after the round"
+    puts $status_file clean
+  }
+  close $status_file
+  exit
+}
+
+set before [figures before]
+set failing [tcl::mathop::+ {*}[dict values $before]]
+
+if {!$failing} {
+  puts "eco: no violation on the sign-off parasitics, so the stage changed nothing"
+  puts $status_file unchanged
+  close $status_file
+  exit
+}
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format end -digits 3
+
+# state of every cell before the edits
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets
+}
+
+remove_fillers
+set state {}
+foreach inst [$block getInsts] {
+  dict set state [$inst getName] [cell_state $inst]
+}
+
+# routing layers and capacities of the level
+source $::env(ECO_ROUTE_TCL)
+global_route -start_incremental
+
+# repairs
+# Only sizing and buffering: gates are not cloned, and the router's own options (ECO_REPAIR_OPTIONS) keep
+# the other cells and the logic as they are.
+if {[dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout]} {
+  repair_design
+}
+if {[dict get $before setup]} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning {*}$::env(ECO_REPAIR_OPTIONS)
+}
+if {[sta::endpoint_violation_count min]} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_REPAIR_OPTIONS)
+}
+
+# legalize the new and changed cells around the others
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $state $name] && [dict get $state $name] eq [cell_state $inst] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# nets whose pins changed or moved
+# A cell that was only reconnected keeps the wires of its other pins.
+set touched {}
+set changed_cells 0
+proc mark_for_routing {net_name} {
+  upvar 1 touched touched block block
+  set net [expr {$net_name eq "" ? "NULL" : [$block findNet $net_name]}]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched $net_name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [cell_state $inst]
+  set old [expr {[dict exists $state $name] ? [dict get $state $name] : {}}]
+  dict unset state $name
+  if {$old eq $now} {
+    continue
+  }
+  incr changed_cells
+  if {[lrange $old 0 2] ne [lrange $now 0 2]} {
+    foreach net_name [concat [lindex $old 3] [lindex $now 3]] {
+      mark_for_routing $net_name
+    }
+    continue
+  }
+  foreach before_net [lindex $old 3] after_net [lindex $now 3] {
+    if {$before_net ne $after_net} {
+      mark_for_routing $before_net
+      mark_for_routing $after_net
+    }
+  }
+}
+dict for {name old} $state {
+  incr changed_cells
+  foreach net_name [lindex $old 3] {
+    mark_for_routing $net_name
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed_cells cells added, changed or removed, [dict size $touched] nets to route again"
+
+# routing of the touched nets
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+set routing_violations [drt::detailed_route_num_drvs]
+puts "eco: $routing_violations routing violations after detailed routing"
+
+# filler and supplies
+filler_placement $::env(ECO_FILL_CELLS)
+check_placement
+global_connect
+
+# outputs
+set output $::env(ECO_OUTPUT)
+write_db $output.odb
+
+# netlist without filler, taps, diodes and other cells that have no logic
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set kind [$master getType]
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {[string match ENDCAP* $kind] || $kind in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP CORE_FEEDTHROUGH
+        COVER COVER_BUMP RING PAD_SPACER} ||
+        (![llength [get_lib_cells -quiet */[$master getName]]] && !$signals)} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $output.v
+
+# DEF with or without routing obstructions, as the level's final DEF
+if {$::env(ECO_DROP_OBSTRUCTIONS)} {
+  foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+write_def $output.def
+
+# the flow's own extraction, for the checks that fall back on it
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $output.spef
+
+puts $status_file changed
+close $status_file
+if {$routing_violations} {
+  puts "eco: the new layout has $routing_violations routing violations"
+  exit 1
+}
+puts "eco: layout changed, written to $output.odb"
