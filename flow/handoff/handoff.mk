@@ -45,15 +45,22 @@ define handoff_corner_files
 
 endef
 
+# The netlist keeps the antenna diodes, whose pins sign-off times and the SPEF names, and leaves out filler
+# and tap cells.
+define handoff_netlist
+	HANDOFF_ODB=$(1)/7_eco.odb HANDOFF_OUT=$(2) HANDOFF_PHYSICAL='sg13g2_fill_*' \
+	  $(PNR) flow/handoff/netlist.tcl > $(HANDOFF_LOGS)/netlist_$(notdir $(2)).log 2>&1
+endef
+
 handoff-files: $(HANDOFF_BUILD)
 	python3 flow/handoff/compare_timing.py --report $(HANDOFF_SIGNOFF)/$(PART)/report.json $(HANDOFF_PART_INPUTS)
 	python3 flow/handoff/compare_timing.py --report $(HANDOFF_SIGNOFF)/$(TOP)/report.json $(HANDOFF_TOP_INPUTS)
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_PART) $(HANDOFF_PHY) $(HANDOFF_LOGS)
 	cp $(HANDOFF_TOP_RESULTS)/7_eco.gds $(HANDOFF_TOP)/$(TOP).gds
-	cp $(HANDOFF_TOP_RESULTS)/7_eco.v $(HANDOFF_TOP)/$(TOP).v
+	$(call handoff_netlist,$(HANDOFF_TOP_RESULTS),$(HANDOFF_TOP)/$(TOP).v)
 	cp $(HANDOFF_PART_RESULTS)/7_eco.gds $(HANDOFF_PART)/$(PART).gds
-	cp $(HANDOFF_PART_RESULTS)/7_eco.v $(HANDOFF_PART)/$(PART).v
+	$(call handoff_netlist,$(HANDOFF_PART_RESULTS),$(HANDOFF_PART)/$(PART).v)
 	cp $(HANDOFF_PART_VIEWS)/$(PART).lef $(HANDOFF_PART)/$(PART).lef
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner_files,$(corner)))
 	cp $(PHY_VIEWS) model/dphy_rx_model.sv $(HANDOFF_PHY)
