@@ -67,10 +67,9 @@ and with via resistances of 22 ohm a contact, 20 ohm a cut on Via1 to Via4,
 extraction. They differ only in the capacitance unit of their header, 1.12 pF
 at slow, 1 pF at typical and 0.88 pF at fast, so every capacitance is scaled by
 12% and resistance is the same at every corner. The top's file holds the top's
-nets alone, and each partition instance takes the partition's file. The
-antenna diodes are physical cells and are left out of the netlists, so a timer
-reading the SPEF warns about their pins and leaves out their input
-capacitance.
+nets alone, and each partition instance takes the partition's file. The handed
+netlists keep the antenna diodes, whose pins the SPEF names and sign-off times,
+and leave out the filler cells.
 
 The top's Liberty is written from its routed database, one corner in a session
 of its own, with that corner's SPEF, the partition's view and the SRAM and PHY
@@ -96,9 +95,7 @@ views alone, in a fresh OpenSTA session for each mode and corner, and fails
 where the worst setup or hold slack differs from sign-off's by more than
 20 ps. On the partition of run P13 the twelve slacks agreed within 12 ps (setup
 in ``shift`` at the slow corner, the reference pin above) and all others within
-2 ps. On the top of run T8 eleven agreed within 2.2 ps. The twelfth, setup in
-``func`` at the slow corner, ends at ``u_partition3``, and it read 0.32 ns less
-because the partition's views had been rebuilt for P13 after T8.
+2 ps. On the top of run T9 all twelve agreed within 1.1 ps.
 
 Pins
 ----
@@ -238,13 +235,12 @@ TopMetal1 wires of their own, 20 um wide and about 40 um long, through the
 corridor below the PHY. They never join the core grid inside the block and
 must be supplied from the DSI pad ring's analog supply. Their drop is 0.084%
 of 1.2 V for both nets together, against 2% allowed, and their current density
-0.6 mA/um against the technology LEF's 15 mA/um (run T8, the project's own
-check).
+4% of the technology LEF's DC limit (run T9, the project's own check).
 
 The core IR-drop limit of 3% of the supply per rail is shared as 1% (12 mV)
 inside each partition and 2% (24 mV) at the top, because the drops of the two
-levels add. Sign-off measured 0.031% in the partition (run P12) and 0.068% at
-the top (run T8). The chip's grid must hold its own drop to the block's strap
+levels add. Sign-off measured 0.054% in the partition (run P13) and 0.050% at
+the top (run T9). The chip's grid must hold its own drop to the block's strap
 ends within what remains of the chip's budget. The block uses every layer up
 to TopMetal2, so the chip routes nothing over it.
 
@@ -255,7 +251,7 @@ PHY keep-out and corridor
 to 505 and y 15 to 325, holds no cell, and no signal is routed over the macro.
 The corridor between the PHY and the south edge, x 60 to 480 and y 0 to 40,
 holds no cell and no east-west wiring on Metal3 and Metal5, and carries only
-the six lane nets and ``VDDA`` and ``VSSA`` straight south. Run T8 found
+the six lane nets and ``VDDA`` and ``VSSA`` straight south. Run T9 found
 nothing inside the keep-out (the project's own check). The DSI pads must stand
 within 600 um of the block's southwest corner, and the chip adds no wiring of
 its own in the corridor.
@@ -405,13 +401,12 @@ edges, so the crossing to ``u_partition3`` is about 4.4 mm. The budget assumes
      - it enters only the partition's reset synchronizer
 
 In ``shift`` the partition's functional ports keep their ``func`` budgets. The
-top's own timing against the partition's view reads +2.605 ns of setup slack
-on the broadcast to ``u_partition3`` at the slow corner (run T7, whose timing
-run T8 keeps).
+top's own timing against the partition's view reads +3.338 ns of setup slack
+on the broadcast to ``u_partition3`` at the slow corner (run T9).
 
 Each partition builds its own ``clk_core`` tree, whose insertion from the
-partition's ``clk_core`` pin to its registers is 1.30 to 1.52 ns at the slow
-corner (run P11, the layout of P12). The partition's timing view carries it as
+partition's ``clk_core`` pin to its registers is 1.27 to 1.53 ns at the slow
+corner (run P13). The partition's timing view carries it as
 the clock pin's insertion delay. The top's tree clocks each
 partition's ``clk_core`` pin about 1.45 ns ahead of the top's own registers,
 so that both levels' registers see the clock together (run T2, and every later
@@ -434,7 +429,7 @@ registers on ``clk_apb``. All of them enter and leave on the east edge.
      - Cells
    * - ``2p + j`` (``p`` = 0 to 3, ``j`` = 0, 1)
      - ``clk_core``
-     - 2,246 in each chain, through partition ``p``
+     - 1,680 in each chain, through partition ``p``
    * - 8
      - ``clk_core``
      - 624, top core logic
@@ -445,7 +440,7 @@ registers on ``clk_apb``. All of them enter and leave on the east edge.
      - ``clk_apb``
      - 207, APB registers
 
-The lengths are those of run T8 on the partitions of run P11 (the project's
+The lengths are those of run T9 on the partitions of run P13 (the project's
 scan shift check). In shift, ``scan_mode`` and ``scan_en`` are 1, the
 reset ports are held high, and all three clocks run at 25 MHz. Each chain is
 in one clock domain, so no chain needs a lock-up latch. Only the shift mode
@@ -456,6 +451,6 @@ test.
 Sign-off state
 --------------
 
-The partition is signed off (SIGNOFF PASS, run P12). The top's sign-off is
-open on its mutants alone (SIGNOFF OPEN, run T8), so the block is not signed
-off. The open items stand in the project's pending list with their figures.
+Both levels pass sign-off: ``column_partition`` in run P13 and
+``pyrenees_tcon`` in run T9 (SIGNOFF PASS), with the project's own checks
+passing on the same layouts. The release notes give the state of release 1.0.

@@ -37,14 +37,14 @@ top, selects the 160 columns of each copy from the broadcast pixel stream.
      - PHY macro ``u_dphy``, PPI capture, DSI packet layer, pixel FIFO, gray
        lookup with two SRAMs, row scheduler, APB registers, broadcast and
        row-port registers
-     - 13,000 and 5,180
+     - 13,000 and 5,173
    * - partition
      - ``column_partition`` (``u_partition0`` to ``u_partition3``, west to
        east)
      - pixel capture, PWM plane packer with staging registers, four
        frame-buffer banks and their controller, analog row entries, beat
        sequencer with the column-bus output register
-     - 14,000 and 6,672 each
+     - 14,000 and 6,668 each
 
 The sizing parameter is ``ANALOG_ROWS``, the number of analog row entries in
 each partition, and it is 2. A row holds its entry from its pixel line start
@@ -97,15 +97,15 @@ estimate.
    * - ``column_partition``, each
      - 14,000
      - 6,674
-     - 6,672 (run P13)
+     - 6,668 (run P13)
    * - ``pyrenees_tcon``, own cells
      - 13,000
      - 5,150
-     - 5,180 (run T9)
+     - 5,173 (run T9)
    * - total
      - about 69,000
      - 31,846
-     - 31,868
+     - 31,845
 
 .. list-table:: Memories
    :header-rows: 1

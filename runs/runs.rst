@@ -174,3 +174,25 @@ give yet. Placement figures use estimated parasitics and ideal clocks.
      - 0
      - 148,986
      - :doc:`t7_t8_outline_drc`
+   * - P13
+     - column_partition
+     - 3ca8576 (ANALOG_ROWS 2), sign-off on e633d0f
+     - SIGNOFF PASS
+     - +1.734
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 1,340,069
+     - :doc:`p13_t9_two_entries`
+   * - T9
+     - pyrenees_tcon
+     - 852fee0 (outline 1,642 um), sign-off on e633d0f
+     - SIGNOFF PASS
+     - +2.512
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 148,986
+     - :doc:`p13_t9_two_entries`
