@@ -143,6 +143,23 @@ needs = ["build/pyrenees_tcon/results/7_eco.def", "build/column_partition/result
 committed = "doc/north_pins.csv"
 built = "build/handoff/north_pins.csv"
 
+# receiver views, written by flow/top/write_phy_views.tcl from the requirements' figures (make handoff-phy-views)
+[[rebuilt]]
+committed = "views/dphy_rx.lef"
+built = "build/handoff/rebuilt/dphy_rx.lef"
+
+[[rebuilt]]
+committed = "views/dphy_rx_slow_1p08V_125C.lib"
+built = "build/handoff/rebuilt/dphy_rx_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/dphy_rx_typ_1p20V_25C.lib"
+built = "build/handoff/rebuilt/dphy_rx_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/dphy_rx_fast_1p32V_m40C.lib"
+built = "build/handoff/rebuilt/dphy_rx_fast_1p32V_m40C.lib"
+
 # crossings
 [[crossing]]
 scheme = "synchroniser"

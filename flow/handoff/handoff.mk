@@ -28,7 +28,7 @@ handoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef
 
 .PHONY: handoff handoff-files handoff-top-views handoff-sdc handoff-read-back handoff-north-pins
 handoff: handoff-top-views handoff-read-back
-	$(MAKE) --no-print-directory handoff-north-pins
+	$(MAKE) --no-print-directory handoff-north-pins handoff-phy-views
 	@cd $(HANDOFF_DIR) && find . -type f -not -path './logs/*' | sort
 
 # sign-off's reports must come from these layouts and partition views, or their parasitics and slacks are others'
@@ -129,3 +129,10 @@ handoff-north-pins:
 signoff: signoff-north-pins
 signoff-north-pins: signoff-build
 	-$(MAKE) --no-print-directory handoff-north-pins
+
+# the receiver's committed views against a rebuild from their generator
+.PHONY: handoff-phy-views
+signoff: handoff-phy-views
+handoff-phy-views:
+	@rm -rf $(HANDOFF_DIR)/rebuilt && mkdir -p $(HANDOFF_DIR)/rebuilt
+	tclsh $(TOP_FLOW)/write_phy_views.tcl $(HANDOFF_DIR)/rebuilt
