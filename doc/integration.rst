@@ -162,14 +162,16 @@ east, with the columns below.
      - layer and width of the pin
 
 The generator fails, and writes no table, where the order on the die differs
-from the one above.
+from the one above. Sign-off compares the committed table with one written
+from the layout that it judges.
 
 PHY views
 ---------
 
 The project writes the views of ``dphy_rx`` from the requirements' figures,
 and they stand in for the PHY vendor's views. ``make phy-views`` writes them
-again.
+again (``flow/top/write_phy_views.tcl``), and sign-off compares the committed
+files with a copy that ``make handoff-phy-views`` writes before each run.
 
 .. list-table::
    :header-rows: 1

@@ -9,6 +9,10 @@ placed copies of the hardened ``column_partition``, the receiver macro ``dphy_rx
 RTL is frozen at commit 3ca8576 (two analog row entries a partition). Both levels give SIGNOFF PASS in runs P13
 and T9, on commit e633d0f, and the project's own checks pass on the same layouts.
 
+The release was built from a fresh clone of commit b449d99 with ``make signoff THREADS=8``, which gave SIGNOFF
+PASS at both levels with the figures of P13 and T9, passed the 13 own checks and made the hand-off. ``signoff run
+--release`` then passed at both levels with nothing open (run R1).
+
 Contents
 ~~~~~~~~
 

@@ -196,3 +196,14 @@ give yet. Placement figures use estimated parasitics and ideal clocks.
      - 0
      - 148,986
      - :doc:`p13_t9_two_entries`
+   * - R1
+     - both
+     - b449d99, fresh clone
+     - release, SIGNOFF PASS at both levels
+     - +1.734, +2.512
+     - 0
+     - +0.004, +0.086
+     - 0
+     - 0
+     - 1,340,069; 148,986
+     - :doc:`r1_release`

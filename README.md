@@ -10,8 +10,9 @@ with sixteen frame-buffer SRAMs. The block is built in IHP SG13G2 at 100 MHz.
 
 This is release 1.0. Both levels are signed off: `column_partition` and `pyrenees_tcon` each give SIGNOFF PASS
 (runs P13 and T9, commit e633d0f), and the project's own checks pass on the same layouts. Nothing stands in
-`signoff/pending`. The release notes (`doc/release_notes.rst`) list what the release contains and the release
-runs.
+`signoff/pending`. A fresh clone of commit b449d99 rebuilt both levels with `make signoff THREADS=8` with the
+same figures, and `signoff run --release` passed at both levels (run R1). The release notes
+(`doc/release_notes.rst`) list what the release contains and what it leaves open.
 
 The RTL is frozen at commit 3ca8576, which set `ANALOG_ROWS` to 2 for design review L4. A later RTL change names,
 in its commit, the report, review finding or failing test that calls for it. The die outline set at this freeze
