@@ -56,3 +56,9 @@ min = 4
 [[goal]]
 figure = "bench_slot_to_beat_cycles"
 max = 6
+
+# outline at RTL freeze: 6,400 um wide, 54% utilization of every level's cells and macros
+[[goal]]
+figure = "die_area_um2"
+min = 10508800
+max = 10508800

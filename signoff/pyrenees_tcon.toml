@@ -205,8 +205,3 @@ reason = "registers are word aligned and at most 16 bits wide, so the byte offse
 module = "dphy_rx"
 reason = "behavioural model of the receiver macro; its output delay stands for the macro's clock-to-output and keeps the capture registers free of a race"
 
-# the outline set at RTL freeze: 6,400 x 1,642 um from 54% utilization
-[[goal]]
-figure = "die_area_um2"
-min = 10508800
-max = 10508800
