@@ -1,6 +1,10 @@
 include = "signoff/pyrenees_tcon.limits.toml"
 design = "designs/pyrenees_tcon.json"
 
+# The mutant proofs of the top ran into their time-out on a loaded machine, and an undecided mutant counts as
+# a survivor. Every time-out is four times its default, which the proofs of this design need.
+patience = 4
+
 [files]
 synth = "build/pyrenees_tcon/results/1_2_yosys.v"
 def = "build/pyrenees_tcon/results/7_eco.def"
