@@ -79,3 +79,14 @@ Known limits
 - Sign-off's DRC leaves out density, and it reads the partitions and the SRAMs as black boxes at the top.
 - Four mutants of the top survive, none of which changes a port under any input that the ports accept
   (specification, section Verification).
+- The top's mutant verdict had one mutant to spare and depended on the load on the machine. A fresh clone of
+  92e2b44 built with ``make signoff THREADS=8`` on another machine of the same kind gave the layout figures of
+  P13 and T9 to the last digit and SIGNOFF PASS for ``column_partition``, but SIGNOFF FAIL for
+  ``pyrenees_tcon`` on mutants: 25 of 30 (83.3%, bar 85%), so no hand-off was made. Besides the four known
+  survivors and control mutant 98, mutant 9 (bit 3 of ``plane1_row`` inverted in the compare with
+  ``ROW_LIMIT`` in ``row_scheduler``) survived, because sign-off's proof that it changes nothing did not
+  finish within its time-out under the load of eight parallel jobs, and an undecided mutant counts as a
+  survivor. ``signoff run --release`` on the top in the same clone afterwards, with sign-off's own job count,
+  proved mutant 9 and passed (26 of 30). The verdict at the top therefore held where the proofs had the
+  machine to themselves (runs T9 and R1) and failed where they did not. Release 1.1 gives the proofs four
+  times their time-out and adds tests for the survivors.

@@ -14,6 +14,13 @@ This is release 1.0. Both levels are signed off: `column_partition` and `pyrenee
 same figures, and `signoff run --release` passed at both levels (run R1). The release notes
 (`doc/release_notes.rst`) list what the release contains and what it leaves open.
 
+The top's mutant verdict in release 1.0 holds only where sign-off's proofs finish within their time-out. A fresh
+clone of 92e2b44, built with `make signoff THREADS=8` on another machine of the same kind, reproduced every
+layout figure and passed `column_partition`, but failed `pyrenees_tcon` on mutants with 25 of 30 (bar 85%). The
+proof that mutant 9 changes nothing (480 is 15 x 32, so the row compare reads bits 9 to 5 alone) did not finish
+under the load of the parallel run, and an undecided mutant counts as a survivor. With the machine to itself,
+`signoff run --release` proved it and passed in the same clone. Release 1.0 had no mutant to spare.
+
 The RTL is frozen at commit 3ca8576, which set `ANALOG_ROWS` to 2 for design review L4. A later RTL change names,
 in its commit, the report, review finding or failing test that calls for it. The die outline set at this freeze
 is 6,400 x 1,642 um (10,508,800 um2, 54% utilization of every level's cells and macros over the full width), and
