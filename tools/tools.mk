@@ -2,8 +2,9 @@
 export OPENROAD_EXE := $(shell command -v laypnr)
 PNR = $(OPENROAD_EXE) -no_init -no_splash -threads $(THREADS) -exit
 
-# ECO round: no cell moves or new placement, no rebuilt logic and no register copies
-ECO_REPAIR_OPTIONS = -skip_cell_moves -skip_placing_again -skip_remap -copy_registers off
+# ECO round: no cell moves or new placement, no rebuilt logic, no register copies, and no hold padding at ends
+# that already meet the target
+ECO_REPAIR_OPTIONS = -skip_cell_moves -skip_placing_again -skip_remap -copy_registers off -hold_missed_only
 
 # synthesis
 SYNTH = EDA_NO_STAMP=1 gatesyn $(ROOT)/tools/synth.tcl
