@@ -45,6 +45,7 @@ PART_LIBS := $(SLOW_CELLS) $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow
 PART_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 PART_FLOW := $(ROOT)/flow/partition
 SCRIPTS := $(ROOT)/flow/scripts
+PARASITICS := $(SCRIPTS)/layer_parasitics.tcl $(SCRIPTS)/via_resistance.tcl
 
 PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_CONFIG) \
   RESULTS_DIR=$(ROOT)/$(PART_RESULTS) REPORTS_DIR=$(ROOT)/$(PART_REPORTS) LOG_DIR=$(ROOT)/$(PART_LOGS) \
@@ -88,7 +89,7 @@ $(PART_STAMPS)/synth.done: $(PART_STAMPS)/synth.hash
 $(PART_STAMPS)/floorplan.hash: $(PART_STAMPS)/synth.done FORCE
 	$(call stamp,$(PART_RESULTS)/1_2_yosys.v $(PART_SDC) $(PART_CONFIG) $(PART_FLOW)/floorplan.tcl \
 	  $(PART_FLOW)/pins.tcl $(PART_FLOW)/pdn.tcl $(PART_FLOW)/fastroute.tcl $(SCRIPTS)/scan_replace.tcl \
-	  $(SCRIPTS)/tracks.tcl)
+	  $(SCRIPTS)/tracks.tcl $(PARASITICS))
 
 $(PART_STAMPS)/floorplan.done: $(PART_STAMPS)/floorplan.hash
 	$(PART_ORFS) do-floorplan
@@ -96,10 +97,11 @@ $(PART_STAMPS)/floorplan.done: $(PART_STAMPS)/floorplan.hash
 	$(call excerpt,$(PART_LOGS)/2_*.log,floorplan)
 	@touch $@
 
-# global placement with the scan stitch, then detailed placement
+# global placement with the scan stitch, the reset and scan enable trees and the spares, then detailed placement
+PLACE_HOOKS := $(addprefix $(SCRIPTS)/,post_global_place.tcl scan_stitch.tcl hfn_tree.tcl spare_cells.tcl)
 $(PART_STAMPS)/place.hash: $(PART_STAMPS)/floorplan.done FORCE
-	$(call stamp,$(PART_RESULTS)/2_floorplan.def $(PART_SDC) $(PART_CONFIG) $(SCRIPTS)/scan_stitch.tcl \
-	  $(SCRIPTS)/post_place.tcl)
+	$(call stamp,$(PART_RESULTS)/2_floorplan.def $(PART_SDC) $(PART_CONFIG) $(PLACE_HOOKS) $(SCRIPTS)/post_place.tcl \
+	  $(PARASITICS))
 
 $(PART_STAMPS)/place.done: $(PART_STAMPS)/place.hash
 	$(PART_ORFS) do-place
@@ -113,7 +115,7 @@ $(PART_STAMPS)/place.done: $(PART_STAMPS)/place.hash
 
 # clock tree
 $(PART_STAMPS)/cts.hash: $(PART_STAMPS)/place.done FORCE
-	$(call stamp,$(PART_RESULTS)/3_place.def $(PART_CONFIG) $(SCRIPTS)/post_cts.tcl $(PART_SDC))
+	$(call stamp,$(PART_RESULTS)/3_place.def $(PART_CONFIG) $(SCRIPTS)/post_cts.tcl $(PART_SDC) $(PARASITICS))
 
 $(PART_STAMPS)/cts.done: $(PART_STAMPS)/cts.hash
 	$(PART_ORFS) do-cts
@@ -123,7 +125,7 @@ $(PART_STAMPS)/cts.done: $(PART_STAMPS)/cts.hash
 
 # routing
 $(PART_STAMPS)/route.hash: $(PART_STAMPS)/cts.done FORCE
-	$(call stamp,$(PART_RESULTS)/4_cts.def $(PART_CONFIG) $(PART_FLOW)/fastroute.tcl)
+	$(call stamp,$(PART_RESULTS)/4_cts.def $(PART_CONFIG) $(PART_FLOW)/fastroute.tcl $(PARASITICS))
 
 $(PART_STAMPS)/route.done: $(PART_STAMPS)/route.hash
 	$(PART_ORFS) do-route
@@ -133,7 +135,8 @@ $(PART_STAMPS)/route.done: $(PART_STAMPS)/route.hash
 
 # final layout and reports
 $(PART_STAMPS)/final.hash: $(PART_STAMPS)/route.done FORCE
-	$(call stamp,$(PART_RESULTS)/5_route.def $(PART_CONFIG))
+	$(call stamp,$(PART_RESULTS)/5_route.def $(PART_CONFIG) $(SCRIPTS)/final_corners.tcl $(SCRIPTS)/corner_spef.tcl \
+	  $(SCRIPTS)/final_extraction.tcl $(SCRIPTS)/via_resistance.tcl)
 
 $(PART_STAMPS)/final.done: $(PART_STAMPS)/final.hash
 	$(PART_ORFS) do-finish
@@ -153,7 +156,8 @@ define part_view
 endef
 
 $(PART_STAMPS)/views.hash: $(PART_STAMPS)/eco.done FORCE
-	$(call stamp,$(PART_RESULTS)/7_eco.def $(PART_SDC) $(PART_FLOW)/views.tcl)
+	$(call stamp,$(PART_RESULTS)/7_eco.def $(PART_SDC) $(PART_FLOW)/views.tcl $(SCRIPTS)/corner_spef.tcl \
+	  $(SCRIPTS)/via_resistance.tcl)
 
 $(PART_STAMPS)/views.done: $(PART_STAMPS)/views.hash
 	@mkdir -p $(PART_VIEWS)
@@ -187,11 +191,48 @@ FORCE:
 
 # pictures in the documents
 # Reduced copies of the final layouts' pictures, remade from the final DEFs; ImageMagick scales them.
+# pictures with the spare cells and the partition's reset tree marked
+PART_DIE := 0 0 1580 1260
+TOP_STRIP := 0 0 6400 420
+
 .PHONY: doc-images
 doc-images: $(PART_STAMPS)/eco.done top-route-image
 	IMAGE_LEFS="$(PART_LEFS)" IMAGE_DEF=$(PART_RESULTS)/7_eco.def IMAGE_FILE=$(PART_REPORTS)/6_final.png \
 	  IMAGE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit $(SCRIPTS)/save_image.tcl > $(PART_LOGS)/image_final.log 2>&1
+	IMAGE_LEFS="$(PART_LEFS)" IMAGE_DEF=$(PART_RESULTS)/7_eco.def IMAGE_FILE=$(PART_REPORTS)/spares_plain.png \
+	  IMAGE_RESOLUTION=1.0 IMAGE_AREA="$(PART_DIE)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit $(SCRIPTS)/save_image.tcl > $(PART_LOGS)/image_spares.log 2>&1
+	python3 $(SCRIPTS)/mark_cells.py --def $(PART_RESULTS)/7_eco.def --lef $(CELL_LEF) --area $(PART_DIE) \
+	  --resolution 1.0 --mark 'spare_*=yellow:12' --mark 'hfn_u_reset*=magenta:5' \
+	  $(PART_REPORTS)/spares_plain.png $(PART_REPORTS)/spares.png
+	IMAGE_LEFS="$(TOP_LEFS)" IMAGE_DEF=$(TOP_RESULTS)/7_eco.def IMAGE_FILE=$(TOP_REPORTS)/spares_plain.png \
+	  IMAGE_RESOLUTION=2.0 IMAGE_AREA="$(TOP_STRIP)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit $(SCRIPTS)/save_image.tcl > $(TOP_LOGS)/image_spares.log 2>&1
+	python3 $(SCRIPTS)/mark_cells.py --def $(TOP_RESULTS)/7_eco.def --lef $(CELL_LEF) --area $(TOP_STRIP) \
+	  --resolution 2.0 --mark 'spare_*=yellow:8' $(TOP_REPORTS)/spares_plain.png $(TOP_REPORTS)/spares.png
 	@mkdir -p doc/images
 	convert $(TOP_REPORTS)/6_final.png -resize 1100x -strip -colors 64 doc/images/pyrenees_tcon.png
 	convert $(PART_REPORTS)/6_final.png -resize 700x -strip -colors 64 doc/images/column_partition.png
+	convert $(PART_REPORTS)/spares.png -resize 700x -strip -colors 64 doc/images/column_partition_spares.png
+	convert $(TOP_REPORTS)/spares.png -resize 1600x -strip -colors 64 doc/images/pyrenees_tcon_spares.png
+
+# insertion, depth, recovery and removal of the reset and scan enable trees, on sign-off's parasitics
+PART_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
+TOP_TREE_ROOTS := u_core_reset.u_bypass/X u_core_link_reset.u_bypass/X u_lookup_reset.u_bypass/X \
+  u_apb_reset.u_bypass/X u_apb_link_reset.u_bypass/X u_receiver.u_byte_reset.u_bypass/X scan_en
+define tree_report
+	TIMING_LIBS="$(2)" TIMING_ODB=$(3)/7_eco.odb TIMING_SDC=constraints/$(1).func.sdc \
+	  TIMING_SPEF=build/signoff/$(1)/parasitics/$(4).spef TREE_ROOTS="$(5)" TIMING_REPORT=$(6) \
+	  $(PNR) $(SCRIPTS)/report_reset_tree.tcl > $(6).log 2>&1
+	@grep -E ' ends, |no timed path' $(6)
+
+endef
+
+.PHONY: reset-trees
+reset-trees:
+	$(call tree_report,$(PART),$(PART_LIBS),$(PART_RESULTS),slow_1p08V_125C,u_reset_sync.u_bypass/X scan_en,$(PART_REPORTS)/reset_tree_slow.rpt)
+	$(call tree_report,$(PART),$(PART_FAST_LIBS),$(PART_RESULTS),fast_1p32V_m40C,u_reset_sync.u_bypass/X scan_en,$(PART_REPORTS)/reset_tree_fast.rpt)
+	$(call tree_report,$(TOP),$(TOP_LIBS),$(TOP_RESULTS),slow_1p08V_125C,$(TOP_TREE_ROOTS),$(TOP_REPORTS)/reset_tree_slow.rpt)
+	$(call tree_report,$(TOP),$(TOP_FAST_LIBS),$(TOP_RESULTS),fast_1p32V_m40C,$(TOP_TREE_ROOTS),$(TOP_REPORTS)/reset_tree_fast.rpt)

@@ -22,6 +22,9 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export LIB_FILES = $(TYP_LIB_FILES)
 
+# parasitics
+export LAYER_PARASITICS_FILE = $(ROOT)/flow/scripts/layer_parasitics.tcl
+
 # The clock gates are the kit's sg13g2_slgcp_1, which the platform bars. Placement, the tree and repair
 # must be free to size and legalize them, so the platform's list is replaced by one without it.
 override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
@@ -40,9 +43,15 @@ export PDN_TCL = $(ROOT)/flow/partition/pdn.tcl
 # placement
 # Pins are fixed in the floorplan, so the chains are stitched after the one global placement.
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/scripts/post_place.tcl
 export SCAN_CHAINS = clk_core scan_in[0] scan_out[0] clk_core scan_in[1] scan_out[1]
+export HFN_DRIVERS = *reset*.u_bypass
+export HFN_PORTS = scan_en
+# spares: a cluster in every 350 um tile that holds 3% of the logic cells
+export SPARE_TILE = 350
+export SPARE_SHARE = 0.03
+export SPARE_CLOCK = clk_core
 
 # clock tree
 # The arguments replace the flow's own, so the cluster size that keeps the leaves within the library's
@@ -60,3 +69,6 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # decap cells break the kit's Metal1 spacing rule, so the rows are filled with plain fill cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# final report
+export POST_FINAL_REPORT_TCL = $(ROOT)/flow/scripts/final_corners.tcl

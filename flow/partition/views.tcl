@@ -6,8 +6,15 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_ODB)
 
-# extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# extracted wires of the corner
+source [file join [file dirname [info script]] .. scripts corner_spef.tcl]
+source [file join [file dirname [info script]] .. scripts via_resistance.tcl]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -context_depth 1
+set spef [file rootname $::env(VIEW_LIB)].spef
+write_spef $spef
+write_corner_spef $spef $::env(VIEW_CORNER) $spef
+read_spef $spef
+file delete $spef
 
 # constraints after the tree, without driving cells
 # The timing model would count a port's driving cell into every arc, so those lines are left out.

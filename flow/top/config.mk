@@ -32,6 +32,10 @@ export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(LOOKUP_SRAM).gds
 export LOAD_ADDITIONAL_FILES = 0
 export CORNERS = slow fast
 
+# parasitics
+export LAYER_PARASITICS_FILE = $(ROOT)/flow/scripts/layer_parasitics.tcl
+export POST_FINAL_REPORT_TCL = $(ROOT)/flow/scripts/final_extraction.tcl
+
 # floorplan
 export DIE_AREA = 0 0 6400 1642
 # The core runs up to the north edge, so that two rows above the partitions hold the column ports' buffers.
@@ -52,8 +56,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export SETUP_SLACK_MARGIN = 0.0
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/scripts/post_global_place.tcl
 export SCAN_CHAINS = clk_core scan_in[8] scan_out[8] clk_byte scan_in[9] scan_out[9] clk_apb scan_in[10] scan_out[10]
+export HFN_DRIVERS = *reset*.u_bypass
+export HFN_PORTS = scan_en
+# spares: a cluster in every 400 um tile of the strip that holds 3% of the logic cells, one under the middle
+# of each partition's south pins, where the broadcast registers drive it, and one beside the APB read
+# registers at the east edge
+export SPARE_TILE = 400
+export SPARE_SHARE = 0.03
+export SPARE_SITES = 707 330 2307 330 3907 330 5507 330 6300 200
+export SPARE_CLOCK = clk_core
 export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/top/plain_names.tcl
 
 # clock tree
@@ -63,8 +76,9 @@ export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/top/plain_names.tcl
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ROOT)/flow/top/post_cts.tcl
-# hold is repaired with a margin, since the lookup memories' inputs need 0.6 ns of hold at the slow corner
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is repaired with a margin, since the lookup memories' inputs need 0.6 ns of hold at the slow corner.
+# Of a margin of 0.1 ns, 0.053 ns was left on those inputs at sign-off's fast corner, and of 0.13 ns, 0.065 ns.
+export HOLD_SLACK_MARGIN = 0.13
 
 # routing
 export FASTROUTE_TCL = $(ROOT)/flow/top/fastroute.tcl

@@ -16,9 +16,14 @@ if {[info exists ::env(TIMING_TREE)]} {
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. scripts via_resistance.tcl]
 set wires "estimated parasitics"
 if {[info exists ::env(TIMING_SPEF)]} {
-    read_spef $::env(TIMING_SPEF)
+    source [file join [file dirname [info script]] .. scripts corner_spef.tcl]
+    set copy [file rootname $::env(TIMING_REPORT)].spef
+    write_corner_spef $::env(TIMING_SPEF) $::env(TIMING_CORNER) $copy
+    read_spef $copy
+    file delete $copy
     set wires "extracted parasitics"
 } else {
     estimate_parasitics -placement

@@ -73,7 +73,7 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
 # floorplan: partitions, receiver, memories, keep-outs, pins, scan cells and power grid
 $(TOP_STAMPS)/floorplan.hash: $(TOP_STAMPS)/synth.done FORCE
 	$(call stamp,$(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) $(TOP_CONFIG) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/rows.tcl \
-	  $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl $(SCRIPTS)/scan_replace.tcl $(SCRIPTS)/tracks.tcl)
+	  $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl $(SCRIPTS)/scan_replace.tcl $(SCRIPTS)/tracks.tcl $(PARASITICS))
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.hash
 	$(TOP_ORFS) do-floorplan
@@ -81,9 +81,9 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.hash
 	$(call top_excerpt,$(TOP_LOGS)/2_*.log,floorplan)
 	@touch $@
 
-# global placement with the scan stitch, then detailed placement
+# global placement with the scan stitch, the reset and scan enable trees and the spares, then detailed placement
 $(TOP_STAMPS)/place.hash: $(TOP_STAMPS)/floorplan.done FORCE
-	$(call stamp,$(TOP_RESULTS)/2_floorplan.def $(TOP_CONFIG) $(SCRIPTS)/scan_stitch.tcl $(TOP_FLOW)/plain_names.tcl)
+	$(call stamp,$(TOP_RESULTS)/2_floorplan.def $(TOP_CONFIG) $(PLACE_HOOKS) $(TOP_FLOW)/plain_names.tcl $(PARASITICS))
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash
 	$(TOP_ORFS) do-place
@@ -94,7 +94,7 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash
 # clock tree, with setup and hold repaired against the port budgets behind it
 $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.done FORCE
 	$(call stamp,$(TOP_RESULTS)/3_place.def $(TOP_SDC) $(TOP_CONFIG) $(TOP_FLOW)/post_cts.tcl $(TOP_LIBS) \
-	  $(TOP_FAST_LIBS))
+	  $(TOP_FAST_LIBS) $(PARASITICS))
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash
 	$(TOP_ORFS) do-cts
@@ -106,7 +106,7 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash
 # global and detailed routing, antenna diodes at the partitions' pins, filler
 $(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/cts.done FORCE
 	$(call stamp,$(TOP_RESULTS)/4_cts.def $(TOP_CONFIG) $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/partition_antennas.tcl \
-	  $(TOP_FLOW)/trim_rows.tcl)
+	  $(TOP_FLOW)/trim_rows.tcl $(PARASITICS))
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
 	$(TOP_ORFS) do-5_1_grt
@@ -118,7 +118,8 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
 
 # final database, extraction and the flow's own drop analysis; the DEF is the flow's, without routing obstructions
 $(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/route.done FORCE
-	$(call stamp,$(TOP_RESULTS)/5_route.def $(TOP_CONFIG))
+	$(call stamp,$(TOP_RESULTS)/5_route.def $(TOP_CONFIG) $(TOP_FLOW)/report_timing.tcl $(SCRIPTS)/corner_spef.tcl \
+	  $(SCRIPTS)/final_extraction.tcl $(SCRIPTS)/via_resistance.tcl)
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS) do-finish
