@@ -26,9 +26,9 @@ handoff_top_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib views/dphy_rx_$(1
   $(SRAM_DIR)/lib/$(LOOKUP_SRAM)_$(call handoff_sram,$(1)).lib $(HANDOFF_PART)/$(PART)_$(1).lib
 handoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef
 
-.PHONY: handoff handoff-files handoff-top-views handoff-sdc handoff-read-back handoff-north-pins
+.PHONY: handoff handoff-files handoff-top-views handoff-sdc handoff-read-back handoff-north-pins handoff-spare-cells
 handoff: handoff-top-views handoff-read-back
-	$(MAKE) --no-print-directory handoff-north-pins handoff-phy-views
+	$(MAKE) --no-print-directory handoff-north-pins handoff-spare-cells handoff-phy-views
 	@cd $(HANDOFF_DIR) && find . -type f -not -path './logs/*' | sort
 
 # sign-off's reports must come from these layouts and partition views, or their parasitics and slacks are others'
@@ -129,6 +129,18 @@ handoff-north-pins:
 signoff: signoff-north-pins
 signoff-north-pins: signoff-build
 	-$(MAKE) --no-print-directory handoff-north-pins
+
+# spare cells of both levels, as the committed table lists them
+handoff-spare-cells:
+	@mkdir -p $(HANDOFF_DIR)
+	@rm -f $(HANDOFF_DIR)/spare_cells.csv
+	python3 flow/handoff/spare_cells.py --def $(PART)=$(HANDOFF_PART_RESULTS)/7_eco.def \
+	  --def $(TOP)=$(HANDOFF_TOP_RESULTS)/7_eco.def --out $(HANDOFF_DIR)/spare_cells.csv
+
+.PHONY: signoff-spare-cells
+signoff: signoff-spare-cells
+signoff-spare-cells: signoff-build
+	-$(MAKE) --no-print-directory handoff-spare-cells
 
 # the receiver's committed views against a rebuild from their generator
 .PHONY: handoff-phy-views

@@ -258,7 +258,9 @@ def main():
 
     scan_cells = {n for n, c in components.items() if "SCD" in masters.get(c["master"], {}).get("pins", {})}
     flops = {n for n, c in components.items() if re.search(r"_s?df", c["master"])}
-    check.expect(flops == scan_cells, f"every flip-flop is a scan cell ({len(flops - scan_cells)} are not)")
+    spares = {n for n in flops - scan_cells if n.startswith("spare_")}
+    check.expect(flops - spares == scan_cells,
+                 f"every flip-flop but the {len(spares)} spares is a scan cell ({len(flops - spares - scan_cells)} are not)")
     first_stage = settings.get("SCAN_SYNC_FIRST", "*stage1*")
     stitched = set()
     for root, scan_in, scan_out in zip(chains[0::3], chains[1::3], chains[2::3]):

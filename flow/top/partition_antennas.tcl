@@ -1,8 +1,10 @@
 # antenna diodes at the partitions' edges
-# The partition abstract carries no antenna figures, so the router cannot see the gates behind its inputs
-# nor the drivers behind its outputs. Each net into a partition gets a diode beside the partition's pin, and
-# each top gate that a partition drives gets one beside it. Placement then makes them legal, and later
-# repairs leave them alone.
+# The partition's abstract gives every input pin its gate area, the partition's own worst ratios and the metal
+# behind the pin, and every output pin its driver's diffusion, and the router's antenna check counts them all.
+# Diffusion protects only the layers through which it is joined, though: a partition's driver joins the top's
+# wire at its pin on Metal4, and a top driver may reach a partition's input only above that. Each net into a
+# partition gets a diode beside the partition's pin, and each top gate that a partition drives gets one beside
+# it, ahead of the router's own repair. Placement then makes them legal, and later repairs leave them alone.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_height [$diode getHeight]
@@ -13,7 +15,11 @@ proc add_diode {net x y} {
     set inst [odb::dbInst_create $block $diode partition_antenna_$count]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    # a net of the reset and scan enable trees is held, and takes its diode all the same
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm A] connect $net
+    $net setDoNotTouch $held
     $inst setDoNotTouch 1
     incr count
 }

@@ -20,6 +20,14 @@ foreach port [all_inputs] {
   }
 }
 
+# outputs left open, such as those of the spare cells, carry none either
+foreach pin [get_pins -hierarchical -quiet -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || ([llength [get_pins -quiet -of_objects $net]] <= 1 && ![llength [get_ports -quiet -of_objects $net]])} {
+    puts "loadless: [get_full_name $pin]"
+  }
+}
+
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 

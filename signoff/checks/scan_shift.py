@@ -16,6 +16,8 @@ PRIMITIVES = os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_udp.v")
 PATTERN = "0011"
 EXTRA_CYCLES = 16
 HALF_PERIOD_NS = 20
+# plain registers of the kit, which no chain takes
+PLAIN_REGISTER = re.compile(r"sg13g2_df")
 
 
 def fail(message):
@@ -104,10 +106,13 @@ class ModuleView:
         self.module = module
         self.loads = {}
         self.scan_cells = set()
+        self.plain_registers = set()
         self.unknown = set()
         for instance in module.instances:
             if "SCD" in instance.pins and instance.master in design.outputs:
                 self.scan_cells.add(instance.name)
+            elif PLAIN_REGISTER.match(instance.master):
+                self.plain_registers.add(instance.name)
             for pin, bits in instance.pins.items():
                 direction = design.is_output(instance.master, pin)
                 if direction is None:
@@ -340,6 +345,13 @@ def main():
     twice = [name for name, count in on_chain.items() if count > 1]
     if off or twice:
         fail(f"{len(off)} scan cells on no chain (first {sorted(off)[:3]}), {len(twice)} on two")
+    # registers without a scan input: only spares may stand outside the chains
+    spares = sorted(name for name in view.plain_registers if name.lstrip("\\").startswith("spare_"))
+    others = sorted(name for name in view.plain_registers if name not in spares)
+    if others:
+        fail(f"{len(others)} registers without scan that are not spares (first {others[:3]})")
+    print(f"scan_shift: {len(spares)} spare registers left out of the chains"
+          + (f": {', '.join(spares)}" if spares else ""))
     ends = [chain["out"] for chain in chains]
     if len(set(ends)) != len(ends):
         fail("two chains end on one scan-out bit")

@@ -7,6 +7,7 @@ Usage: checks_damage.py KIND FILE ...
   analog DEF         narrows the VDDA wire to 0.5 um
   master DEF         renames one instance's master to a cell that no LEF has
   scan NETLIST       ties one scan cell's scan enable low
+  spareflop NETLIST  renames one spare register, which makes it a register that no chain takes
   resistance SPEF..  multiplies every resistance by 1000
   slewlimit SDC      limits the slew on clock paths to 50 ps
   northpins DEF      swaps the places of col0_data[0] and col0_data[1]
@@ -61,6 +62,10 @@ def scan(text):
     return re.sub(r"(sg13g2_sdf\w+ [^;]*?\.SCE\()[^)]*\)", r"\g<1>1'b0)", text, count=1, flags=re.S)
 
 
+def spareflop(text):
+    return re.sub(r"(sg13g2_df\w+ )spare_(\w+_flop)", r"\1unstitched_\2", text, count=1)
+
+
 def resistance(text):
     def scale(section):
         lines = section.group(0).split("\n")
@@ -89,7 +94,7 @@ def slewlimit(text):
 
 
 if __name__ == "__main__":
-    kinds = {"keepout": keepout, "topmetal2": topmetal2, "analog": analog, "master": master, "scan": scan,
+    kinds = {"keepout": keepout, "topmetal2": topmetal2, "analog": analog, "master": master, "scan": scan, "spareflop": spareflop,
              "resistance": resistance, "slewlimit": slewlimit, "northpins": northpins, "remove": None}
     if len(sys.argv) < 3 or sys.argv[1] not in kinds:
         sys.exit(__doc__)

@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+"""Marks named cells of a DEF on a picture of it.
+
+Usage: mark_cells.py --def LAYOUT.def --lef CELLS.lef ... --area X0 Y0 X1 Y1 --resolution UM
+                     --mark PATTERN=COLOUR[:PIXELS] ... IN.png OUT.png
+
+The picture must show exactly the area given, at the resolution given (um per pixel), as save_image -area
+draws it. Every instance whose name matches a pattern (fnmatch) gets a box in that pattern's colour, at least
+PIXELS wide (5 if not given), so that single cells show on a picture of the whole die.
+"""
+
+import argparse
+import fnmatch
+import re
+import subprocess
+import sys
+
+
+def sizes(lefs):
+    size = {}
+    for path in lefs:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            found = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if found:
+                size[match.group(1)] = (float(found.group(1)), float(found.group(2)))
+    return size
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--area", nargs=4, type=float, required=True)
+    parser.add_argument("--resolution", type=float, required=True)
+    parser.add_argument("--mark", action="append", required=True, help="PATTERN=COLOUR")
+    parser.add_argument("input")
+    parser.add_argument("output")
+    args = parser.parse_args()
+    size = sizes(args.lef)
+    with open(args.layout) as handle:
+        text = handle.read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    x0, y0, x1, y1 = args.area
+    draws = []
+    for item in args.mark:
+        pattern, _, colour = item.partition("=")
+        colour, _, least = colour.partition(":")
+        least = float(least or 5)
+        count = 0
+        for match in re.finditer(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components):
+            name, master, x, y = match.groups()
+            if not fnmatch.fnmatchcase(name, pattern):
+                continue
+            if master not in size:
+                sys.exit(f"mark_cells: no LEF size for {master}")
+            width, height = size[master]
+            left = (int(x) / units - x0) / args.resolution
+            top = (y1 - int(y) / units - height) / args.resolution
+            right = max(left + width / args.resolution, left + least)
+            bottom = max(top + height / args.resolution, top + least)
+            draws += ["-fill", colour, "-stroke", "black", "-draw", f"rectangle {left:.0f},{top:.0f} {right:.0f},{bottom:.0f}"]
+            count += 1
+        if not count:
+            sys.exit(f"mark_cells: no instance matches {pattern}")
+        print(f"mark_cells: {count} instances of {pattern} in {colour}")
+    subprocess.run(["convert", args.input, *draws, args.output], check=True)
+
+
+if __name__ == "__main__":
+    main()
