@@ -1,7 +1,9 @@
 ECO_SCRIPT := $(ROOT)/flow/eco/eco.tcl
 ECO_SETUP_MARGIN := 0.0
-# hold is repaired to 0.03 ns, which has left no hold miss at sign-off
-ECO_HOLD_MARGIN := 0.03
+# The round acts on hold under the release's sign-off margin of 0.05 ns, and pads every end under 0.06 ns.
+# The extra 10 ps covers the change that sign-off's extraction of the rerouted nets brings.
+ECO_HOLD_MARGIN := 0.05
+ECO_HOLD_TARGET := 0.06
 # the router's own options that keep an ECO small come from tools/tools.mk
 ECO_REPAIR_OPTIONS ?=
 config_value = $(shell sed -n 's/^export $(2) *= *//p' $(1))
@@ -28,9 +30,11 @@ endef
 # one ECO round, or with 0 as the repair flag a report of the figures alone
 define eco_round
 ECO_ODB=$(1) ECO_SLOW_SPEF=$(2)/parasitics/slow_1p08V_125C.spef ECO_FAST_SPEF=$(2)/parasitics/fast_1p32V_m40C.spef \
-  ECO_REPAIR=$(3) ECO_STATUS=$(4) ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
+  ECO_TYP_SPEF=$(2)/parasitics/typ_1p20V_25C.spef ECO_REPAIR=$(3) ECO_STATUS=$(4) \
+  ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" ECO_TYP_LIBS="$(ECO_TYP_LIBS)" \
   ECO_SDC=constraints/$(ECO_LEVEL).func.sdc ECO_SHIFT_SDC=constraints/$(ECO_LEVEL).shift.sdc \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+  ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" \
   ECO_ROUTE_TCL=$(ECO_ROUTE_TCL) \
   MIN_ROUTING_LAYER=$(call config_value,$(ECO_CONFIG),MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(call config_value,$(ECO_CONFIG),MAX_ROUTING_LAYER) \
@@ -77,11 +81,13 @@ $(PART_STAMPS)/eco.%: ECO_DROP_OBSTRUCTIONS := 0
 $(PART_STAMPS)/eco.%: ECO_SLOW_LIBS := $(PART_LIBS)
 $(PART_STAMPS)/eco.%: ECO_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PART_SRAM_LIB)_fast_1p32V_m55C.lib
+$(PART_STAMPS)/eco.%: ECO_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PART_SRAM_LIB)_typ_1p20V_25C.lib
 
 $(PART_STAMPS)/eco.hash: $(PART_STAMPS)/final.done FORCE
 	$(call stamp,$(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.gds $(PART_SDC) constraints/$(PART).shift.sdc \
-	  $(ECO_SCRIPT) $(PART_FLOW)/fastroute.tcl,$(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
-	  $(ECO_REPAIR_OPTIONS))
+	  $(ECO_SCRIPT) $(SCRIPTS)/via_resistance.tcl $(PART_FLOW)/fastroute.tcl,$(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(ECO_TYP_LIBS) $(ECO_SETUP_MARGIN) \
+	  $(ECO_HOLD_MARGIN) $(ECO_HOLD_TARGET) $(ECO_REPAIR_OPTIONS))
 
 # the flow's GDS step, pointed at a folder whose 6_final.def is the changed layout
 $(PART_STAMPS)/eco.done: $(PART_STAMPS)/eco.hash
@@ -104,12 +110,15 @@ $(TOP_STAMPS)/eco.%: ECO_ROUTE_TCL := $(TOP_FLOW)/fastroute.tcl
 $(TOP_STAMPS)/eco.%: ECO_DROP_OBSTRUCTIONS := 1
 $(TOP_STAMPS)/eco.%: ECO_SLOW_LIBS = $(TOP_LIBS)
 $(TOP_STAMPS)/eco.%: ECO_FAST_LIBS = $(TOP_FAST_LIBS)
+$(TOP_STAMPS)/eco.%: ECO_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  views/dphy_rx_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(LOOKUP_SRAM)_typ_1p20V_25C.lib \
+  $(TOP_VIEWS)/column_partition_typ.lib
 
 $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/final.done $(TOP_RESULTS)/6_final.gds FORCE
 	$(call stamp,$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(TOP_SDC) constraints/$(TOP).shift.sdc \
-	  $(ECO_SCRIPT) $(TOP_FLOW)/fastroute.tcl $(TOP_VIEWS)/column_partition_slow.lib \
-	  $(TOP_VIEWS)/column_partition_fast.lib,$(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
-	  $(ECO_REPAIR_OPTIONS))
+	  $(ECO_SCRIPT) $(SCRIPTS)/via_resistance.tcl $(TOP_FLOW)/fastroute.tcl $(TOP_VIEWS)/column_partition_slow.lib \
+	  $(TOP_VIEWS)/column_partition_fast.lib $(TOP_VIEWS)/column_partition_typ.lib,$(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) \
+	  $(ECO_TYP_LIBS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_TARGET) $(ECO_REPAIR_OPTIONS))
 
 # the top's own GDS step and partition merge, as for its final layout
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash

@@ -1,12 +1,17 @@
-foreach lib [concat $::env(ECO_SLOW_LIBS) $::env(ECO_FAST_LIBS)] {
-  read_liberty $lib
+# libraries of the sign-off corners
+set corners {slow fast typ}
+foreach corner $corners {
+  foreach lib $::env(ECO_[string toupper $corner]_LIBS) {
+    read_liberty $lib
+  }
 }
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 
 # sign-off parasitics
-read_spef -name slow $::env(ECO_SLOW_SPEF)
-read_spef -name fast $::env(ECO_FAST_SPEF)
+foreach corner $corners {
+  read_spef -name $corner $::env(ECO_[string toupper $corner]_SPEF)
+}
 
 # one scene for each mode and corner
 set modes [list func $::env(ECO_SDC)]
@@ -15,8 +20,9 @@ if {[info exists ::env(ECO_SHIFT_SDC)] && $::env(ECO_SHIFT_SDC) ne ""} {
 }
 foreach {mode sdc} $modes {
   set_mode $mode
-  define_scene ${mode}_slow -mode $mode -liberty $::env(ECO_SLOW_LIBS) -spef slow
-  define_scene ${mode}_fast -mode $mode -liberty $::env(ECO_FAST_LIBS) -spef fast
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env(ECO_[string toupper $corner]_LIBS) -spef $corner
+  }
 }
 
 # constraints behind the tree
@@ -29,6 +35,7 @@ foreach {mode sdc} $modes {
   set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. scripts via_resistance.tcl]
 report_parasitic_annotation
 
 proc worst {side scene} {
@@ -39,16 +46,32 @@ proc worst {side scene} {
   format %.3f [get_property [lindex $paths 0] slack]
 }
 
-# worst figures and failing counts
+# ends under a margin, in any scene
+proc ends_below {side margin} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000000 \
+      -endpoint_path_count 1] {
+    if {[get_property $path slack] < $margin} {
+      dict set ends [get_full_name [get_property $path endpoint]] 1
+    }
+  }
+  dict size $ends
+}
+
+# worst figures and counts under the margins
 proc figures {when} {
   foreach scene [sta::scenes] {
     set name [$scene name]
     puts [format "eco: %-6s %-10s setup %8s  hold %8s" $when $name [worst max $name] [worst min $name]]
   }
-  set counts [dict create setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min] \
-    slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
-    fanout [sta::max_fanout_violation_count]]
-  puts "eco: $when failing: [join [lmap {kind count} $counts {format {%s %d} $kind $count}] {, }]"
+  puts [format "eco: %-6s worst slew slack %.3f ns, capacitance slack %.4f pF, fanout slack %.0f" $when \
+    [sta::max_slew_check_slack] [sta::max_capacitance_check_slack] [sta::max_fanout_check_slack]]
+  set counts [dict create setup [ends_below max $::env(ECO_SETUP_MARGIN)] \
+    hold [ends_below min $::env(ECO_HOLD_MARGIN)] slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]]
+  set margins "setup $::env(ECO_SETUP_MARGIN), hold $::env(ECO_HOLD_MARGIN)"
+  set listed [join [lmap {kind count} $counts {format {%s %d} $kind $count}] {, }]
+  puts "eco: $when under the margins ($margins): $listed"
   return $counts
 }
 
@@ -60,10 +83,10 @@ if {!$::env(ECO_REPAIR)} {
   if {[tcl::mathop::+ {*}[dict values $after]]} {
     report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end -digits 3
     report_checks -path_delay min -group_path_count 5 -sort_by_slack -format end -digits 3
-    puts "eco: violations remain after the round, for sign-off to judge"
+    puts "eco: ends or nets under the margins remain after the round, for sign-off to judge"
     puts $status_file failing
   } else {
-    puts "eco: no violation remains after the round"
+    puts "eco: nothing under the margins remains after the round"
     puts $status_file clean
   }
   close $status_file
@@ -74,7 +97,7 @@ set before [figures before]
 set failing [tcl::mathop::+ {*}[dict values $before]]
 
 if {!$failing} {
-  puts "eco: no violation on the sign-off parasitics, so the stage changed nothing"
+  puts "eco: nothing under the margins on the sign-off parasitics, so the stage changed nothing"
   puts $status_file unchanged
   close $status_file
   exit
@@ -113,8 +136,10 @@ if {[dict get $before slew] || [dict get $before capacitance] || [dict get $befo
 if {[dict get $before setup]} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning {*}$::env(ECO_REPAIR_OPTIONS)
 }
-if {[sta::endpoint_violation_count min]} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_REPAIR_OPTIONS)
+# Hold is counted again because the repairs above change it. Every end under the target is then padded,
+# not only those under the margin.
+if {[ends_below min $::env(ECO_HOLD_MARGIN)]} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_TARGET) {*}$::env(ECO_REPAIR_OPTIONS)
 }
 
 # legalize the new and changed cells around the others
