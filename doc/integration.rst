@@ -450,6 +450,80 @@ is constrained and signed off. Shifting destroys the contents of the lookup
 tables and the frame buffer, so software reloads the lookup after any scan
 test.
 
+Antennas
+--------
+
+The handed abstracts carry antenna figures, written by the router from the
+routed layout. The partition's abstract, the one that the top is built with,
+carries them on every signal pin.
+
+.. list-table:: ``column_partition`` abstract
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Pins
+     - Count
+     - Antenna figures
+   * - inputs
+     - 41
+     - ``ANTENNAMODEL OXIDE1``, ``ANTENNAGATEAREA``, and the partition's own
+       worst ratios ``ANTENNAMAXAREACAR``, ``ANTENNAMAXSIDEAREACAR`` and
+       ``ANTENNAMAXCUTCAR``, on every pin. ``ANTENNAPARTIALMETALAREA`` on 34
+       of them, and ``ANTENNADIFFAREA`` on ``scan_in[0]``, ``slot_row[4]``
+       and ``slot_row[8]``.
+   * - outputs
+     - 140
+     - ``ANTENNADIFFAREA`` on every pin, and ``ANTENNAPARTIALMETALAREA`` on
+       99 of them
+   * - ``VDD``, ``VSS``
+     - 2
+     - none
+
+The top's router counts these figures in its antenna check. Each partition
+input is a gate whose cumulative ratio starts from the pin's
+``ANTENNAMAXAREACAR``, the partition's metal behind an input adds to the
+top's wire, and an output's diffusion protects its net from Metal4, the layer
+of every partition pin, upwards. Diffusion protects only the layers through
+which it is joined, so below Metal4 a top gate that a partition drives is not
+protected by the partition's driver, and a top driver that reaches a partition
+input only above Metal4 leaves the partition's gate unprotected on Metal4.
+The top places a diode beside each partition input pin and beside each top
+gate that a partition drives before global routing, 720 diodes on the layout
+of release 1.0.
+
+The project's check of the edges (``make check-antenna-edge``) runs the
+PDK's antenna deck on the top's merged GDS in a strict reading, in which
+diffusion protects a gate only on the layers through which it is joined to
+it. The PDK's own deck counts any diffusion on the finished net, so it passes
+a gate whose driver only a higher metal joins. The GDS carries no net names,
+so each marker is mapped by geometry. The GDS hierarchy gives the cell that
+holds the gate, the cell's master and place give its instance in the DEF of
+its level, and the gate's poly is followed through its contacts to the
+labelled Metal1 pin of the cell. A gate inside a partition takes its net
+through the partition's DEF to the partition's pin, and from there to the
+top's net.
+
+The check judges the gates on every net that crosses a partition edge. A
+cumulative metal ratio above the deck's limit of 200 and up to 220 stands and
+is listed with its net, ratio and fix, because the strict reading is stricter
+than the PDK's deck and the sign-off tool's notes on closing for this PDK
+allow that margin for it. A higher ratio, a marker of any other antenna rule
+on such a net, or a marker that cannot be mapped to a net fails the check.
+Markers on nets inside one level are listed without a verdict and left to
+sign-off's antenna check.
+
+.. list-table:: Strict antenna markers on nets across the partition edges (run A1)
+   :header-rows: 1
+   :widths: 48 52
+
+   * - Top's GDS
+     - Result
+   * - release 1.0, as built
+     - no marker on any net
+   * - the same with the 720 edge diodes taken out
+     - 12 gates on 11 nets over 200, from 211.5 to 832.4. The PDK's own deck
+       finds no marker in the same GDS.
+
 Sign-off state
 --------------
 

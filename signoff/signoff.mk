@@ -5,7 +5,7 @@ SIMULATE := $(ROOT)/tools/simulate.sh
 export PYTHONDONTWRITEBYTECODE := 1
 CHECK_NAMES := scan-partition scan-top reset-outputs flat-timing utilization-partition utilization-top \
   clock-tree-partition clock-tree-top clock-slew-partition clock-slew-top analog-supply phy-keepout \
-  topmetal2-spacing
+  topmetal2-spacing antenna-edge
 
 .PHONY: signoff signoff-build checks $(addprefix check-,$(CHECK_NAMES))
 
@@ -73,11 +73,11 @@ check-reset-outputs:
 	THREADS=$(THREADS) python3 $(CHECKS)/reset_outputs.py --design designs/$(TOP).json \
 	  --work $(CHECKS_DIR)/reset_outputs --simulate $(SIMULATE)
 
-# flat timing of both levels with their parasitics
+# flat timing of both levels with their parasitics, with the hold margin that a metal-only fix needs
 check-flat-timing:
 	python3 $(CHECKS)/flat_timing.py --top $(TOP) --top-results $(TOP_RESULTS) --block $(PART) \
 	  --block-results $(PART_RESULTS) --stage 7_eco $(call modes_of,$(TOP)) $(corners) --work $(CHECKS_DIR)/flat \
-	  --pnr "$(PNR)"
+	  --pnr "$(PNR)" --hold-margin 0.05
 
 # measurements on the final layouts
 check-utilization-partition:
@@ -117,3 +117,8 @@ check-topmetal2-spacing:
 	python3 $(CHECKS)/topmetal2_spacing.py --def $(TOP_RESULTS)/7_eco.def $(lef_options)
 	python3 $(CHECKS)/topmetal2_spacing.py --def $(PART_RESULTS)/7_eco.def $(lef_options)
 
+# antenna ratios across the partitions' edges
+check-antenna-edge:
+	python3 $(CHECKS)/antenna_edge.py --gds $(TOP_RESULTS)/7_eco.gds --topcell $(TOP) --def $(TOP_RESULTS)/7_eco.def \
+	  --block $(PART) --block-def $(PART_RESULTS)/7_eco.def --deck $(KIT)/libs.tech/klayout/tech/drc/rule_decks/antenna.drc \
+	  --work $(CHECKS_DIR)/antenna_edge --threads $(THREADS)

@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--libs", action="append", required=True, help="CORNER=LIBERTY ...")
     parser.add_argument("--parasitics", default="build/signoff", help="where the sign-off runs leave their files")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--hold-margin", type=float, default=0.0, help="least hold slack that passes, in ns")
     parser.add_argument("--pnr", default=os.environ.get("PNR"), help="the timer's command line, which runs a script")
     args = parser.parse_args()
     if not args.pnr:
@@ -130,7 +131,7 @@ def main():
             slack = float(value)
             if check not in worst or slack < worst[check][0]:
                 worst[check] = (slack, f"{mode} {corner} {clock}")
-            if slack < 0:
+            if slack < (args.hold_margin if check == "hold" else 0.0):
                 failing.append(f"{check} {value} ns on {clock} ({mode}, {corner})")
     for mode, corner, clock, flops, low, high, skew in trees:
         print(f"flat_timing: {mode:6} {corner:5} {clock:14} {flops:>5} flip-flops of both levels, insertion {low} to "
@@ -139,9 +140,10 @@ def main():
         print(f"flat_timing: note: {note}")
     summary = ", ".join(f"worst {check} {slack:.3f} ns ({where})" for check, (slack, where) in sorted(worst.items()))
     if failing:
-        fail(f"{len(failing)} negative slacks: " + "; ".join(failing[:6]) + f"; {summary}")
+        fail(f"{len(failing)} slacks under the bar (setup 0, hold {args.hold_margin} ns): " + "; ".join(failing[:6])
+             + f"; {summary}")
     print(f"flat_timing: PASS {len(instances)} {args.block} and {args.top} flat, {len(modes)} modes at "
-          f"{len(corners)} corners: {summary}")
+          f"{len(corners)} corners, hold bar {args.hold_margin} ns: {summary}")
 
 
 if __name__ == "__main__":
