@@ -49,7 +49,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 40,
       "target_ns": 40
     }
   ],

@@ -1,6 +1,11 @@
 include = "signoff/column_partition.limits.toml"
 design = "designs/column_partition.json"
 
+# power over the frame whose figures the workload run measures
+[power]
+from_ns = "frame_start_ns"
+to_ns = "frame_end_ns"
+
 [files]
 synth = "build/column_partition/results/1_2_yosys.v"
 def = "build/column_partition/results/7_eco.def"
@@ -126,6 +131,13 @@ says = "scan_shift: FAIL"
 needs = ["build/column_partition/results/7_eco.v"]
 
 [[fault]]
+name = "spare_register_on_no_chain"
+build = "python3 tests/cases/checks_damage.py spareflop build/column_partition/results/7_eco.v"
+command = "make --no-print-directory check-scan-partition"
+says = "registers without scan that are not spares"
+needs = ["build/column_partition/results/7_eco.v"]
+
+[[fault]]
 name = "instance_without_lef"
 build = "python3 tests/cases/checks_damage.py master build/column_partition/results/7_eco.def"
 command = "make --no-print-directory check-utilization-partition"
@@ -145,3 +157,8 @@ build = "python3 tests/cases/checks_damage.py slewlimit constraints/column_parti
 command = "make --no-print-directory check-clock-slew-partition"
 says = "clock_slew: FAIL"
 needs = ["build/column_partition/results/7_eco.def", "build/column_partition/results/7_eco.spef"]
+
+# A metal-only fix reroutes nets beside the paths that it touches, so the base of an ECO keeps hold margin.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05

@@ -5,6 +5,11 @@ design = "designs/pyrenees_tcon.json"
 # a survivor. Every time-out is four times its default, which the proofs of this design need.
 patience = 4
 
+# power over the frame whose figures the workload run measures
+[power]
+from_ns = "frame_start_ns"
+to_ns = "frame_end_ns"
+
 [files]
 synth = "build/pyrenees_tcon/results/1_2_yosys.v"
 def = "build/pyrenees_tcon/results/7_eco.def"
@@ -147,6 +152,11 @@ needs = ["build/pyrenees_tcon/results/7_eco.def", "build/column_partition/result
 committed = "doc/north_pins.csv"
 built = "build/handoff/north_pins.csv"
 
+# spare cells of both levels, listed from the final DEFs by make handoff-spare-cells
+[[rebuilt]]
+committed = "doc/spare_cells.csv"
+built = "build/handoff/spare_cells.csv"
+
 # receiver views, written by flow/top/write_phy_views.tcl from the requirements' figures (make handoff-phy-views)
 [[rebuilt]]
 committed = "views/dphy_rx.lef"
@@ -209,3 +219,15 @@ reason = "registers are word aligned and at most 16 bits wide, so the byte offse
 module = "dphy_rx"
 reason = "behavioural model of the receiver macro; its output delay stands for the macro's clock-to-output and keeps the capture registers free of a race"
 
+# antenna ratios across the partitions' edges, with the diode beside one port buffer taken out of the GDS
+[[fault]]
+name = "edge_diode_removed"
+build = "python3 tests/cases/edge_diode_damage.py build/pyrenees_tcon/results/7_eco.gds build/pyrenees_tcon/results/7_eco.def"
+command = "make --no-print-directory check-antenna-edge"
+says = "antenna_edge: FAIL"
+needs = ["build/pyrenees_tcon/results/7_eco.gds", "build/pyrenees_tcon/results/7_eco.def", "build/column_partition/results/7_eco.def"]
+
+# A metal-only fix reroutes nets beside the paths that it touches, so the base of an ECO keeps hold margin.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05

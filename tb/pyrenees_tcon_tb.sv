@@ -207,6 +207,17 @@ module pyrenees_tcon_tb;
     end
   end
 
+  // scan clock at 25 MHz, running only while scan_clock_run is set
+  bit scan_clock_run = 1'b0;
+
+  initial begin
+    clk_scan = 1'b0;
+    forever begin
+      #(20.0);
+      if (scan_clock_run || clk_scan) clk_scan = ~clk_scan;
+    end
+  end
+
   initial begin
     cycle = 0;
     forever begin
@@ -539,6 +550,13 @@ module pyrenees_tcon_tb;
     reg_check(ADDR_PLANE_W1, PLANE_W1_RESET, 32'h1FF);
     set_widths(5, 10);
     for (int i = 0; i < 8; i++) if (!lookup.known[1 - lookup.active][40 + i]) reg_write(ADDR_LUT + 12'(4 * (40 + i)), 32'h0000_0777);
+
+    // shadow reads right after writes, at the same address and at the next one
+    for (int i = 0; i < 4; i++) begin
+      reg_write(ADDR_LUT + 12'(4 * (60 + i)), 32'(16'h6A00 + i));
+      reg_check(ADDR_LUT + 12'(4 * (60 + i)), 32'(16'h6A00 + i), 32'hFFFF);
+      reg_check(ADDR_LUT + 12'(4 * (61 + i)), 32'(lookup.tables[1 - lookup.active][61 + i]), 32'hFFFF);
+    end
     wait_line_gap();
     check.lock_next_line($realtime);
     send_frame(720, 2, 12, seed + 2, next_ns);
@@ -552,7 +570,18 @@ module pyrenees_tcon_tb;
     reg_check(ADDR_LUT + 12'(4 * 13), 32'(lookup.tables[1 - lookup.active][13]), 32'hFFFF);
     wait_line_gap();
     check.lock_next_line($realtime);
-    send_frame(720, 2, 12, seed + 3, next_ns);
+
+    // shadow reads while the copy runs, at entries that the partial update left alone
+    fork
+      send_frame(720, 2, 12, seed + 3, next_ns);
+      begin
+        for (int i = 0; i < 12; i++) begin
+          int index;
+          index = 200 + i;
+          reg_check(ADDR_LUT + 12'(4 * index), 32'(lookup.tables[0][index]), 32'hFFFF);
+        end
+      end
+    join
     close_frames(720, next_ns);
     reg_check(ADDR_STATUS, 32'h0, 32'h3);
     for (int i = 0; i < 256; i++) reg_check(ADDR_LUT + 12'(4 * i), 32'(lookup.tables[1 - lookup.active][i]), 32'hFFFF);
@@ -821,6 +850,15 @@ module pyrenees_tcon_tb;
     close_frames(720, next_ns);
     check.status_expected[STATUS_TRUNCATED] = 1'b0;
     check_status();
+
+    scan_running_reset();
+    #(3000.0);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    send_frame(720, 2, 8, seed + 9, next_ns);
+    close_frames(720, next_ns);
+    check_status();
     check.report_latency();
     finish_run();
   endtask
@@ -848,6 +886,34 @@ module pyrenees_tcon_tb;
     join
     repeat (20) @(negedge clk_core);
     scan_mode = 1'b0;
+    check.set_mode(MODE_LOOSE);
+  endtask
+
+  // scan mode with every clock running and the scan clock in place of the byte clock: a core reset asserted in
+  // mid-slot clears the buses at once, and none comes back while scan mode lasts
+  task automatic scan_running_reset();
+    close_locked();
+    for (int i = 0; i < 4000 && col_latch[0] !== 1'b1; i++) @(negedge clk_core);
+    if (col_latch[0] !== 1'b1) fail("scan mode with running clocks: no slot on the column buses");
+    scan_mode = 1'b1;
+    scan_clock_run = 1'b1;
+    @(posedge clk_core);
+    #(1.0);
+    fork
+      hold_resets(1'b1, 1'b0, 1'b0, 400.0);
+      begin
+        #1.0;
+        for (int p = 0; p < PARTITIONS; p++)
+          if ({col_valid[p], col_latch[p], col_data[p]} !== '0) fail($sformatf("scan mode with running clocks: column bus %0d not 0 in reset", p));
+      end
+    join
+    for (int i = 0; i < 40; i++) begin
+      @(negedge clk_core);
+      for (int p = 0; p < PARTITIONS; p++)
+        if ({col_valid[p], col_latch[p], col_data[p]} !== '0) fail($sformatf("scan mode with running clocks: column bus %0d not 0 after the reset", p));
+    end
+    scan_mode = 1'b0;
+    scan_clock_run = 1'b0;
     check.set_mode(MODE_LOOSE);
   endtask
 
@@ -1035,6 +1101,29 @@ module pyrenees_tcon_tb;
         send_frame(720, 1, 1, seed + i, next_ns);
         close_frames(720, next_ns);
       end
+
+    // core reset released twice in a pixel burst, eight byte clocks apart, while the fifo holds data and its
+    // write side goes on, so that the top bit of the write pointer differs between the two restarts
+    for (int i = 0; i < 2; i++) begin
+      wait_line_gap();
+      start = $realtime;
+      next_ns = $realtime;
+      fork
+        send_frame(720, 1, 2, seed + 40 + i, next_ns);
+        begin
+          wait_until(start + 720.0 * core_period + 2000.0 + 160.0 * real'(i));
+          hold_resets(1'b1, 1'b0, 1'b0, 400.0);
+          model.forget_row(0);
+          check.set_mode(MODE_LOOSE);
+        end
+      join
+      #(3000.0);
+      wait_line_gap();
+      check.lock_next_line($realtime);
+      next_ns = $realtime;
+      send_frame(720, 1, 1, seed + 50 + i, next_ns);
+      close_frames(720, next_ns);
+    end
     check.status_expected[STATUS_TRUNCATED] = 1'b0;
     reg_write(ADDR_STATUS, STATUS_STICKY);
     check_status();
@@ -1245,7 +1334,7 @@ module pyrenees_tcon_tb;
     finish_run();
   endtask
 
-  // sustained 120 Hz host: 480 rows and 16 blanking lines at 1,680 cycles, two whole frames
+  // sustained 120 Hz host: 480 rows and 16 blanking lines at 1,680 cycles, after a whole frame at 720 cycles
   task automatic test_workload();
     real next_ns;
     int first;
@@ -1261,7 +1350,10 @@ module pyrenees_tcon_tb;
     wait_line_gap();
     check.lock_next_line($realtime);
     next_ns = $realtime;
-    send_frame(1680, 16, ROWS, seed + 1, next_ns);
+
+    // The first frame only fills the frame store and sets the frame length, so it runs at the short pitch. The
+    // second frame, whose plane slots reach back into the first, is the one measured.
+    send_frame(720, 16, ROWS, seed + 1, next_ns);
     send_frame(1680, 16, ROWS, seed + 2, next_ns);
     wait_until(next_ns);
     send_line(0, 0, 0);
@@ -1276,6 +1368,10 @@ module pyrenees_tcon_tb;
       cycles = check.start_of_line[last] - check.start_of_line[first];
       $display("second frame: %0d line times, %0d row writes in %0d cycles", last - first, writes, cycles);
       $display("FIGURE row_writes_per_line %0.4f", real'(writes) * 1736.0 / real'(cycles));
+
+      // bounds of the measured frame, for the power window
+      $display("FIGURE frame_start_ns %0.1f", real'(check.start_of_line[first]) * core_period);
+      $display("FIGURE frame_end_ns %0.1f", real'(check.start_of_line[last]) * core_period);
     end else begin
       fail("the second frame's line times were not all seen");
     end
@@ -1316,7 +1412,6 @@ module pyrenees_tcon_tb;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
-    clk_scan = 1'b0;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     rst_core_n = test == "random_start";
     rst_phy_n = test == "random_start";
