@@ -58,8 +58,9 @@ export SETUP_SLACK_MARGIN = 0.0
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/scripts/post_global_place.tcl
 export SCAN_CHAINS = clk_core scan_in[8] scan_out[8] clk_byte scan_in[9] scan_out[9] clk_apb scan_in[10] scan_out[10]
+# The scan enable crosses 6 mm to the partitions within 4 ns, which takes the repeaters that repair puts on
+# it, so only the resets are built as trees.
 export HFN_DRIVERS = *reset*.u_bypass
-export HFN_PORTS = scan_en
 # spares: a cluster in every 400 um tile of the strip that holds 3% of the logic cells, one under the middle
 # of each partition's south pins, where the broadcast registers drive it, and one beside the APB read
 # registers at the east edge
@@ -72,8 +73,9 @@ export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/top/plain_names.tcl
 # clock tree
 # CTS_ARGS replaces the flow's own tree options, so the cluster size is repeated here: the kit's fanout limit
 # of 8 holds on clock nets too. The skew bound keeps the tree builder from spending skew on timing. Sinks'
-# insertion delays from the partition views are balanced by default.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
+# insertion delays from the partition views are balanced by default. The tool options (CTS_TOOL_ARGS) keep the
+# tree builder from copying the byte clock mux, whose output carries the generated clocks of the byte domain.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ROOT)/flow/top/post_cts.tcl
 # Hold is repaired with a margin, since the lookup memories' inputs need 0.6 ns of hold at the slow corner.

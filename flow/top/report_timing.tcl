@@ -42,6 +42,12 @@ proc worst {args} {
     format %.3f [get_property [lindex $paths 0] slack]
 }
 
+# worst slack of every path, the bounds on resets and crossings among them, to four places
+foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+    puts $report [format "all        %s %.4f" $check [get_property [lindex $paths 0] slack]]
+}
+
 # worst slack by capturing clock, registers and macros
 foreach clock {clk_core clk_byte clk_apb} {
     puts $report [format "%-10s setup %8s  hold %8s" $clock \
