@@ -221,7 +221,7 @@ doc-images: $(PART_STAMPS)/eco.done top-route-image
 PART_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
 TOP_TREE_ROOTS := u_core_reset.u_bypass/X u_core_link_reset.u_bypass/X u_lookup_reset.u_bypass/X \
-  u_apb_reset.u_bypass/X u_apb_link_reset.u_bypass/X u_receiver.u_byte_reset.u_bypass/X scan_en
+  u_apb_reset.u_bypass/X u_apb_link_reset.u_bypass/X u_receiver.u_byte_reset.u_bypass/X
 define tree_report
 	TIMING_LIBS="$(2)" TIMING_ODB=$(3)/7_eco.odb TIMING_SDC=constraints/$(1).func.sdc \
 	  TIMING_SPEF=build/signoff/$(1)/parasitics/$(4).spef TREE_ROOTS="$(5)" TIMING_REPORT=$(6) \

@@ -6,7 +6,8 @@ requirements and the plan. They worked concrete cases through it and reported
 the faults R1 to R10. A second reading of the plan gave cases S1 to S4. The
 cases D1 to D9 were found while writing the specification, by working
 concrete cases through the plan and recomputing its area, pin and timing
-budgets. The cases L1 to L3 came from the first synthesis and placements.
+budgets. The cases L1 to L3 came from the first synthesis and placements, and
+N1 to N9 from release 1.0 and the work on release 1.1.
 Testbench runs are named by their plusargs, and runs of the flow by their
 names in the run records. Sign-off checks named here have not run yet on a
 routed layout.
@@ -351,3 +352,108 @@ The recomputed budgets hold apart from L3. At the first placement (run P10)
 the partition fills 72% of its core with its banks, its 181 pins fit its
 edges, and the bank reads into their registers have 1.62 ns of setup slack at
 the slow corner with 5% OCV and 0.3 ns uncertainty.
+
+Findings for release 1.1
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The top's mutant verdict of release 1.0 had one mutant to spare.
+       On a clean machine under the load of ``make signoff THREADS=8``
+       the proof that mutant 9 changes nothing did not finish within its
+       time-out, the undecided mutant counted as a survivor, and the top
+       failed with 25 of 30.
+     - serious
+     - The top's configuration gives every proof four times its time-out
+       (``patience``), and the main bench gained stimulus for the
+       survivors (the specification's Verification section lists each
+       attempt).
+     - the top's mutant check in runs T10 and R2, mutant 9 proved and
+       replaced in ``mutants/mutants.csv``
+   * - N2
+     - Spare cells against the project's scan shift check and sign-off's
+       ``constrained`` check. The scan replacement and stitching take
+       every flop they find, the scan check failed on a scan cell on no
+       chain, and a register with a tied clock is unconstrained.
+     - serious
+     - Spares are added after the stitching as plain flops, with their
+       clocks on the tree and their resets tied inactive. The scan check
+       names and counts the spare registers that it leaves out and fails
+       on any other register without scan.
+     - the scan shift check at both levels and its planted fault
+       ``spare_register_on_no_chain``, sign-off's ``constrained`` check in
+       runs P14 and T10
+   * - N3
+     - The ECO stage repaired hold only below zero and to a margin of
+       0.03 ns, so the base of a metal-only fix could hold 4 ps of hold
+       slack (run P13).
+     - serious
+     - The stage acts on every hold end under 0.05 ns at slow, typical and
+       fast, and pads it to 0.06 ns. Both levels carry a goal of at
+       least 0.05 ns of hold at sign-off, and the flat timing check
+       holds the same bar.
+     - run E1, the goals in runs P14 and T10, the flat timing check
+   * - N4
+     - The record was made after the clean run, so the record check of a
+       clean checkout compared a new layout with the old figures.
+     - minor
+     - Each release records both levels on the candidate build and
+       commits the figures first. The clean run then confirms them.
+     - the record check of run R2
+   * - N5
+     - The top's bench had 11 runs of the twelve that sign-off allows, and
+       took 57 s where sign-off asks for under 40 s.
+     - minor
+     - New stimulus went into the existing runs. The workload run fills
+       the frame store with a first frame at a 720-cycle pitch and measures
+       only the second, whose bounds it prints for the power window, so it
+       takes 12.0 ms of simulated time where it took 16.8 ms.
+     - the bench check in runs T10 and R2
+   * - N6
+     - The flow's own hold figures disagreed with sign-off's by about 50
+       ps (run P13, the fast corner at a frame-buffer data input). The
+       platform's wire values give each cut a tenth of the technology
+       LEF's resistance, and the flow read its nominal extraction at
+       both corners.
+     - serious
+     - The flow takes the LEF's cut resistance, scales its estimates and
+       its extraction by sign-off's factors at each corner, and extracts
+       with one layer of context. Paths between registers and macros then
+       agree within 20 ps. Port paths still differ by up to 61 ps, since
+       sign-off reads the reference register's clock differently from the
+       timers of the flow.
+     - run H1, and the comparison in runs P14 and T10
+   * - N7
+     - The partition's reset reached the analog entries through a chain of
+       about 40 buffers grown by repair (6.4 ns of the 8.0 ns arrival).
+     - minor
+     - The reset and scan enable nets of both levels are built as buffer
+       trees from their roots after the first placement, and kept from
+       repair.
+     - ``make reset-trees`` on runs P14 and T10
+   * - N8
+     - The top's antenna script said that the partition's abstract carries
+       no antenna figures, while the abstract carries them on every
+       signal pin.
+     - minor
+     - The script's comment and the integration notes were corrected, and
+       a check of the project runs the kit's antenna deck on the top's GDS
+       in the stricter reading where only a diode protects a gate.
+     - run A1, the ``antenna-edge`` check and its planted fault
+       ``edge_diode_removed``
+   * - N9
+     - The top's tree builder copied the byte clock mux to share its load.
+       The generated clocks of the byte domain are defined on the mux's own
+       output, so the registers behind the copies took the master clocks,
+       and the shift mode's bounds on the crossings matched no path.
+     - serious
+     - The tree builder makes no copies of gates in the clock network.
+     - sign-off's ``exceptions`` check in run T10

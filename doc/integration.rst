@@ -56,8 +56,12 @@ from other partition views. In the names,
      - the PHY's views, written by the project (section PHY views)
    * - ``north_pins.csv``
      - the 544 north pins in the driver strip's column order (section Pins)
+   * - ``spare_cells.csv``
+     - every spare cell of both levels with its cell, cluster and place
+       (section Spare cells)
 
-``make handoff-north-pins`` writes the pin table alone. The SRAM views are the
+``make handoff-north-pins`` and ``make handoff-spare-cells`` write the two
+tables alone. The SRAM views are the
 PDK's own and are not handed over.
 
 Each level's SPEF is sign-off's extraction of its routed layout, made once with
@@ -78,8 +82,8 @@ which a timing model would otherwise count into every arc. The model leaves out
 exceptions with ``-to`` or ``-through``, the bounds on the clock crossings
 among them, so it is tighter than the block on those paths. The partition's
 Liberty is the flow's own view, written the same way from its routed database
-after an extraction with the same rules, which the flow does not scale by
-corner.
+after an extraction with the same rules and cut resistances, scaled for its
+corner as sign-off scales its own.
 
 Each mode's SDC is written by the timer from the project's constraints, read on
 the routed netlist with the libraries and parasitics of all three corners. The
@@ -450,6 +454,27 @@ is constrained and signed off. Shifting destroys the contents of the lookup
 tables and the frame buffer, so software reloads the lookup after any scan
 test.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a later fix in the metal and via layers
+(specification, section Spare cells). Each cluster holds an inverter, a
+buffer, a NAND2, a NOR2, an AND-OR, an OR-AND-invert, a 2:1 mux, a clock gate
+and two flops with reset, with three tie-low cells and one tie-high cell for
+their inputs. The partition has nine clusters, so each partition instance
+brings 90 spares, and the top has nine clusters of its own along the strip.
+``doc/spare_cells.csv`` lists every one with its cell, cluster and place in
+its level's own coordinates, and ``make handoff`` writes the same table from
+the layouts it hands over.
+
+Every spare input is tied, the flops' resets are held inactive through a
+tie-high cell, and every output is open. The spare flops are clocked by their
+level's ``clk_core`` tree and are on no scan chain. The clock gate's clock is
+tied low. The names start with ``spare_`` and the cluster (``spare_c04_mux2``),
+and the cells are in the handed netlists, abstracts and GDS. A fix takes a
+spare by breaking its input from the tie net and routing the changed nets
+alone.
+
 Antennas
 --------
 
@@ -527,6 +552,7 @@ sign-off's antenna check.
 Sign-off state
 --------------
 
-Both levels pass sign-off: ``column_partition`` in run P13 and
-``pyrenees_tcon`` in run T9 (SIGNOFF PASS), with the project's own checks
-passing on the same layouts. The release notes give the state of release 1.0.
+Release 1.1 was recorded in runs P14 and T10 and built from a clean
+checkout in run R2, which gives both levels' verdicts and the release runs.
+Release 1.0 passed sign-off at both levels in runs P13 and T9. The release
+notes give the state of each release.

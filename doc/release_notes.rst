@@ -1,6 +1,81 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the same RTL as release 1.0 (commit 3ca8576), laid out again from synthesis at both levels. It
+prepares the block for a functional fix in the metal layers alone, and makes the top's sign-off verdict hold on
+any machine. Run R2 built it from a clean checkout and gives its commit and release runs.
+
+Changes against 1.0
+~~~~~~~~~~~~~~~~~~~
+
+- Spare cells. Each level carries nine clusters of an inverter, a buffer, a NAND2, a NOR2, an AND-OR, an
+  OR-AND-invert, a 2:1 mux, a clock gate and two flops with reset, placed where the logic stands
+  (specification, section Spare cells). ``doc/spare_cells.csv`` lists them, and the integration notes say how a
+  fix takes one up.
+- Hold margin. Sign-off's worst hold is at least +0.05 ns at every corner in both modes at both levels, a goal
+  of each configuration, and the ECO stage repairs every end under that margin. The flow now times with
+  sign-off's parasitic model (the technology LEF's cut resistance, capacitance scaled by corner), which is where
+  its hold figures had been 50 ps better than sign-off's.
+- Reset trees. The partition's reset and scan enable and the top's six synchronized resets are buffer trees of
+  at most four levels, where repair had grown chains of up to 62 buffers.
+- Antennas. The project's checks gain a run of the kit's antenna deck on the top's GDS, in the reading where only
+  a diode protects a gate, over every net that crosses a partition edge.
+- Verification. The top's proofs have four times their time-out, so that mutant 9 is proved on a loaded
+  machine. The bench has stimulus for each surviving mutant, none of which it catches, and a workload run that
+  measures its second frame alone, 28% shorter in simulated time.
+- Tree building. The top's clock tree may not copy gates of the clock network, since copies of the byte clock
+  mux carried none of its generated clocks.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``column_partition`` (P14)
+     - ``pyrenees_tcon`` (T10)
+   * - setup slack, slow corner
+     - +1.624 ns
+     - +2.382 ns
+   * - hold slack, fast corner
+     - +0.082 ns
+     - +0.091 ns
+   * - static IR drop
+     - 0.031% (limit 1%)
+     - 0.068% (limit 2%)
+   * - power, workload's measured frame, typical corner
+     - 3.06 mW
+     - 19.06 mW with the partitions
+   * - spare cells and tie cells
+     - 90 and 36
+     - 90 and 36
+   * - mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+
+Known limits
+~~~~~~~~~~~~
+
+- The flow's own slacks lie within 20 ps of sign-off's on paths between registers and macros, but not on port
+  paths (up to 61 ps) nor on the top's reset port chain (72 ps). The flow reads both on the safe side (record
+  P14 and T10).
+- The top still catches 26 of 30 mutants, one more than the bar. Survivors 2, 4, 17, 28 and 98 change no port
+  under any input that the ports accept (specification, section Verification).
+- The top's scan enable and its reset port are distributed by repair's repeaters, not by planned trees, since
+  they cross the die.
+- The spare flops are clocked, which costs 0.10 mW in each partition and at the top over the workload frame.
+- The router's noise estimate at global routing still names two reset tree nets of the partition and three at
+  the top that switching neighbours could move by up to 0.80 of the supply, although the trees' upper nets are
+  routed at twice the spacing. Sign-off does not judge crosstalk, and no check of the project does.
+- The three SPEF corners are one extraction with the kit's nominal rules, scaled in capacitance by 1.12 and 0.88.
+- The receiver is a black box in DRC and LVS, and its power and IR drop are estimates from its Liberty.
+- Sign-off's DRC leaves out density, and it reads the partitions and the SRAMs as black boxes at the top.
+
 Release 1.0
 -----------
 

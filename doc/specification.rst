@@ -1207,7 +1207,8 @@ TopMetal1. Any via on these nets needs at least 9 TopVia1 cuts (1.4 mA each).
 Test
 ----
 
-Every flop is a scan flop. There are 11 chains, one clock domain each, stitched
+Every flop of the RTL is a scan flop, and only the spare flops (see Spare
+cells) stand outside the chains. There are 11 chains, one clock domain each, stitched
 by location after the first global placement. No chain ends on a
 synchronizer's first stage.
 
@@ -1241,6 +1242,118 @@ are transparent in shift. The reset synchronizers, including
 shifting never clears a chain. Shifting toggles the SRAM inputs, so the
 lookup tables and the frame buffer hold no valid data after a scan test.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a functional fix can be made later on
+the metal and via layers alone. The mix follows the fixes that this RTL would
+most likely need. An inverted or gated condition takes an inverter, a NAND2
+or a NOR2, or an AND-OR or OR-AND gate. A changed reset value or one more
+register stage takes a flop with reset, a mux on a select takes the 2:1 mux,
+and a clock-gate enable takes the clock gate. Every cell is of a drive strength
+that can drive a net across a partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Cell
+     - Kit cell
+     - In each cluster
+   * - inverter
+     - ``sg13g2_inv_4``
+     - 1
+   * - buffer
+     - ``sg13g2_buf_8``
+     - 1
+   * - NAND2, NOR2
+     - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 1 each
+   * - AND-OR (a1·a2 + b)
+     - ``sg13g2_a21o_2``
+     - 1
+   * - OR-AND-invert, the kit's only OR-AND
+     - ``sg13g2_o21ai_1``
+     - 1
+   * - 2:1 mux
+     - ``sg13g2_mux2_2``
+     - 1
+   * - clock gate with test enable
+     - ``sg13g2_slgcp_1``
+     - 1
+   * - flop with asynchronous reset
+     - ``sg13g2_dfrbp_1``
+     - 2
+   * - tie cells for the inputs
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3 and 1
+
+A cluster stands wherever the logic stands. The core is cut into square tiles
+(350 um in the partition, 400 um at the top), and every tile that holds at
+least 3% of the level's logic cells gets one cluster at the centre of those
+cells. Buffers, inverters and tie cells are not counted, since repair moves
+and replaces them. At the top, one more cluster stands under the middle of
+each partition's south pins, where the broadcast registers drive the
+partition, and one beside the APB read registers at the east edge, where
+the APB ports are. The clusters are added after the first global placement, once the
+scan chains are stitched, and are legalized with the rest.
+
+The spares add the following to each level (runs P14 and T10). Area is the
+cells' LEF size, and leakage is the typical corner's cell leakage from the
+kit's Liberty. The partition's spares stand in each of its four copies as
+well. The reach is the Manhattan distance from a logic cell (buffers,
+inverters and tie cells aside) to the centre of the nearest cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - ``column_partition``
+     - ``pyrenees_tcon`` (own cells)
+   * - clusters
+     - 9
+     - 9
+   * - spare cells, and tie cells
+     - 90 and 36
+     - 90 and 36
+   * - spares against the synthesized cells
+     - 1.3% (of 6,672)
+     - 1.7% (of 5,175)
+   * - cell area
+     - 2,384 um2
+     - 2,384 um2
+   * - leakage, typical corner
+     - 33 nW
+     - 33 nW
+   * - power of the clocked spare flops, workload frame
+     - 0.095 mW
+     - 0.096 mW
+   * - reach, 99% of logic cells and farthest
+     - 363 um and 426 um
+     - 261 um and 480 um
+
+The ``doc/spare_cells.csv`` table lists every spare of both levels with its
+cell, cluster and place. It is written by ``flow/handoff/spare_cells.py``
+from the final layouts, and sign-off compares it with one made from the
+layout that it judges.
+
+Every spare input is tied low by a tie cell with at most eight loads, and the
+flops' resets are tied high, so that they are held inactive. The flops' clocks
+are on the level's ``clk_core`` tree, and their data inputs are tied low. The
+clock gate's clock is tied low, since no register stands behind it. Outputs
+are open. Spare names start with ``spare_`` and the cluster number
+(``spare_c03_nand2``), so that a later fix can name them. Repair and sizing
+keep every spare but the flops, which the clock tree builder must be free to
+reach. The spare flops are on no scan chain, and the scan shift check names
+and counts them.
+
+A fix takes up a spare by the metal layers alone. The spare's input is
+disconnected from its tie net and connected to the new signal, the output is
+connected to the load, and only the nets whose pins changed are routed again.
+A spare flop already has its clock and can take a reset by its ``RESET_B``
+net.
+
 Verification
 ------------
 
@@ -1265,9 +1378,11 @@ sticky ``STATUS`` bits with the model and by reporting ``slot_to_beat_cycles``.
      - Stimulus
      - Further checks
    * - ``+test=workload``
-     - two frames of 480 rows and 16 blanking lines at a pitch of 1,680
-       cycles (section Throughput)
-     - ``row_writes_per_line``, the activity for power
+     - a frame of 480 rows and 16 blanking lines at a pitch of 720 cycles,
+       which fills the frame store, then the measured frame at 1,680 cycles
+       (section Throughput)
+     - ``row_writes_per_line``, the activity for power between
+       ``frame_start_ns`` and ``frame_end_ns``, the measured frame's bounds
    * - ``+test=porch``
      - a 262-row frame with windows of 257 and 259, 16-row frames at
        pitches of 720 and 1,736, with ``LINE_TIMER`` one cycle short, and
@@ -1275,17 +1390,21 @@ sticky ``STATUS`` bits with the model and by reporting ``slot_to_beat_cycles``.
      - ``FRAME_LINES``, the top bit of the bank address
    * - ``+test=lookup``
      - swap, partial update, second swap, a write while pending, an APB
-       reset during shadow writes, a core reset during the copy
+       reset during shadow writes, shadow reads right after writes at the
+       same and the next entry and during the copy, a core reset during the
+       copy
      - every shadow entry read back
    * - ``+test=registers``
      - every register, unmapped addresses, partial strobes, accesses during
        each reset and in the first cycle after it
      - ``PSLVERR`` and wait states
    * - ``+test=core_reset``
-     - a core reset alone in mid-frame, all three resets together, and all
-       three in mode ``shift`` (``scan_mode`` = 1) with the clocks stopped
+     - a core reset alone in mid-frame, all three resets together, all
+       three in mode ``shift`` (``scan_mode`` = 1) with the clocks stopped,
+       and a core reset in mid-slot with ``scan_mode`` = 1, every clock
+       running and ``clk_scan`` at 40 ns
      - tables and windows kept, every output at its reset value with no
-       clock edge
+       clock edge, no slot while ``scan_mode`` stays 1
    * - ``+test=phy_reset``
      - PHY resets inside a pixel line and at rest
      - ``truncated``
@@ -1294,7 +1413,8 @@ sticky ``STATUS`` bits with the model and by reporting ``slot_to_beat_cycles``.
      - the core keeps its table
    * - ``+test=reset_sweep``
      - core and APB resets stepped one core cycle at a time across a
-       ``LINE_TIMER`` write, core and PHY resets across a VSYNC start
+       ``LINE_TIMER`` write, core and PHY resets across a VSYNC start, core
+       resets released at two points of a pixel burst
      - line times after each reset
    * - ``+test=random_start``
      - all resets together from a random start state
@@ -1334,20 +1454,27 @@ with what the top cannot send, and checks every beat, ``entry_overrun`` and
 The partition's sign-off takes the top-level testbench as its main bench,
 with ``u_partition0`` as the design, and the partition's testbench as an
 extra bench. The mutants below change no port of the assembled design, so no
-run of the top-level testbench can catch them.
+run of the top-level testbench can catch them. Each was taken up again with
+stimulus aimed at its reason, and the runs keep that stimulus.
 
 .. list-table:: Mutants of the top that no input sequence tells apart
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 46 34
 
    * - Mutant
      - Reason
+     - Stimulus run against it
    * - ``pixel_fifo``, bit 3 of the decoded write pointer inverted
      - Inverting the top bit adds 8 modulo 16. The read pointer is loaded
        only from the decoded value (the flush after every reset and during a
        PHY reset) and then counts by one, so both pointers carry the same
        offset, their comparison is unchanged, and the memory index uses bits
        2:0. No item is read before the first flush.
+     - Core resets released at two points of a pixel burst, eight byte
+       clocks apart, so that the write pointer's top bit differs between the
+       restarts (``reset_sweep``), and a PHY reset inside a pixel line
+       (``phy_reset``). Not caught, because the flush reloads the read
+       pointer before any item is taken.
    * - ``u_partition1``, bit 9 of the column count stuck at 0
      - Partition 1 counts 864 to 1,023, then 0 to 160, where it holds. Bit 9
        is set only from 864 to 1,023, which the mutant turns into 352 to 511.
@@ -1356,19 +1483,38 @@ run of the top-level testbench can catch them.
        reloads 864, idle cycles hold both, and a count past 1,024 pixels
        holds at 160. Only ``partition_index`` = 3 (544 turned into 32) tells
        them apart, which the partition's testbench drives.
+     - Every line shape that the top passes on: idle cycles inside lines
+       (``tall_frame``), a cut burst completed with level 0, two pixel lines
+       in one line time, and lines of 600 and 1,664 bytes, which are skipped
+       (``link_errors``). Not caught, because the top ties the index to 1
+       and gives partition 1 at most 640 pixels after each line start.
    * - ``u_partition0``, reset bypass select stuck at 0
      - The assertion clears the synchronizer at once in both, so the outputs
        go to 0 with no clock edge either way. The two differ only in the two
        ``clk_core`` edges after a release with ``scan_mode`` = 1, and then the
        top's core logic, which shares the port and the bypass, has only just
        left reset and sends no pixel and no slot for at least 7 cycles.
+     - A core reset in mid-slot with ``scan_mode`` = 1, every clock running
+       and ``clk_scan`` in place of the byte clock, with the buses checked
+       for 40 cycles after the release (``core_reset``). Not caught, because
+       the top sends nothing in the two cycles in which partition 0 is
+       still in reset.
    * - ``u_table0``, read enable high during writes
      - The SRAM model then writes through to ``A_DOUT``, but no user of the
        read data register takes it after a write (section Pixel path at the
        top).
+     - Shadow reads right after writes, at the same and at the next entry,
+       while ``u_table0`` is the shadow, and shadow reads while the copy
+       runs (``lookup``). Not caught, because each of them reads the SRAM
+       itself, and the data register passes on that read's data.
    * - ``row_scheduler``, ``frame_valid`` not reset
      - ``frame_valid`` matters only when a plane row difference is negative,
        and the wrapped row is then the difference plus ``FRAME_LINES``. After
        a core reset ``FRAME_LINES`` is 0 until the cycle that sets
        ``frame_valid``, so the wrapped row stays negative and the slot is
        skipped either way.
+     - Core resets stepped across a VSYNC start after a frame, which leave
+       ``frame_valid`` set in the mutant, each followed by a frame whose
+       first lines have negative plane row differences (``reset_sweep``).
+       Not caught, because ``FRAME_LINES`` is 0 in both until
+       ``frame_valid`` is set again.

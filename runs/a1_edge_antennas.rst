@@ -204,6 +204,16 @@ minutes) ran the check on a clean copy, where it passed in 533 s of deck time, a
 The wording of the failure line was changed after this run, and a marker without a ratio was made a failure.
 Neither changes the verdicts above.
 
+On the layout of release 1.1 a hold buffer stands between the port buffer of ``scan_out[4]`` and the partition's
+pin, and the fault's build found no diode beside the port buffer (run T10). The fault now takes every diode named
+``partition_antenna_*`` out of the GDS, which does not depend on one net of one layout. On T10's GDS with the 720
+edge diodes taken out, the check (run by hand on a copy, 11 minutes) lists five gates and fails::
+
+  antenna_edge: FAIL over 220 on nets across the column_partition edge, 3 in all: _00064_ at rebuffer1356/A 400.1;
+    net1220 at output1220/A 233.2; net1396 at rebuffer1395/A 352.2
+
+Two more gates read 206.7 and 206.3, which stand within 220.
+
 Open and unchecked
 ------------------
 

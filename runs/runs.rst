@@ -207,3 +207,32 @@ give yet. Placement figures use estimated parasitics and ideal clocks.
      - 0
      - 1,340,069; 148,986
      - :doc:`r1_release`
+   * - P14
+     - column_partition
+     - 3ca8576, flow of release 1.1 (spares, trees, sign-off's parasitic model)
+     - SIGNOFF PASS
+     - +1.624
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 1,345,060
+     - :doc:`p14_t10_release_1_1`
+   * - T10
+     - pyrenees_tcon
+     - 3ca8576, flow of release 1.1
+     - figures recorded; faults check failed on its fault's build (see the record)
+     - +2.382
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 156,699
+     - :doc:`p14_t10_release_1_1`
+
+Studies
+-------
+
+These records hold work on the flow that is not one run of it: :doc:`h1_hold_correlation` (H1, the flow's timing
+against sign-off's), :doc:`e1_eco_electrical` (E1, the ECO stage's margin and its electrical repair on a damaged
+copy) and :doc:`a1_edge_antennas` (A1, the antennas across the partition edges).

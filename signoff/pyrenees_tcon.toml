@@ -219,7 +219,7 @@ reason = "registers are word aligned and at most 16 bits wide, so the byte offse
 module = "dphy_rx"
 reason = "behavioural model of the receiver macro; its output delay stands for the macro's clock-to-output and keeps the capture registers free of a race"
 
-# antenna ratios across the partitions' edges, with the diode beside one port buffer taken out of the GDS
+# antenna ratios across the partitions' edges, with the edge diodes taken out of the GDS
 [[fault]]
 name = "edge_diode_removed"
 build = "python3 tests/cases/edge_diode_damage.py build/pyrenees_tcon/results/7_eco.gds build/pyrenees_tcon/results/7_eco.def"

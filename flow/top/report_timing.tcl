@@ -42,10 +42,23 @@ proc worst {args} {
     format %.3f [get_property [lindex $paths 0] slack]
 }
 
-# worst slack of every path, the bounds on resets and crossings among them, to four places
+# worst slack to registers, macros and bounded pins, and at output ports, to four places
+# Sign-off gives the paths to output ports apart from the others, so the figures are split the same way.
+proc worst_by_end {delay outputs} {
+    if {$outputs} {
+        set paths [find_timing_paths -path_delay $delay -to [all_outputs] -sort_by_slack]
+    } else {
+        set paths [find_timing_paths -path_delay $delay -group_path_count 200 -sort_by_slack]
+    }
+    foreach path $paths {
+        if {[[get_property $path endpoint] is_top_level_port] == $outputs} {
+            return [format %.4f [get_property $path slack]]
+        }
+    }
+    return none
+}
 foreach {check delay} {setup max hold min} {
-    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
-    puts $report [format "all        %s %.4f" $check [get_property [lindex $paths 0] slack]]
+    puts $report [format "all        %s %s  outputs %s" $check [worst_by_end $delay 0] [worst_by_end $delay 1]]
 }
 
 # worst slack by capturing clock, registers and macros

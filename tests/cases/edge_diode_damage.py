@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Deliberate test bug: takes the diode that guards the input of scan_out[4]'s port buffer out of the top's GDS,
+"""Deliberate test bug: takes every diode that the top's flow puts at the partitions' edges out of the top's GDS,
 so that the check of antenna ratios across the partitions' edges must fail on it.
 
 Usage: edge_diode_damage.py GDS DEF
@@ -12,26 +12,17 @@ import sys
 
 import klayout.db as db
 
-PORT = "scan_out[4]"
+PREFIX = "partition_antenna_"
 
 
 def main(gds, def_file):
     with open(def_file) as handle:
         text = handle.read()
-    heads = [statement.split(" + ", 1)[0] for statement in
-             text[text.index("\nNETS "):text.index("\nEND NETS")].split(";")]
-
-    # the port's buffer, the net into it and the diodes on that net
-    port = next((head for head in heads if f"( PIN {PORT} )" in head), None)
-    if port is None:
-        sys.exit(f"edge_diode_damage: no net on {PORT} in {def_file}")
-    buffer = re.search(r"\( (\S+) X \)", port).group(1)
-    guarded = next(head for head in heads if f"( {buffer} A )" in head)
-    places = set()
-    for instance in re.findall(r"\( (\S+) A \)", guarded):
-        place = re.search(rf"^\s*- {re.escape(instance)} sg13g2_antennanp \+ \w+ \( (-?\d+) (-?\d+) \)", text, re.M)
-        if place:
-            places.add((int(place.group(1)), int(place.group(2))))
+    components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    places = {(int(x), int(y)) for x, y in re.findall(
+        rf"-\s+{PREFIX}\d+\s+sg13g2_antennanp\s+\+\s+\w+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components)}
+    if not places:
+        sys.exit(f"edge_diode_damage: no diode named {PREFIX}* in {def_file}")
 
     layout = db.Layout()
     layout.read(gds)
@@ -43,12 +34,12 @@ def main(gds, def_file):
         placed = outline.transformed(instance.trans)
         if instance.cell_index == cell.cell_index() and (placed.left, placed.bottom) in places:
             doomed.append(instance)
-    if not doomed:
-        sys.exit(f"edge_diode_damage: no diode beside {buffer} in {gds}")
+    if len(doomed) != len(places):
+        sys.exit(f"edge_diode_damage: {len(doomed)} of the {len(places)} edge diodes found in {gds}")
     for instance in doomed:
         instance.delete()
     layout.write(gds)
-    print(f"edge_diode_damage: {len(doomed)} of the diodes beside {buffer} taken out of {gds}")
+    print(f"edge_diode_damage: {len(doomed)} edge diodes taken out of {gds}")
 
 
 if __name__ == "__main__":

@@ -8,52 +8,67 @@ with sixteen frame-buffer SRAMs. The block is built in IHP SG13G2 at 100 MHz.
 
 ![Routed top level: four column partitions along the north edge, the receiver macro at the southwest corner](doc/images/pyrenees_tcon.png)
 
-This is release 1.0. Both levels are signed off: `column_partition` and `pyrenees_tcon` each give SIGNOFF PASS
-(runs P13 and T9, commit e633d0f), and the project's own checks pass on the same layouts. Nothing stands in
-`signoff/pending`. A fresh clone of commit b449d99 rebuilt both levels with `make signoff THREADS=8` with the
-same figures, and `signoff run --release` passed at both levels (run R1). The release notes
-(`doc/release_notes.rst`) list what the release contains and what it leaves open.
+This is release 1.1, on the RTL frozen at commit 3ca8576. Both levels were laid out again from synthesis with spare
+cells for metal-only fixes, buffer trees for the resets and the partition's scan enable, hold kept at +0.05 ns or
+more at every corner, a flow that times with sign-off's parasitic model, and a check of the antennas across the
+partition edges. The figures were recorded in runs P14 and T10 and confirmed from a clean checkout in run R2
+(`runs/runs.rst`), where the README's last section gives the commit and the release runs' verdicts. The release
+notes (`doc/release_notes.rst`) list what each release contains and what it leaves open.
 
-The top's mutant verdict in release 1.0 holds only where sign-off's proofs finish within their time-out. A fresh
-clone of 92e2b44, built with `make signoff THREADS=8` on another machine of the same kind, reproduced every
+Release 1.0 stays buildable from its commit: runs P13 and T9 signed off commit e633d0f, a fresh clone of b449d99
+rebuilt both levels with the same figures and passed `signoff run --release` (run R1), and 92e2b44 holds its
+records. The top's mutant verdict in release 1.0 holds only where sign-off's proofs finish within their time-out. A
+fresh clone of 92e2b44, built with `make signoff THREADS=8` on another machine of the same kind, reproduced every
 layout figure and passed `column_partition`, but failed `pyrenees_tcon` on mutants with 25 of 30 (bar 85%). The
 proof that mutant 9 changes nothing (480 is 15 x 32, so the row compare reads bits 9 to 5 alone) did not finish
 under the load of the parallel run, and an undecided mutant counts as a survivor. With the machine to itself,
-`signoff run --release` proved it and passed in the same clone. Release 1.0 had no mutant to spare.
+`signoff run --release` proved it and passed in the same clone. Release 1.0 had no mutant to spare. Release 1.1
+gives every proof of the top four times its time-out (`patience`), and mutant 9 is proved in T10 and R2. Three
+further attempts at the other survivors caught none (the specification's Verification section), so the top
+still catches 26 of 30 with one to spare.
 
 The RTL is frozen at commit 3ca8576, which set `ANALOG_ROWS` to 2 for design review L4. A later RTL change names,
 in its commit, the report, review finding or failing test that calls for it. The die outline set at this freeze
-is 6,400 x 1,642 um (10,508,800 um2, 54% utilization of every level's cells and macros over the full width), and
-the layout has it (run T9).
+is 6,400 x 1,642 um (10,508,800 um2, 54% utilization of every level's cells and macros over the full width), a
+goal of the locked limits, and the layout has it.
 
 ## Targets and results
 
-Each figure names the run that made it (see `runs/runs.rst`). Runs P13 and T9 are `signoff run --record` on
-commit e633d0f; the own checks ran on the same layouts.
+Each figure names the run that made it (see `runs/runs.rst`). Runs P13 and T9 are release 1.0 (`signoff run
+--record` on commit e633d0f), runs P14 and T10 are release 1.1; the own checks ran on the same layouts.
 
-| target | limit | measured | run |
+| target | limit | release 1.0 (P13, T9) | release 1.1 (P14, T10) |
 |---|---|---|---|
-| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV | slack >= 0 at 10 ns | partition +1.734 ns, top +2.512 ns | P13, T9 |
-| hold, slow, typical and fast corners | slack >= 0 | partition +0.004 ns, top +0.086 ns (fast corner) | P13, T9 |
-| row writes per 1,736-cycle line time (120 Hz host) | at least 4 | 4.00 | T9 (workload run) |
-| slot command to first column beat | at most 6 cycles | 5 in every partition, every kind | T9 (workload run) |
-| receiver capture at both corners | view's 0.6 to 2.0 ns | met at slow, typical and fast (slack check) | T9 |
-| static IR drop, partition and top | 1% and 2% | 0.054% and 0.050% | P13, T9 |
-| VDDA and VSSA drop, current density | 2%, technology LEF | 0.084% both nets together, 4% of the DC limit | T9 (own check) |
-| receiver keep-out, no signal over it | nothing inside | none | T9 (own check) |
-| TopMetal2 lines over 5 um wide | 5 um apart beside 50 um | nearest pair 30 um | T9 (own check) |
-| channels between partitions | under 30 um | 20 um | T9 |
-| DRC (main and extra rules), LVS | clean | clean at both levels | P13, T9 |
-| synthesized cells, partition and top | 14,000 and 11,000 planned (locked ceiling 21,000 and 16,500) | 6,668 and 5,173 | P13, T9 |
-| cells, all levels (requirements' estimate about 69,000) | no figure to reach | 31,845 (see the specification's sizing) | P13, T9 |
-| utilization, all levels over the top's core | 54% at RTL freeze | 54.4% (fill not counted) | T9 (own check) |
-| die area | 10,508,800 um2 (goal) | 10,508,800 um2 | T9 |
-| flat timing across both levels, both modes, slow and fast | slack >= 0 | setup +1.734 ns, hold +0.004 ns | P13 and T9 (own check) |
-| scan shift, 0011 through every chain | all chains | 11 chains at the top (8 of 1,680 cells, 624, 391, 207) | P13 and T9 (own check) |
-| control outputs known after each reset (four states) | none unknown | none in 14,762 cycles, five resets | own check, e633d0f |
-| line and branch coverage, main bench alone | 90% | partition 100%, 100%; top 98.5%, 95.2% | P13, T9 |
-| mutants caught, main bench alone | 85% of 30, 70% of 20 in control | partition 96.7%, 95%; top 86.7%, 95% | P13, T9 |
-| power, workload run, typical corner | none | partition 2.67 mW, top with partitions 16.95 mW | P13, T9 |
+| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV | slack >= 0 at 10 ns | partition +1.734 ns, top +2.512 ns | partition +1.624 ns, top +2.382 ns |
+| hold, slow, typical and fast corners, both modes | slack >= 0; 1.1 keeps +0.05 ns (goal) | partition +0.004 ns, top +0.086 ns | partition +0.082 ns, top +0.091 ns |
+| row writes per 1,736-cycle line time (120 Hz host) | at least 4 | 4.00 | 4.00 |
+| slot command to first column beat | at most 6 cycles | 5 in every partition, every kind | 5 |
+| receiver capture at both corners | view's 0.6 to 2.0 ns | met (slack check) | met (slack check) |
+| static IR drop, partition and top | 1% and 2% | 0.054% and 0.050% | 0.031% and 0.068% |
+| VDDA and VSSA drop, current density | 2%, technology LEF | 0.084% together, 4% of the DC limit | 0.084% together, 4% of the DC limit |
+| receiver keep-out, no signal over it | nothing inside | none | none |
+| TopMetal2 lines over 5 um wide | 5 um apart beside 50 um | nearest pair 30 um | nearest pair 30 um |
+| channels between partitions | under 30 um | 20 um | 20 um |
+| DRC (main and extra rules), LVS | clean | clean at both levels | clean at both levels |
+| antennas across the partition edges, strict reading (own check) | ratio at most 220 | not checked | no marker on 723 nets |
+| synthesized cells, partition and top | 14,000 and 11,000 planned (locked ceiling 21,000 and 16,500) | 6,668 and 5,173 | 6,668 and 5,176 |
+| cells, all levels (requirements' estimate about 69,000) | no figure to reach | 31,845 (specification, sizing) | 31,848 synthesized |
+| spare cells, partition and top | 1 to 2% of the cells | none | 90 and 90 (1.3% and 1.7%), with 36 tie cells each |
+| utilization, all levels over the top's core | 54% at RTL freeze | 54.4% (fill not counted) | 54.8% (fill not counted) |
+| die area | 10,508,800 um2 (locked goal) | 10,508,800 um2 | 10,508,800 um2 |
+| flat timing across both levels, both modes, slow and fast | setup >= 0; 1.1 hold >= +0.05 ns | setup +1.734 ns, hold +0.004 ns | setup +1.623 ns, hold +0.082 ns |
+| flow's 6_final slacks against sign-off's, slow and fast | within 20 ps (release 1.1) | 50 ps on the worst hold | within 18 ps between registers and macros; port paths up to 61 ps and the top's reset chain 72 ps, the flow on the safe side (open) |
+| scan shift, 0011 through every chain | all chains | 11 chains (8 of 1,680 cells, 624, 391, 207) | the same; 18 spare flops a level left out and named |
+| control outputs known after each reset (four states) | none unknown | none in 14,762 cycles | none in 14,762 cycles |
+| line and branch coverage, main bench alone | 90% | partition 100%, 100%; top 98.5%, 95.2% | the same |
+| mutants caught, main bench alone | 85% of 30, 70% of 20 in control | partition 96.7%, 95%; top 86.7%, 95% | the same, mutant 9 proved |
+| power over the workload's measured frame, typical corner | none | partition 2.69 mW, top with partitions 16.96 mW | 3.06 mW and 19.06 mW |
+
+The flow's timing against sign-off's is the one target of release 1.1 that stays open. With the same parasitics
+the flow's timer and OpenSTA read port paths alike, and sign-off reads the reference register's clock of a port
+budget differently. The top's reset port reaches the partitions through a chain of about 45 repeaters, whose many
+short nets the flow's extraction gives more capacitance than sign-off's. Both gaps leave the flow pessimistic
+(records P14, T10 and H1).
 
 ## Using the repository
 
@@ -73,11 +88,12 @@ Required tools: the machine's `signoff` command, Verilator, OpenROAD-flow-script
 | `make partition` | the partition from synthesis to GDS and its views for the top |
 | `make top-gds` | the top from synthesis to GDS |
 | `make signoff` | both levels from a clean checkout to GDS through the ECO stage, `signoff run` on each, the project's own checks, then the hand-off |
-| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of both levels, the receiver's views and the north pin table (after `make signoff`, whose parasitics it hands over) |
+| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of both levels, the receiver's views, the north pin table and the spare cell table (after `make signoff`, whose parasitics it hands over) |
+| `make reset-trees` | insertion delay, depth, recovery and removal of the reset and scan enable trees on sign-off's parasitics |
 | `make checks` | the project's own checks on what is built |
 | `make doc-images` | the pictures in `doc/images` from the final layouts |
 
 The documents are `doc/specification.rst` (the plan, with its floorplan and clocking), `doc/interface.rst`
 (ports and registers), `doc/design_review.rst`, `doc/integration.rst` (hand-off, budgets, pins and power
-hook-up), `doc/north_pins.csv` (the north pin order, written by `flow/handoff/north_pins.py`) and
-`doc/release_notes.rst`.
+hook-up), `doc/north_pins.csv` (the north pin order, written by `flow/handoff/north_pins.py`),
+`doc/spare_cells.csv` (every spare cell, written by `flow/handoff/spare_cells.py`) and `doc/release_notes.rst`.
