@@ -97,9 +97,8 @@ corner. The driving cells name no library, so each corner takes its own
 ``make handoff`` then reads each SDC back with the handed netlist, SPEF and
 views alone, in a fresh OpenSTA session for each mode and corner, and fails
 where the worst setup or hold slack differs from sign-off's by more than
-20 ps. On the partition of run P13 the twelve slacks agreed within 12 ps (setup
-in ``shift`` at the slow corner, the reference pin above) and all others within
-2 ps. On the top of run T9 all twelve agreed within 1.1 ps.
+20 ps. In run R2 (release 1.1) all 24 slacks of both levels agreed within
+1.4 ps.
 
 Pins
 ----

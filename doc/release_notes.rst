@@ -6,7 +6,10 @@ Release 1.1
 
 Release 1.1 is the same RTL as release 1.0 (commit 3ca8576), laid out again from synthesis at both levels. It
 prepares the block for a functional fix in the metal layers alone, and makes the top's sign-off verdict hold on
-any machine. Run R2 built it from a clean checkout and gives its commit and release runs.
+any machine. The figures were recorded on the candidate in runs P14 and T10. A fresh clone of commit 1fad80b
+rebuilt both levels with ``make signoff THREADS=8`` with the same figures (SIGNOFF PASS at both levels, the 14 own
+checks passing, the hand-off read back within 1.4 ps), and ``signoff run --release`` passed at both levels with
+nothing open (run R2).
 
 Changes against 1.0
 ~~~~~~~~~~~~~~~~~~~

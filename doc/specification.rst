@@ -1348,6 +1348,11 @@ keep every spare but the flops, which the clock tree builder must be free to
 reach. The spare flops are on no scan chain, and the scan shift check names
 and counts them.
 
+Sign-off needs no setting for the spares. Its structure check passes with
+their constant inputs and open outputs, its equivalence checks compare the
+final netlist with the synthesized one and the RTL at the ports, where no
+spare reaches, and LVS reads them from the layout and the netlist alike.
+
 A fix takes up a spare by the metal layers alone. The spare's input is
 disconnected from its tie net and connected to the new signal, the output is
 connected to the load, and only the nets whose pins changed are routed again.

@@ -201,3 +201,25 @@ Open
   plain form read no closer than the flow without it. It is not used.
 - Only the timing checks ran on both levels, and placement, routing, antenna and clocks on the partition. DRC,
   LVS, IR drop, flat timing across the levels, the top's ECO stage and the hand-off views were not rerun.
+
+Later attempts
+--------------
+
+The study above was made before the candidate of release 1.1 was built. Two more attempts followed on that
+candidate (runs P14 and T10).
+
+- The stock detailed placement step sources the platform's wire script again, so from ``3_5_place_dp`` on the
+  database held the platform's cut values, and the script that set the cuts, which read them back from the
+  database, set the platform's values again. It now reads the technology LEF. With that alone the top's slow
+  setup moved from 59 ps better than sign-off to 80 ps worse, since the router's extraction gives long nets
+  about 2% more capacitance. A final extraction with one layer of context, written over the flow's SPEF, brings
+  long nets to within 0.2% and is part of the flow.
+- The figures that stayed apart were timed again in OpenSTA on the same layouts. On sign-off's own SPEF, OpenSTA
+  reads the partition's port paths at ``slot_kind[0]`` and ``scan_out[1]`` 20 to 22 ps from sign-off, so the gap
+  on port paths lies in how the port budgets' reference register is timed, not in the parasitics. On the flow's
+  SPEF it reads the top's reset chain from ``rst_core_n`` 69 ps slower than on sign-off's, which is the extraction
+  of its many short nets; no option of the extraction (coupling reach 2 and 5 tracks, context of 0 to 5 layers)
+  removed it.
+
+The bound of 20 ps holds in release 1.1 on the paths between registers and macros at both levels, and stays open
+on port paths (up to 61 ps) and on the top's reset chain (72 ps), with the flow on the safe side in each.

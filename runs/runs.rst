@@ -229,6 +229,17 @@ give yet. Placement figures use estimated parasitics and ideal clocks.
      - 0
      - 156,699
      - :doc:`p14_t10_release_1_1`
+   * - R2
+     - both
+     - 1fad80b, fresh clone
+     - release, SIGNOFF PASS at both levels
+     - +1.624, +2.382
+     - 0
+     - +0.082, +0.091
+     - 0
+     - 0
+     - 1,345,060; 156,699
+     - :doc:`r2_release`
 
 Studies
 -------

@@ -97,3 +97,13 @@ The documents are `doc/specification.rst` (the plan, with its floorplan and cloc
 (ports and registers), `doc/design_review.rst`, `doc/integration.rst` (hand-off, budgets, pins and power
 hook-up), `doc/north_pins.csv` (the north pin order, written by `flow/handoff/north_pins.py`),
 `doc/spare_cells.csv` (every spare cell, written by `flow/handoff/spare_cells.py`) and `doc/release_notes.rst`.
+
+## Releases
+
+| release | commit built | sign-off | clean checkout and release runs |
+|---|---|---|---|
+| 1.0 | e633d0f (records 92e2b44) | P13 and T9, SIGNOFF PASS | R1: fresh clone of b449d99, `make signoff THREADS=8`, `signoff run --release` PASS at both levels |
+| 1.1 | 1fad80b | P14 and T10 recorded on the candidate | R2: fresh clone of 1fad80b, `make signoff THREADS=8` SIGNOFF PASS at both levels (record 19 of 19 each, 14 own checks, hand-off read back within 1.4 ps), `signoff run --release` PASS at both levels with nothing open |
+
+Release 1.1 leaves one target open, the flow's timing against sign-off's within 20 ps on port paths and on the
+top's reset chain (section Targets and results). Nothing stands in `signoff/pending`.
