@@ -42,6 +42,8 @@ PART_CONFIG := $(ROOT)/flow/partition/config.mk
 PART_SDC := constraints/$(PART).func.sdc
 PART_SOURCES = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
 PART_LIBS := $(SLOW_CELLS) $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+PART_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
 PART_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 PART_FLOW := $(ROOT)/flow/partition
 SCRIPTS := $(ROOT)/flow/scripts
@@ -145,6 +147,48 @@ $(PART_STAMPS)/final.done: $(PART_STAMPS)/final.hash
 	$(call excerpt,$(PART_LOGS)/6_*.log,final)
 	@touch $@
 
+# final extraction with the extractor and rules that sign-off uses, and the flow's final timing on it
+# The stock final report keeps the router's own extraction. The final extraction is read one corner and one
+# mode a session with the port budgets as sign-off reads them (flow/scripts/final_timing.tcl); the ECO stage
+# hands its file on as 7_eco.spef.
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+FINAL_SCRIPTS := $(SCRIPTS)/final_rcx.tcl $(SCRIPTS)/final_timing.tcl $(SCRIPTS)/port_budgets.tcl \
+  $(SCRIPTS)/corner_spef.tcl $(SCRIPTS)/via_resistance.tcl
+
+# LEFs, DEF, SPEF, log
+define final_rcx
+	RCX_LEFS="$(1)" RCX_DEF=$(2) RCX_SPEF=$(3) RCX_RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit $(SCRIPTS)/final_rcx.tcl > $(4) 2>&1
+	@grep -q 'RCX-0443' $(4) || { echo "final_rcx: no extraction in $(4)"; exit 1; }
+endef
+
+# level, results, reports, logs, mode, corner, libraries
+define final_timing_run
+	FINAL_MODE=$(5) FINAL_CORNER=$(6) FINAL_LIBS="$(7)" FINAL_ODB=$(2)/6_final.odb FINAL_SPEF=$(2)/6_final_rcx.spef \
+	  FINAL_SDC=constraints/$(1).$(5).sdc FINAL_REPORT=$(3)/6_final_figures_$(5)_$(6).rpt \
+	  $(PNR) $(SCRIPTS)/final_timing.tcl > $(4)/final_figures_$(5)_$(6).log 2>&1
+endef
+
+# level, results, reports, logs, slow libraries, fast libraries
+define final_timing
+	$(call final_timing_run,$(1),$(2),$(3),$(4),func,slow,$(5))
+	$(call final_timing_run,$(1),$(2),$(3),$(4),func,fast,$(6))
+	$(call final_timing_run,$(1),$(2),$(3),$(4),shift,slow,$(5))
+	$(call final_timing_run,$(1),$(2),$(3),$(4),shift,fast,$(6))
+	@grep -h '^final_timing:' $(3)/6_final_figures_func_slow.rpt $(3)/6_final_figures_func_fast.rpt \
+	  $(3)/6_final_figures_shift_slow.rpt $(3)/6_final_figures_shift_fast.rpt
+endef
+
+$(PART_STAMPS)/extract.hash: $(PART_STAMPS)/final.done FORCE
+	$(call stamp,$(PART_RESULTS)/6_final.def $(PART_SDC) constraints/$(PART).shift.sdc $(FINAL_SCRIPTS),\
+	  $(PART_LIBS) $(PART_FAST_LIBS) $(PART_LEFS))
+
+$(PART_STAMPS)/extract.done: $(PART_STAMPS)/extract.hash
+	$(call final_rcx,$(PART_LEFS),$(PART_RESULTS)/6_final.def,$(PART_RESULTS)/6_final_rcx.spef,$(PART_LOGS)/final_rcx.log)
+	$(call final_timing,$(PART),$(PART_RESULTS),$(PART_REPORTS),$(PART_LOGS),$(PART_LIBS),$(PART_FAST_LIBS))
+	@grep -h '^final_timing:' $(PART_REPORTS)/6_final_figures_*.rpt > $(PART_EXCERPTS)/final_figures.log
+	@touch $@
+
 # abstract and timing views for the top, one corner a session
 PART_VIEWS := build/pyrenees_tcon/partition_views
 PART_SRAM_LIB := $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist
@@ -218,8 +262,6 @@ doc-images: $(PART_STAMPS)/eco.done top-route-image
 	convert $(TOP_REPORTS)/spares.png -resize 1600x -strip -colors 64 doc/images/pyrenees_tcon_spares.png
 
 # insertion, depth, recovery and removal of the reset and scan enable trees, on sign-off's parasitics
-PART_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
 TOP_TREE_ROOTS := u_core_reset.u_bypass/X u_core_link_reset.u_bypass/X u_lookup_reset.u_bypass/X \
   u_apb_reset.u_bypass/X u_apb_link_reset.u_bypass/X u_receiver.u_byte_reset.u_bypass/X
 define tree_report

@@ -52,15 +52,19 @@ define eco_start
 $(call eco_parasitics,$(ECO_DIR)/results/6_final.def,$(ECO_DIR)/eco/signoff)
 $(call eco_round,$(ECO_DIR)/results/6_final.odb,$(ECO_DIR)/eco/signoff,1,$(ECO_DIR)/eco/status)
 @if grep -qx unchanged $(ECO_DIR)/eco/status; then \
-  for kind in odb def v gds spef; do cp $(ECO_DIR)/results/6_final.$$kind $(ECO_DIR)/results/7_eco.$$kind; done; \
-  echo "eco: 7_eco.odb, .def, .v, .gds and .spef are copies of 6_final" >> $(ECO_LOG); \
+  for kind in odb def v gds; do cp $(ECO_DIR)/results/6_final.$$kind $(ECO_DIR)/results/7_eco.$$kind; done; \
+  cp $(ECO_DIR)/results/6_final_rcx.spef $(ECO_DIR)/results/7_eco.spef; \
+  echo "eco: 7_eco.odb, .def, .v and .gds are copies of 6_final, 7_eco.spef of its final extraction" >> $(ECO_LOG); \
 fi
 endef
 
-# A changed layout is extracted again by sign-off and its figures are read once more. Misses that the round
-# left are logged and left to sign-off.
+# A changed layout is extracted again, as the final layout is (7_eco.spef), and by sign-off, whose figures are
+# read once more. Misses that the round left are logged and left to sign-off.
 define eco_finish
 @if grep -qx changed $(ECO_DIR)/eco/status; then \
+  RCX_LEFS="$(ECO_LEFS)" RCX_DEF=$(ECO_DIR)/results/7_eco.def RCX_SPEF=$(ECO_DIR)/results/7_eco.spef \
+    RCX_RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) openroad -no_init -no_splash -threads $(THREADS) -exit \
+    $(SCRIPTS)/final_rcx.tcl >> $(ECO_LOG) 2>&1 && \
   echo "eco: sign-off parasitics of $(ECO_DIR)/results/7_eco.def" >> $(ECO_LOG) && \
   $(call eco_parasitics,$(ECO_DIR)/results/7_eco.def,$(ECO_DIR)/eco/signoff_after) && \
   $(call eco_round,$(ECO_DIR)/results/7_eco.odb,$(ECO_DIR)/eco/signoff_after,0,$(ECO_DIR)/eco/status_after); \
@@ -76,6 +80,7 @@ $(PART_STAMPS)/eco.%: ECO_LEVEL := $(PART)
 $(PART_STAMPS)/eco.%: ECO_DIR := $(PART_DIR)
 $(PART_STAMPS)/eco.%: ECO_LOG := $(PART_LOGS)/7_eco.log
 $(PART_STAMPS)/eco.%: ECO_CONFIG := $(PART_CONFIG)
+$(PART_STAMPS)/eco.%: ECO_LEFS = $(PART_LEFS)
 $(PART_STAMPS)/eco.%: ECO_ROUTE_TCL := $(PART_FLOW)/fastroute.tcl
 $(PART_STAMPS)/eco.%: ECO_DROP_OBSTRUCTIONS := 0
 $(PART_STAMPS)/eco.%: ECO_SLOW_LIBS := $(PART_LIBS)
@@ -84,8 +89,8 @@ $(PART_STAMPS)/eco.%: ECO_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1
 $(PART_STAMPS)/eco.%: ECO_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PART_SRAM_LIB)_typ_1p20V_25C.lib
 
-$(PART_STAMPS)/eco.hash: $(PART_STAMPS)/final.done FORCE
-	$(call stamp,$(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.gds $(PART_SDC) constraints/$(PART).shift.sdc \
+$(PART_STAMPS)/eco.hash: $(PART_STAMPS)/extract.done FORCE
+	$(call stamp,$(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/6_final_rcx.spef $(PART_SDC) constraints/$(PART).shift.sdc \
 	  $(ECO_SCRIPT) $(SCRIPTS)/via_resistance.tcl $(PART_FLOW)/fastroute.tcl,$(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(ECO_TYP_LIBS) $(ECO_SETUP_MARGIN) \
 	  $(ECO_HOLD_MARGIN) $(ECO_HOLD_TARGET) $(ECO_REPAIR_OPTIONS))
 
@@ -106,6 +111,7 @@ $(TOP_STAMPS)/eco.%: ECO_LEVEL := $(TOP)
 $(TOP_STAMPS)/eco.%: ECO_DIR := $(TOP_DIR)
 $(TOP_STAMPS)/eco.%: ECO_LOG := $(TOP_LOGS)/7_eco.log
 $(TOP_STAMPS)/eco.%: ECO_CONFIG := $(TOP_CONFIG)
+$(TOP_STAMPS)/eco.%: ECO_LEFS = $(TOP_LEFS)
 $(TOP_STAMPS)/eco.%: ECO_ROUTE_TCL := $(TOP_FLOW)/fastroute.tcl
 $(TOP_STAMPS)/eco.%: ECO_DROP_OBSTRUCTIONS := 1
 $(TOP_STAMPS)/eco.%: ECO_SLOW_LIBS = $(TOP_LIBS)
@@ -114,8 +120,8 @@ $(TOP_STAMPS)/eco.%: ECO_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V
   views/dphy_rx_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(LOOKUP_SRAM)_typ_1p20V_25C.lib \
   $(TOP_VIEWS)/column_partition_typ.lib
 
-$(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/final.done $(TOP_RESULTS)/6_final.gds FORCE
-	$(call stamp,$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(TOP_SDC) constraints/$(TOP).shift.sdc \
+$(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/extract.done $(TOP_RESULTS)/6_final.gds FORCE
+	$(call stamp,$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final_rcx.spef $(TOP_SDC) constraints/$(TOP).shift.sdc \
 	  $(ECO_SCRIPT) $(SCRIPTS)/via_resistance.tcl $(TOP_FLOW)/fastroute.tcl $(TOP_VIEWS)/column_partition_slow.lib \
 	  $(TOP_VIEWS)/column_partition_fast.lib $(TOP_VIEWS)/column_partition_typ.lib,$(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) \
 	  $(ECO_TYP_LIBS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_TARGET) $(ECO_REPAIR_OPTIONS))

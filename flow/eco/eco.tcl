@@ -247,10 +247,7 @@ if {$::env(ECO_DROP_OBSTRUCTIONS)} {
 }
 write_def $output.def
 
-# the flow's own extraction, for the checks that fall back on it
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $output.spef
+# 7_eco.spef is extracted from the new DEF after this round, as the final layout is (flow/eco/eco.mk)
 
 puts $status_file changed
 close $status_file

@@ -4,17 +4,7 @@ foreach lib $::env(TIMING_LIBS) {
 }
 read_db $::env(TIMING_ODB)
 
-# behind a tree the port budgets follow its mean arrival
-set stage placed
-if {[info exists ::env(TIMING_TREE)]} {
-    set ::clock_tree_built 1
-    set stage "clock tree built"
-}
-read_sdc $::env(TIMING_SDC)
-if {[info exists ::env(TIMING_TREE)]} {
-    set_propagated_clock [all_clocks]
-}
-
+# wires first, so that the port budgets' reference register is chosen on the layout's clock arrivals
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] .. scripts via_resistance.tcl]
 set wires "estimated parasitics"
@@ -28,6 +18,18 @@ if {[info exists ::env(TIMING_SPEF)]} {
 } else {
     estimate_parasitics -placement
 }
+
+# behind a tree the port budgets follow its mean arrival
+set stage placed
+if {[info exists ::env(TIMING_TREE)]} {
+    set ::clock_tree_built 1
+    set stage "clock tree built"
+}
+read_sdc $::env(TIMING_SDC)
+if {[info exists ::env(TIMING_TREE)]} {
+    set_propagated_clock [all_clocks]
+}
+
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 

@@ -127,6 +127,19 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash
 	$(call top_timing,6_final,TIMING_TREE=1 TIMING_SPEF=$(TOP_RESULTS)/6_final.spef)
 	@touch $@
 
+# final extraction with sign-off's extractor, and the flow's final timing on it (see the Makefile)
+$(TOP_STAMPS)/extract.hash: $(TOP_STAMPS)/final.done FORCE
+	$(call stamp,$(TOP_RESULTS)/6_final.def $(TOP_SDC) constraints/$(TOP).shift.sdc $(FINAL_SCRIPTS) \
+	  $(TOP_VIEWS)/column_partition.lef $(TOP_VIEWS)/column_partition_slow.lib $(TOP_VIEWS)/column_partition_fast.lib,\
+	  $(TOP_LIBS) $(TOP_FAST_LIBS) $(TOP_LEFS))
+
+$(TOP_STAMPS)/extract.done: $(TOP_STAMPS)/extract.hash
+	$(call final_rcx,$(TOP_LEFS),$(TOP_RESULTS)/6_final.def,$(TOP_RESULTS)/6_final_rcx.spef,$(TOP_LOGS)/final_rcx.log)
+	$(call final_timing,$(TOP),$(TOP_RESULTS),$(TOP_REPORTS),$(TOP_LOGS),$(TOP_LIBS),$(TOP_FAST_LIBS))
+	@mkdir -p $(TOP_EXCERPTS)
+	@grep -h '^final_timing:' $(TOP_REPORTS)/6_final_figures_*.rpt > $(TOP_EXCERPTS)/final_figures.log
+	@touch $@
+
 # layout merged with the lookup memories' GDS, then with the partition's GDS by a script of its own
 # The receiver is a black box with no layout, so its cell may stay empty, like the memories' placeholder cells.
 # The stock merge would add the partition's copies of the standard cells and vias to the top's, and the two
