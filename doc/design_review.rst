@@ -427,9 +427,8 @@ Findings for release 1.1
      - The flow takes the LEF's cut resistance, scales its estimates and
        its extraction by sign-off's factors at each corner, and extracts
        with one layer of context. Paths between registers and macros then
-       agree within 20 ps. Port paths still differ by up to 61 ps, since
-       sign-off reads the reference register's clock differently from the
-       timers of the flow.
+       agree within 20 ps. Port paths and the top's reset chain stayed
+       outside 20 ps until finding N10.
      - run H1, and the comparison in runs P14 and T10
    * - N7
      - The partition's reset reached the analog entries through a chain of
@@ -457,3 +456,17 @@ Findings for release 1.1
      - serious
      - The tree builder makes no copies of gates in the clock network.
      - sign-off's ``exceptions`` check in run T10
+   * - N10
+     - The flow's final figures stayed up to 72 ps from sign-off's on port
+       paths and on the top's reset chain. Its final report chose the port
+       budgets' reference register with both corners loaded (and at the
+       top before the parasitics), read output budgets from the other side
+       of that register's clock with credit for the shared clock path, and
+       its extraction gave short nets more coupling and long nets less
+       than sign-off's under every setting tried.
+     - minor
+     - Each level's final layout is extracted with the extractor and rules
+       that sign-off uses and timed one corner and mode a session, with the
+       parasitics read first and the port budgets read as sign-off reads
+       them. The flow's repairs keep its own, more pessimistic, reading.
+     - run H2, and the final figures of run R3

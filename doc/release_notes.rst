@@ -9,7 +9,9 @@ prepares the block for a functional fix in the metal layers alone, and makes the
 any machine. The figures were recorded on the candidate in runs P14 and T10. A fresh clone of commit 1fad80b
 rebuilt both levels with ``make signoff THREADS=8`` with the same figures (SIGNOFF PASS at both levels, the 14 own
 checks passing, the hand-off read back within 1.4 ps), and ``signoff run --release`` passed at both levels with
-nothing open (run R2).
+nothing open (run R2). Commit ed46c32 adds the flow's final extraction with sign-off's extractor and rules; a fresh clone
+of it gave the same sign-off figures and hand-off files, with the flow's final figures within 20 ps of sign-off's,
+and the release runs passed again (run R3).
 
 Changes against 1.0
 ~~~~~~~~~~~~~~~~~~~
@@ -31,6 +33,10 @@ Changes against 1.0
   measures its second frame alone, 28% shorter in simulated time.
 - Tree building. The top's clock tree may not copy gates of the clock network, since copies of the byte clock
   mux carried none of its generated clocks.
+- Final figures. Each level's final layout is extracted with the extractor and rules that sign-off uses, and the
+  flow's final figures are read one corner and one mode a session with the port budgets read as sign-off reads
+  them. All sixteen lie within 20 ps of sign-off's, fifteen within 3 ps (record H2). The layouts and the
+  hand-off are those of R2; ``7_eco.spef`` now holds that extraction.
 
 Figures
 ~~~~~~~
@@ -64,9 +70,9 @@ Figures
 Known limits
 ~~~~~~~~~~~~
 
-- The flow's own slacks lie within 20 ps of sign-off's on paths between registers and macros, but not on port
-  paths (up to 61 ps) nor on the top's reset port chain (72 ps). The flow reads both on the safe side (record
-  P14 and T10).
+- The flow's repairs before the final stage keep the router's own extraction and port budget reading; the
+  broadcast paths into the partitions read up to 33 ps more hopefully there than at sign-off (record H2), with
+  +3.09 ns of setup at sign-off. The partition's timing views for the top are extracted by the router.
 - The top still catches 26 of 30 mutants, one more than the bar. Survivors 2, 4, 17, 28 and 98 change no port
   under any input that the ports accept (specification, section Verification).
 - The top's scan enable and its reset port are distributed by repair's repeaters, not by planned trees, since

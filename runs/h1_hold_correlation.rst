@@ -223,3 +223,6 @@ candidate (runs P14 and T10).
 
 The bound of 20 ps holds in release 1.1 on the paths between registers and macros at both levels, and stays open
 on port paths (up to 61 ps) and on the top's reset chain (72 ps), with the flow on the safe side in each.
+
+Record H2 closes both: the reference register and the reading of its clock explain the port paths, and the
+router's extraction the reset chain.

@@ -236,6 +236,8 @@ flow's extraction than on sign-off's, so the difference lies in the extraction, 
 of the chain more capacitance than sign-off's (record H1, section Open). No option of the flow's extraction was
 found that closes it.
 
+The gaps on port paths and on the reset chain were closed later, on the same layouts (record H2).
+
 Release 1.1 therefore meets the 20 ps bound on the paths between registers and macros at both levels, and misses
 it on port paths (up to 61 ps at the partition and 53 ps at the top, the flow on the safe side) and on the top's
 reset chain (72 ps, also on the safe side). Sign-off's worst hold is +0.082 ns at the partition and +0.091 ns at

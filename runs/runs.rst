@@ -240,10 +240,22 @@ give yet. Placement figures use estimated parasitics and ideal clocks.
      - 0
      - 1,345,060; 156,699
      - :doc:`r2_release`
+   * - R3
+     - both
+     - ed46c32, fresh clone (final extraction and figures of record H2)
+     - release, SIGNOFF PASS at both levels
+     - +1.624, +2.382
+     - 0
+     - +0.082, +0.091
+     - 0
+     - 0
+     - 1,345,060; 156,699
+     - :doc:`r3_release`
 
 Studies
 -------
 
 These records hold work on the flow that is not one run of it: :doc:`h1_hold_correlation` (H1, the flow's timing
 against sign-off's), :doc:`e1_eco_electrical` (E1, the ECO stage's margin and its electrical repair on a damaged
-copy) and :doc:`a1_edge_antennas` (A1, the antennas across the partition edges).
+copy), :doc:`a1_edge_antennas` (A1, the antennas across the partition edges) and :doc:`h2_final_extraction` (H2,
+the flow's final extraction and figures against sign-off's).

@@ -57,18 +57,20 @@ Each figure names the run that made it (see `runs/runs.rst`). Runs P13 and T9 ar
 | utilization, all levels over the top's core | 54% at RTL freeze | 54.4% (fill not counted) | 54.8% (fill not counted) |
 | die area | 10,508,800 um2 (locked goal) | 10,508,800 um2 | 10,508,800 um2 |
 | flat timing across both levels, both modes, slow and fast | setup >= 0; 1.1 hold >= +0.05 ns | setup +1.734 ns, hold +0.004 ns | setup +1.623 ns, hold +0.082 ns |
-| flow's 6_final slacks against sign-off's, slow and fast | within 20 ps (release 1.1) | 50 ps on the worst hold | within 18 ps between registers and macros; port paths up to 61 ps and the top's reset chain 72 ps, the flow on the safe side (open) |
+| flow's 6_final slacks against sign-off's, slow and fast | within 20 ps (release 1.1) | 50 ps on the worst hold | both modes at both levels: 15 of 16 figures within 3 ps, the top's slow hold 14 ps (H2, R3) |
 | scan shift, 0011 through every chain | all chains | 11 chains (8 of 1,680 cells, 624, 391, 207) | the same; 18 spare flops a level left out and named |
 | control outputs known after each reset (four states) | none unknown | none in 14,762 cycles | none in 14,762 cycles |
 | line and branch coverage, main bench alone | 90% | partition 100%, 100%; top 98.5%, 95.2% | the same |
 | mutants caught, main bench alone | 85% of 30, 70% of 20 in control | partition 96.7%, 95%; top 86.7%, 95% | the same, mutant 9 proved |
 | power over the workload's measured frame, typical corner | none | partition 2.69 mW, top with partitions 16.96 mW | 3.06 mW and 19.06 mW |
 
-The flow's timing against sign-off's is the one target of release 1.1 that stays open. With the same parasitics
-the flow's timer and OpenSTA read port paths alike, and sign-off reads the reference register's clock of a port
-budget differently. The top's reset port reaches the partitions through a chain of about 45 repeaters, whose many
-short nets the flow's extraction gives more capacitance than sign-off's. Both gaps leave the flow pessimistic
-(records P14, T10 and H1).
+The flow's final figures come from an extraction with the extractor and rules that sign-off uses, timed one corner
+and one mode a session, with the parasitics read before the constraints and the port budgets read as sign-off
+reads them (record H2). Until then the flow read port paths up to 61 ps and the top's reset chain 72 ps from
+sign-off (records P14, T10 and H1): its final report chose the port budgets' reference register with both corners
+loaded, read output budgets from the other side of that register's clock, and its extraction gave short nets more
+coupling and long nets less than sign-off's. The flow's repairs keep its own reading, the more pessimistic on
+output setup.
 
 ## Using the repository
 
@@ -103,7 +105,8 @@ hook-up), `doc/north_pins.csv` (the north pin order, written by `flow/handoff/no
 | release | commit built | sign-off | clean checkout and release runs |
 |---|---|---|---|
 | 1.0 | e633d0f (records 92e2b44) | P13 and T9, SIGNOFF PASS | R1: fresh clone of b449d99, `make signoff THREADS=8`, `signoff run --release` PASS at both levels |
-| 1.1 | 1fad80b | P14 and T10 recorded on the candidate | R2: fresh clone of 1fad80b, `make signoff THREADS=8` SIGNOFF PASS at both levels (record 19 of 19 each, 14 own checks, hand-off read back within 1.4 ps), `signoff run --release` PASS at both levels with nothing open |
+| 1.1 | ed46c32 (layouts and hand-off as built from 1fad80b) | P14 and T10 recorded on the candidate | R2: fresh clone of 1fad80b, `make signoff THREADS=8` SIGNOFF PASS at both levels (record 19 of 19 each, 14 own checks, hand-off read back within 1.4 ps), `signoff run --release` PASS at both levels with nothing open; R3: fresh clone of ed46c32, the same, with the flow's final figures within 20 ps of sign-off's |
 
-Release 1.1 leaves one target open, the flow's timing against sign-off's within 20 ps on port paths and on the
-top's reset chain (section Targets and results). Nothing stands in `signoff/pending`.
+Release 1.1 meets every target of section Targets and results. Commit ed46c32 changes only the flow's final
+extraction and figures against 1fad80b, and run R3 gave the same sign-off figures and hand-off files as R2.
+Nothing stands in `signoff/pending`.
