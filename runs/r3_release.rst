@@ -101,7 +101,14 @@ Release runs::
   SIGNOFF PASS column_partition: 31 passed; not applicable: frozen, rebuilt, levels
 
   signoff run --release -j 6 signoff/pyrenees_tcon.toml --out build/release/pyrenees_tcon
-  RELEASE_TOP_RESULT
+  PASS  mutants      3 of 3 items passed, 1016 s
+  PASS  faults       11 of 11 items passed, 739 s
+  SIGNOFF PASS pyrenees_tcon: 33 passed; not applicable: frozen
+
+Both release runs pass with nothing open; in the top's, mutant 9 is proved again.
+
+CI (``.ci/run`` with an empty HOME on a fresh clone of 7f31daa, which differs from ed46c32 in records and documents
+alone) passed in 453 s.
 
 Not run
 -------
