@@ -38,9 +38,10 @@ Three causes stood between the flow's final report and sign-off's.
 - **The extraction.** With the reference register set aside, the router times sign-off's own SPEF within 3 ps of
   sign-off on the paths between registers and macros at both levels (below). On its own extraction, the top's
   reset chain from ``rst_core_n`` (about 50 buffers) read up to 72 ps slower, and the broadcast paths to
-  partition 3 up to 33 ps faster. Net by net, the router's extraction gives nets of about 1 fF 14% more
-  capacitance than sign-off's and nets of 0.3 fF 29% more, about 0.06 fF a resistor segment, all of it as
-  coupling; nets over 30 fF agree within 0.3%, and resistance within 0.4%.
+  partition 3 up to 33 ps faster. Net by net on the top, the router's extraction gives the median net of about
+  1 fF 14% more capacitance than sign-off's and of about 0.3 fF 29% more, some 0.06 fF a resistor segment (in
+  the nets looked at one by one, as coupling); the median net over 30 fF agrees within 0.3%, and the total
+  resistance within 0.4%.
 
 The router's extraction settings were tried on the top, func mode, slow corner (slack in ns; each column one path,
 the first two from ``rst_core_n``, the rest from the named register into ``u_partition3``):
