@@ -83,9 +83,9 @@ exceptions with ``-to`` or ``-through``, the bounds on the clock crossings
 among them, so it is tighter than the block on those paths. The partition's
 Liberty is the flow's own view, written the same way from its routed database
 after an extraction with the same rules and cut resistances, scaled for its
-corner as sign-off scales its own. That extraction is the router's: it gives
-nets of about 1 fF up to 14% more coupling capacitance than sign-off's and long
-nets within 0.3% (record H2). Views written the same way from sign-off's
+corner as sign-off scales its own. That extraction is the router's: on the top
+it gave the median net of about 1 fF 14% more capacitance than sign-off's, and
+the median net over 30 fF within 0.3% (record H2). Views written the same way from sign-off's
 parasitics differed from these at the smallest load of each table by a median
 of 0.5 ps at the fast corner and 2.4 ps at the slow one, and by at most 18 ps,
 on the clock's minimum period (record H2).
