@@ -50,7 +50,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--libs", action="append", required=True, help="CORNER=LIBERTY ...")
     parser.add_argument("--mode", action="append", required=True, help="NAME=SDC")
-    parser.add_argument("--parasitics", default="build/signoff")
+    parser.add_argument("--signoff", help="the level's sign-off folder (default build/signoff/NAME)")
     parser.add_argument("--work", required=True)
     parser.add_argument("--pnr", default=os.environ.get("PNR"))
     args = parser.parse_args()
@@ -70,6 +70,7 @@ def main():
     if not args.pnr:
         fail("no timer command (--pnr or PNR)")
     def_file = os.path.join(args.results, f"{args.stage}.def")
+    signoff_dir = args.signoff or os.path.join("build/signoff", args.name)
     corners = {corner: libraries.split() for corner, libraries in (item.split("=", 1) for item in args.libs)}
     for path in [def_file, *args.lef, *(lib for libs in corners.values() for lib in libs)]:
         if not os.path.isfile(path):
@@ -80,7 +81,7 @@ def main():
     measured = 0
     worst_ratio = (0.0, "")
     for corner, libraries in corners.items():
-        spef = parasitics(args.name, args.results, corner, notes, args.parasitics, args.stage)
+        spef = parasitics(args.name, args.results, corner, notes, signoff_dir, args.stage)
         if spef is None:
             fail(f"no parasitics of {args.name} at the {corner} corner")
         for mode, sdc in modes.items():

@@ -16,12 +16,12 @@ def fail(message):
     sys.exit(1)
 
 
-def parasitics(name, results, corner, notes, signoff_dir="build/signoff", stage="6_final"):
-    """The sign-off run's parasitics of a corner where they are newer than the final layout, else the flow's
-    own extraction of it."""
+def parasitics(name, results, corner, notes, signoff_dir, stage="6_final"):
+    """The parasitics of a corner from the level's sign-off folder where they are newer than the final layout,
+    else the flow's own extraction of it."""
     final_def = os.path.join(results, f"{stage}.def")
     built = os.path.getmtime(final_def) if os.path.isfile(final_def) else 0
-    found = sorted(path for path in glob.glob(f"{signoff_dir}/{name}/parasitics/*{corner}*.spef")
+    found = sorted(path for path in glob.glob(f"{signoff_dir}/parasitics/*{corner}*.spef")
                    if os.path.getmtime(path) >= built)
     if found:
         return found[0]
@@ -52,9 +52,11 @@ def main():
     parser.add_argument("--block", required=True)
     parser.add_argument("--block-results", required=True)
     parser.add_argument("--stage", default="6_final", help="the saved stage whose files are read")
+    parser.add_argument("--block-stage", help="the block's saved stage, where it differs from the top's")
     parser.add_argument("--mode", action="append", required=True, help="NAME=SDC")
     parser.add_argument("--libs", action="append", required=True, help="CORNER=LIBERTY ...")
-    parser.add_argument("--parasitics", default="build/signoff", help="where the sign-off runs leave their files")
+    parser.add_argument("--top-signoff", help="the top's sign-off folder (default build/signoff/TOP)")
+    parser.add_argument("--block-signoff", help="the block's sign-off folder (default build/signoff/BLOCK)")
     parser.add_argument("--work", required=True)
     parser.add_argument("--hold-margin", type=float, default=0.0, help="least hold slack that passes, in ns")
     parser.add_argument("--pnr", default=os.environ.get("PNR"), help="the timer's command line, which runs a script")
@@ -62,9 +64,13 @@ def main():
     if not args.pnr:
         fail("no timer command (--pnr or PNR)")
 
+    block_stage = args.block_stage or args.stage
+    top_signoff = args.top_signoff or os.path.join("build/signoff", args.top)
+    block_signoff = args.block_signoff or os.path.join("build/signoff", args.block)
+
     # final netlists and the block's instances
     top_netlist = os.path.join(args.top_results, f"{args.stage}.v")
-    block_netlist = os.path.join(args.block_results, f"{args.stage}.v")
+    block_netlist = os.path.join(args.block_results, f"{block_stage}.v")
     for path in (top_netlist, block_netlist):
         if not os.path.isfile(path):
             fail(f"missing final netlist {path}")
@@ -89,10 +95,11 @@ def main():
     trees = []
     command = args.pnr.split()
     for corner, libraries in corners.items():
-        top_spef = parasitics(args.top, args.top_results, corner, notes, args.parasitics, args.stage)
-        block_spef = parasitics(args.block, args.block_results, corner, notes, args.parasitics, args.stage)
+        top_spef = parasitics(args.top, args.top_results, corner, notes, top_signoff, args.stage)
+        block_spef = parasitics(args.block, args.block_results, corner, notes, block_signoff, block_stage)
         if top_spef is None or block_spef is None:
-            fail(f"no parasitics of both levels at the {corner} corner (sign-off's or the flow's {args.stage}.spef)")
+            fail(f"no parasitics of both levels at the {corner} corner (sign-off's or the flow's {args.stage}.spef "
+                 f"and {block_stage}.spef)")
         for mode, sdc in modes.items():
             log = os.path.join(args.work, f"{mode}_{corner}.log")
             environment = dict(os.environ, FLAT_LIBS=" ".join(libraries),

@@ -26,20 +26,25 @@ def main():
     if not args.simulate:
         fail("no simulator command (--simulate or SIMULATE)")
 
-    # the design's sources, with the receiver's behavioural model in place of its stub
+    # The bench's files and the receiver's model are taken from the tree above the design file's folder, so
+    # that a patched copy of the sources is simulated with its own bench.
     with open(args.design) as handle:
         design = json.load(handle)
+    tree = os.path.dirname(os.path.dirname(args.design))
+
+    # the design's sources, with the receiver's behavioural model in place of its stub
     sources = []
     for path in design["files"]:
         if re.search(r"(^|/)dphy_rx\.sv$", path):
-            path = "model/dphy_rx_model.sv"
+            path = os.path.join(tree, "model", "dphy_rx_model.sv")
         sources.append(path)
     sram = os.path.join(KIT, "sg13g2_sram", "verilog")
     cells = os.path.join(KIT, "sg13g2_stdcell", "verilog")
     models = [os.path.join(cells, "sg13g2_udp.v"), os.path.join(cells, "sg13g2_stdcell.v"),
               os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
     models += [os.path.join(sram, f"{name}.v") for name in design["macros"] if name.startswith("RM_")]
-    bench = ["tb/tcon_model_pkg.sv", "tb/dsi_host.sv", os.path.join(HERE, "reset_outputs_tb.sv")]
+    bench = [os.path.join(tree, "tb", name) for name in ("tcon_model_pkg.sv", "dsi_host.sv")]
+    bench.append(os.path.join(HERE, "reset_outputs_tb.sv"))
     files = models + sources + bench
     for path in files:
         if not os.path.isfile(path):
