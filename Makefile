@@ -263,19 +263,25 @@ doc-images: $(PART_STAMPS)/eco.done top-route-image
 	convert $(TOP_REPORTS)/spares.png -resize 1600x -strip -colors 64 doc/images/pyrenees_tcon_spares.png
 
 # insertion, depth, recovery and removal of the reset and scan enable trees, on sign-off's parasitics
+# The top's trees are those of the release that RELEASE names (make reset-trees-top RELEASE=1p2).
 TOP_TREE_ROOTS := u_core_reset.u_bypass/X u_core_link_reset.u_bypass/X u_lookup_reset.u_bypass/X \
   u_apb_reset.u_bypass/X u_apb_link_reset.u_bypass/X u_receiver.u_byte_reset.u_bypass/X
 define tree_report
-	TIMING_LIBS="$(2)" TIMING_ODB=$(3)/7_eco.odb TIMING_SDC=constraints/$(1).func.sdc \
-	  TIMING_SPEF=build/signoff/$(1)/parasitics/$(4).spef TREE_ROOTS="$(5)" TIMING_REPORT=$(6) \
-	  $(PNR) $(SCRIPTS)/report_reset_tree.tcl > $(6).log 2>&1
-	@grep -E ' ends, |no timed path' $(6)
+	TIMING_LIBS="$(2)" TIMING_ODB=$(3).odb TIMING_SDC=constraints/$(1).func.sdc \
+	  TIMING_SPEF=$(4)/parasitics/$(5).spef TREE_ROOTS="$(6)" TIMING_REPORT=$(7) \
+	  $(PNR) $(SCRIPTS)/report_reset_tree.tcl > $(7).log 2>&1
+	@grep -E ' ends, |no timed path' $(7)
 
 endef
 
-.PHONY: reset-trees
-reset-trees:
-	$(call tree_report,$(PART),$(PART_LIBS),$(PART_RESULTS),slow_1p08V_125C,u_reset_sync.u_bypass/X scan_en,$(PART_REPORTS)/reset_tree_slow.rpt)
-	$(call tree_report,$(PART),$(PART_FAST_LIBS),$(PART_RESULTS),fast_1p32V_m40C,u_reset_sync.u_bypass/X scan_en,$(PART_REPORTS)/reset_tree_fast.rpt)
-	$(call tree_report,$(TOP),$(TOP_LIBS),$(TOP_RESULTS),slow_1p08V_125C,$(TOP_TREE_ROOTS),$(TOP_REPORTS)/reset_tree_slow.rpt)
-	$(call tree_report,$(TOP),$(TOP_FAST_LIBS),$(TOP_RESULTS),fast_1p32V_m40C,$(TOP_TREE_ROOTS),$(TOP_REPORTS)/reset_tree_fast.rpt)
+.PHONY: reset-trees reset-trees-partition reset-trees-top
+reset-trees: reset-trees-partition reset-trees-top
+
+reset-trees-partition:
+	$(call tree_report,$(PART),$(PART_LIBS),$(PART_RESULTS)/7_eco,$(CHECK_PART_SIGNOFF),slow_1p08V_125C,u_reset_sync.u_bypass/X scan_en,$(PART_REPORTS)/reset_tree_slow.rpt)
+	$(call tree_report,$(PART),$(PART_FAST_LIBS),$(PART_RESULTS)/7_eco,$(CHECK_PART_SIGNOFF),fast_1p32V_m40C,u_reset_sync.u_bypass/X scan_en,$(PART_REPORTS)/reset_tree_fast.rpt)
+
+reset-trees-top:
+	@mkdir -p $(CHECK_TOP_REPORTS)
+	$(call tree_report,$(TOP),$(TOP_LIBS),$(top_layout),$(CHECK_TOP_SIGNOFF),slow_1p08V_125C,$(TOP_TREE_ROOTS),$(CHECK_TOP_REPORTS)/reset_tree_slow.rpt)
+	$(call tree_report,$(TOP),$(TOP_FAST_LIBS),$(top_layout),$(CHECK_TOP_SIGNOFF),fast_1p32V_m40C,$(TOP_TREE_ROOTS),$(CHECK_TOP_REPORTS)/reset_tree_fast.rpt)

@@ -1,13 +1,56 @@
-# folders and check names
+# releases of the top
+# Release 1.2 is a metal-only ECO on the routed top of release 1.1. The partition is the same in both, so its
+# files, sign-off and own checks stand for both releases, and only the top's checks take a release's files.
+# Every top check, the reset trees and the hand-off follow RELEASE (make checks RELEASE=1p2).
+RELEASE := 1p1
+
+RELEASE_LABEL_1p1 := 1.1
+RELEASE_DIR_1p1 := build/$(TOP)
+RELEASE_STAGE_1p1 := 7_eco
+RELEASE_DESIGN_1p1 := designs/$(TOP).json
+RELEASE_CONFIG_1p1 := $(TOP)
+RELEASE_BUILD_1p1 := top-eco
+RELEASE_CHECKS_1p1 := build/checks
+RELEASE_HANDOFF_1p1 := build/handoff
+RELEASE_SPARE_TABLE_1p1 := doc/spare_cells.csv
+
+RELEASE_LABEL_1p2 := 1.2
+RELEASE_DIR_1p2 := build/$(TOP)_1p2
+RELEASE_STAGE_1p2 := 8_metal_eco
+RELEASE_DESIGN_1p2 := $(RELEASE_DIR_1p2)/src/designs/$(TOP).json
+RELEASE_CONFIG_1p2 := $(TOP)_1p2
+RELEASE_BUILD_1p2 := top-metal-eco
+RELEASE_CHECKS_1p2 := build/checks_1p2
+RELEASE_HANDOFF_1p2 := build/handoff_1p2
+RELEASE_SPARE_TABLE_1p2 := doc/spare_cells_1p2.csv
+RELEASE_CHANGED_LAYERS_1p2 := $(RELEASE_DIR_1p2)/reports/changed_layers.txt
+RELEASE_SPARES_USED_1p2 := $(RELEASE_DIR_1p2)/reports/spares_used.txt
+
+$(if $(RELEASE_STAGE_$(RELEASE)),,$(error RELEASE is 1p1 or 1p2, not $(RELEASE)))
+
+# the top's files that its own checks read; each may be set on its own
+CHECK_TOP_RESULTS = $(RELEASE_DIR_$(RELEASE))/results
+CHECK_TOP_REPORTS = $(RELEASE_DIR_$(RELEASE))/reports
+CHECK_TOP_STAGE = $(RELEASE_STAGE_$(RELEASE))
+CHECK_DESIGN = $(RELEASE_DESIGN_$(RELEASE))
+CHECK_TOP_SIGNOFF = build/signoff/$(RELEASE_CONFIG_$(RELEASE))
+CHECK_PART_SIGNOFF = build/signoff/$(PART)
+CHECKS_DIR = $(RELEASE_CHECKS_$(RELEASE))
+CHECK_SOURCES = $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(CHECK_DESIGN)))))
+
+# check names
 CHECKS := signoff/checks
-CHECKS_DIR := build/checks
 SIMULATE := $(ROOT)/tools/simulate.sh
 export PYTHONDONTWRITEBYTECODE := 1
-CHECK_NAMES := scan-partition scan-top reset-outputs flat-timing utilization-partition utilization-top \
-  clock-tree-partition clock-tree-top clock-slew-partition clock-slew-top analog-supply phy-keepout \
-  topmetal2-spacing antenna-edge
+PART_CHECK_NAMES := scan-partition utilization-partition clock-tree-partition clock-slew-partition \
+  topmetal2-spacing-partition
+TOP_CHECK_NAMES := scan-top reset-outputs flat-timing utilization-top clock-tree-top clock-slew-top analog-supply \
+  phy-keepout topmetal2-spacing antenna-edge
+RELEASE_CHECK_NAMES_1p1 := $(PART_CHECK_NAMES) $(TOP_CHECK_NAMES)
+RELEASE_CHECK_NAMES_1p2 := $(TOP_CHECK_NAMES)
+CHECK_NAMES = $(RELEASE_CHECK_NAMES_$(RELEASE))
 
-.PHONY: signoff signoff-build checks $(addprefix check-,$(CHECK_NAMES))
+.PHONY: signoff signoff-build checks $(addprefix check-,$(PART_CHECK_NAMES) $(TOP_CHECK_NAMES))
 
 # Every level is built to its GDS first. A stage reruns only where its inputs changed, so on a clean checkout
 # this is the whole flow.
@@ -26,14 +69,14 @@ signoff: signoff-build
 	else echo "signoff: a level failed, so no hand-off is made"; status=1; fi; \
 	exit $$status
 
-# own checks on what is built
+# own checks on what is built, of the partition and the top of release 1.1, or of the top of release 1.2
 checks:
 	@mkdir -p $(CHECKS_DIR); failed=""; \
 	for name in $(CHECK_NAMES); do \
 	  $(MAKE) --no-print-directory check-$$name || failed="$$failed $$name"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
-	echo "checks: PASS $(words $(CHECK_NAMES)) checks"
+	if [ -n "$$failed" ]; then echo "checks: FAIL release $(RELEASE_LABEL_$(RELEASE)):$$failed"; exit 1; fi; \
+	echo "checks: PASS $(words $(CHECK_NAMES)) checks of release $(RELEASE_LABEL_$(RELEASE))"
 
 # inputs
 KIT_SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -53,6 +96,7 @@ modes_of = --mode func=constraints/$(1).func.sdc --mode shift=constraints/$(1).s
 corners = --libs "slow=$(CHECK_SLOW_LIBS)" --libs "fast=$(CHECK_FAST_LIBS)"
 top_corners = --libs "slow=$(CHECK_SLOW_LIBS) $(TOP_VIEWS)/column_partition_slow.lib" \
   --libs "fast=$(CHECK_FAST_LIBS) $(TOP_VIEWS)/column_partition_fast.lib"
+top_layout = $(CHECK_TOP_RESULTS)/$(CHECK_TOP_STAGE)
 
 # scan shift through every chain
 # The top is simulated with the partition's netlist in each of its instances, so its chains run through them.
@@ -62,21 +106,22 @@ check-scan-partition:
 	  --hold scan_mode=1 --work $(CHECKS_DIR)/scan/$(PART) --simulate $(SIMULATE)
 
 check-scan-top:
-	THREADS=$(THREADS) python3 $(CHECKS)/scan_shift.py --netlist $(TOP_RESULTS)/7_eco.v --top $(TOP) \
-	  --block $(PART_RESULTS)/7_eco.v $(addprefix --model ,rtl/top/dphy_rx.sv $(KIT_SRAM_MODELS)) \
+	THREADS=$(THREADS) python3 $(CHECKS)/scan_shift.py --netlist $(top_layout).v --top $(TOP) \
+	  --block $(PART_RESULTS)/7_eco.v $(addprefix --model ,$(CHECK_SOURCES)/rtl/top/dphy_rx.sv $(KIT_SRAM_MODELS)) \
 	  --clock clk_core --clock clk_apb --clock clk_scan --hold rst_core_n=1 --hold rst_phy_n=1 \
 	  --hold rst_apb_n=1 --hold scan_en=1 --hold scan_mode=1 --work $(CHECKS_DIR)/scan/$(TOP) \
 	  --simulate $(SIMULATE)
 
 # four-state simulation of the top RTL through its resets
 check-reset-outputs:
-	THREADS=$(THREADS) python3 $(CHECKS)/reset_outputs.py --design designs/$(TOP).json \
+	THREADS=$(THREADS) python3 $(CHECKS)/reset_outputs.py --design $(CHECK_DESIGN) \
 	  --work $(CHECKS_DIR)/reset_outputs --simulate $(SIMULATE)
 
 # flat timing of both levels with their parasitics, with the hold margin that a metal-only fix needs
 check-flat-timing:
-	python3 $(CHECKS)/flat_timing.py --top $(TOP) --top-results $(TOP_RESULTS) --block $(PART) \
-	  --block-results $(PART_RESULTS) --stage 7_eco $(call modes_of,$(TOP)) $(corners) --work $(CHECKS_DIR)/flat \
+	python3 $(CHECKS)/flat_timing.py --top $(TOP) --top-results $(CHECK_TOP_RESULTS) --stage $(CHECK_TOP_STAGE) \
+	  --top-signoff $(CHECK_TOP_SIGNOFF) --block $(PART) --block-results $(PART_RESULTS) --block-stage 7_eco \
+	  --block-signoff $(CHECK_PART_SIGNOFF) $(call modes_of,$(TOP)) $(corners) --work $(CHECKS_DIR)/flat \
 	  --pnr "$(PNR)" --hold-margin 0.05
 
 # measurements on the final layouts
@@ -84,41 +129,46 @@ check-utilization-partition:
 	python3 $(CHECKS)/utilization.py --def $(PART_RESULTS)/7_eco.def $(lef_options) --core $(PART_CORE)
 
 check-utilization-top:
-	python3 $(CHECKS)/utilization.py --def $(TOP_RESULTS)/7_eco.def $(lef_options) --core $(TOP_CORE) \
+	python3 $(CHECKS)/utilization.py --def $(top_layout).def $(lef_options) --core $(TOP_CORE) \
 	  --block $(PART)=$(PART_RESULTS)/7_eco.def
 
 check-clock-tree-partition:
-	python3 $(CHECKS)/clock_tree.py --name $(PART) --results $(PART_RESULTS) --stage 7_eco $(lef_options) \
-	  $(call modes_of,$(PART)) $(corners) --work $(CHECKS_DIR)/clock_tree --pnr "$(PNR)"
+	python3 $(CHECKS)/clock_tree.py --name $(PART) --results $(PART_RESULTS) --stage 7_eco \
+	  --signoff $(CHECK_PART_SIGNOFF) $(lef_options) $(call modes_of,$(PART)) $(corners) \
+	  --work $(CHECKS_DIR)/clock_tree --pnr "$(PNR)"
 
 check-clock-tree-top:
-	python3 $(CHECKS)/clock_tree.py --name $(TOP) --results $(TOP_RESULTS) --stage 7_eco $(lef_options) \
-	  $(call modes_of,$(TOP)) $(top_corners) --work $(CHECKS_DIR)/clock_tree --pnr "$(PNR)"
+	python3 $(CHECKS)/clock_tree.py --name $(TOP) --results $(CHECK_TOP_RESULTS) --stage $(CHECK_TOP_STAGE) \
+	  --signoff $(CHECK_TOP_SIGNOFF) $(lef_options) $(call modes_of,$(TOP)) $(top_corners) \
+	  --work $(CHECKS_DIR)/clock_tree --pnr "$(PNR)"
 
 # clock-tree slew, where an SDC limits it on clock paths
 check-clock-slew-partition:
-	python3 $(CHECKS)/clock_slew.py --name $(PART) --results $(PART_RESULTS) --stage 7_eco $(lef_options) \
-	  $(call modes_of,$(PART)) $(corners) --work $(CHECKS_DIR)/clock_slew --pnr "$(PNR)"
+	python3 $(CHECKS)/clock_slew.py --name $(PART) --results $(PART_RESULTS) --stage 7_eco \
+	  --signoff $(CHECK_PART_SIGNOFF) $(lef_options) $(call modes_of,$(PART)) $(corners) \
+	  --work $(CHECKS_DIR)/clock_slew --pnr "$(PNR)"
 
 check-clock-slew-top:
-	python3 $(CHECKS)/clock_slew.py --name $(TOP) --results $(TOP_RESULTS) --stage 7_eco $(lef_options) \
-	  $(call modes_of,$(TOP)) $(top_corners) --work $(CHECKS_DIR)/clock_slew --pnr "$(PNR)"
+	python3 $(CHECKS)/clock_slew.py --name $(TOP) --results $(CHECK_TOP_RESULTS) --stage $(CHECK_TOP_STAGE) \
+	  --signoff $(CHECK_TOP_SIGNOFF) $(lef_options) $(call modes_of,$(TOP)) $(top_corners) \
+	  --work $(CHECKS_DIR)/clock_slew --pnr "$(PNR)"
 
 # The receiver draws 12 mA from 1.2 V, and the drops of VDDA and VSSA together stay within 2%.
 check-analog-supply:
-	python3 $(CHECKS)/analog_supply.py --def $(TOP_RESULTS)/7_eco.def $(lef_options) --net VDDA --net VSSA \
+	python3 $(CHECKS)/analog_supply.py --def $(top_layout).def $(lef_options) --net VDDA --net VSSA \
 	  --instance u_dphy --current-ma 12 --volts 1.2 --limit-pct 2
 
 check-phy-keepout:
-	python3 $(CHECKS)/phy_keepout.py --def $(TOP_RESULTS)/7_eco.def $(lef_options) --instance u_dphy \
-	  --halo-um 25
+	python3 $(CHECKS)/phy_keepout.py --def $(top_layout).def $(lef_options) --instance u_dphy --halo-um 25
+
+check-topmetal2-spacing-partition:
+	python3 $(CHECKS)/topmetal2_spacing.py --def $(PART_RESULTS)/7_eco.def $(lef_options)
 
 check-topmetal2-spacing:
-	python3 $(CHECKS)/topmetal2_spacing.py --def $(TOP_RESULTS)/7_eco.def $(lef_options)
-	python3 $(CHECKS)/topmetal2_spacing.py --def $(PART_RESULTS)/7_eco.def $(lef_options)
+	python3 $(CHECKS)/topmetal2_spacing.py --def $(top_layout).def $(lef_options)
 
 # antenna ratios across the partitions' edges
 check-antenna-edge:
-	python3 $(CHECKS)/antenna_edge.py --gds $(TOP_RESULTS)/7_eco.gds --topcell $(TOP) --def $(TOP_RESULTS)/7_eco.def \
+	python3 $(CHECKS)/antenna_edge.py --gds $(top_layout).gds --topcell $(TOP) --def $(top_layout).def \
 	  --block $(PART) --block-def $(PART_RESULTS)/7_eco.def --deck $(KIT)/libs.tech/klayout/tech/drc/rule_decks/antenna.drc \
 	  --work $(CHECKS_DIR)/antenna_edge --threads $(THREADS)

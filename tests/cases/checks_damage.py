@@ -11,6 +11,7 @@ Usage: checks_damage.py KIND FILE ...
   resistance SPEF..  multiplies every resistance by 1000
   slewlimit SDC      limits the slew on clock paths to 50 ps
   northpins DEF      swaps the places of col0_data[0] and col0_data[1]
+  strobereset SV     takes the row strobe's delay line out of the row scheduler's reset
   remove FILE..      deletes the files
 Paths may be patterns, and at least one file must match.
 """
@@ -89,13 +90,18 @@ def northpins(text):
     return text
 
 
+def strobereset(text):
+    return re.sub(r"^[ \t]*strobe_delay[ \t]*<=[ \t]*'0;\n", "", text, count=1, flags=re.M)
+
+
 def slewlimit(text):
     return text + "set_max_transition 0.05 -clock_path [all_clocks]\n"
 
 
 if __name__ == "__main__":
     kinds = {"keepout": keepout, "topmetal2": topmetal2, "analog": analog, "master": master, "scan": scan, "spareflop": spareflop,
-             "resistance": resistance, "slewlimit": slewlimit, "northpins": northpins, "remove": None}
+             "resistance": resistance, "slewlimit": slewlimit, "northpins": northpins, "strobereset": strobereset,
+             "remove": None}
     if len(sys.argv) < 3 or sys.argv[1] not in kinds:
         sys.exit(__doc__)
     paths = sorted({path for pattern in sys.argv[2:] for path in glob.glob(pattern)})
