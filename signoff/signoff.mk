@@ -52,22 +52,44 @@ CHECK_NAMES = $(RELEASE_CHECK_NAMES_$(RELEASE))
 
 .PHONY: signoff signoff-build checks $(addprefix check-,$(PART_CHECK_NAMES) $(TOP_CHECK_NAMES))
 
-# Every level is built to its GDS first. A stage reruns only where its inputs changed, so on a clean checkout
+# Release 1.1 is built to its GDS first. A stage reruns only where its inputs changed, so on a clean checkout
 # this is the whole flow.
 signoff-build:
 	$(MAKE) --no-print-directory partition-eco partition-views top-eco
 
-# The partition is signed off before the top, whose levels check reads the partition's verdict. Every step runs,
-# and the target fails at the end if one of them failed.
-# The hand-off is made once both levels pass, from sign-off's own parasitics.
+# one release's top: the tables that its sign-off compares, its sign-off and its own checks
+# The shell variable top is set to 1 where the release was not built or failed sign-off, and each failed step
+# is added to failed.
+define signoff_release
+echo "signoff: release $(RELEASE_LABEL_$(1))"; \
+$(MAKE) --no-print-directory signoff-tables RELEASE=$(1) || failed="$$failed tables-$(1)"; \
+signoff run -j $(THREADS) signoff/$(RELEASE_CONFIG_$(1)).toml || { failed="$$failed $(RELEASE_CONFIG_$(1))"; top=1; }; \
+$(MAKE) --no-print-directory checks RELEASE=$(1) || failed="$$failed checks-$(1)"
+endef
+
+# a release's hand-off, made only where the partition and the release's top passed sign-off
+define handoff_release
+if [ $$part = 0 ] && [ $$top = 0 ]; then \
+  $(MAKE) --no-print-directory handoff RELEASE=$(1) || failed="$$failed handoff-$(1)"; \
+else echo "signoff: release $(RELEASE_LABEL_$(1)) failed sign-off or was not built, so it gets no hand-off"; \
+  failed="$$failed handoff-$(1)"; fi
+endef
+
+# Release 1.2 is built from the partition and the top of 1.1. A failed 1.2 build leaves 1.1 to go on, and its
+# own sign-off is then not run, since older 1.2 files may still stand in its folder. The partition is signed
+# off before either top, whose levels check reads the partition's verdict. Every step runs, and the target
+# fails at the end if one of them failed.
 signoff: signoff-build
-	@status=0; levels=0; \
-	signoff run -j $(THREADS) signoff/$(PART).toml || { status=1; levels=1; }; \
-	signoff run -j $(THREADS) signoff/$(TOP).toml || { status=1; levels=1; }; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	if [ $$levels = 0 ]; then $(MAKE) --no-print-directory handoff || status=1; \
-	else echo "signoff: a level failed, so no hand-off is made"; status=1; fi; \
-	exit $$status
+	@failed=""; part=0; build=0; \
+	$(MAKE) --no-print-directory eco-sources $(RELEASE_BUILD_1p2) || { failed="$$failed build-1p2"; build=1; }; \
+	signoff run -j $(THREADS) signoff/$(PART).toml || { failed="$$failed $(PART)"; part=1; }; \
+	top=0; $(call signoff_release,1p1); $(call handoff_release,1p1); \
+	top=$$build; \
+	if [ $$build = 0 ]; then $(call signoff_release,1p2); \
+	else echo "signoff: release 1.2 was not built, so it is not signed off"; fi; \
+	$(call handoff_release,1p2); \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
+	echo "signoff: PASS $(PART), releases 1.1 and 1.2 with their own checks and hand-offs"
 
 # own checks on what is built, of the partition and the top of release 1.1, or of the top of release 1.2
 checks:

@@ -1,12 +1,19 @@
 # hand-off views for chip integration
 # The parasitics are sign-off's extraction of the same layouts, so the hand-off is made after 'make signoff'.
-# The folders below may be pointed at other copies of the results (make handoff HANDOFF_BUILD= ...).
-HANDOFF_DIR ?= build/handoff
-HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+# Each release has its own folder (make handoff RELEASE=1p2), with the top of that release and the partition
+# that both releases share. The folders below may be pointed at other copies of the results
+# (make handoff HANDOFF_BUILD= ...).
+HANDOFF_DIR ?= $(RELEASE_HANDOFF_$(RELEASE))
+HANDOFF_TOP_RESULTS ?= $(RELEASE_DIR_$(RELEASE))/results
+HANDOFF_TOP_STAGE ?= $(RELEASE_STAGE_$(RELEASE))
 HANDOFF_PART_RESULTS ?= $(PART_RESULTS)
 HANDOFF_PART_VIEWS ?= $(TOP_VIEWS)
 HANDOFF_SIGNOFF ?= build/signoff
-HANDOFF_BUILD ?= top-eco partition-views
+HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/$(RELEASE_CONFIG_$(RELEASE))
+HANDOFF_PART_SIGNOFF ?= $(HANDOFF_SIGNOFF)/$(PART)
+HANDOFF_BUILD ?= $(RELEASE_BUILD_$(RELEASE)) partition-views
+HANDOFF_CHANGED_LAYERS ?= $(RELEASE_CHANGED_LAYERS_$(RELEASE))
+HANDOFF_SPARES_USED ?= $(RELEASE_SPARES_USED_$(RELEASE))
 # One reference pin serves every corner of a mode, where sign-off takes the nearest pin at each corner apart.
 # That moved the partition's scan port slacks by 12 ps in shift, so the read-back allows 20 ps.
 HANDOFF_TOLERANCE_NS ?= 0.020
@@ -24,50 +31,54 @@ handoff_short = $(firstword $(subst _, ,$(1)))
 handoff_part_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(PART_SRAM_LIB)_$(call handoff_sram,$(1)).lib
 handoff_top_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib views/dphy_rx_$(1).lib \
   $(SRAM_DIR)/lib/$(LOOKUP_SRAM)_$(call handoff_sram,$(1)).lib $(HANDOFF_PART)/$(PART)_$(1).lib
-handoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef
+handoff_spef = $(1)/parasitics/$(2).spef
+handoff_top = $(HANDOFF_TOP_RESULTS)/$(HANDOFF_TOP_STAGE)
 
-.PHONY: handoff handoff-files handoff-top-views handoff-sdc handoff-read-back handoff-north-pins handoff-spare-cells
+.PHONY: handoff handoff-files handoff-top-views handoff-sdc handoff-read-back handoff-north-pins handoff-spare-cells \
+  signoff-tables doc-spare-cells
 handoff: handoff-top-views handoff-read-back
 	$(MAKE) --no-print-directory handoff-north-pins handoff-spare-cells handoff-phy-views
 	@cd $(HANDOFF_DIR) && find . -type f -not -path './logs/*' | sort
 
 # sign-off's reports must come from these layouts and partition views, or their parasitics and slacks are others'
+# The keys are the files as the release's sign-off configuration names them.
 HANDOFF_PART_INPUTS = --input build/$(PART)/results/7_eco.def=$(HANDOFF_PART_RESULTS)/7_eco.def
-HANDOFF_TOP_INPUTS = --input build/$(TOP)/results/7_eco.def=$(HANDOFF_TOP_RESULTS)/7_eco.def \
+HANDOFF_TOP_INPUTS = --input $(RELEASE_DIR_$(RELEASE))/results/$(HANDOFF_TOP_STAGE).def=$(handoff_top).def \
   --input $(TOP_VIEWS)/$(PART).lef=$(HANDOFF_PART_VIEWS)/$(PART).lef \
   $(foreach corner,slow typ fast,--input $(TOP_VIEWS)/$(PART)_$(corner).lib=$(HANDOFF_PART_VIEWS)/$(PART)_$(corner).lib)
 
 # layouts, netlists, the partition's abstract and timing views, parasitics and the receiver's views
 define handoff_corner_files
 	cp $(HANDOFF_PART_VIEWS)/$(PART)_$(call handoff_short,$(1)).lib $(HANDOFF_PART)/$(PART)_$(1).lib
-	cp $(call handoff_spef,$(PART),$(1)) $(HANDOFF_PART)/$(PART)_$(1).spef
-	cp $(call handoff_spef,$(TOP),$(1)) $(HANDOFF_TOP)/$(TOP)_$(1).spef
+	cp $(call handoff_spef,$(HANDOFF_PART_SIGNOFF),$(1)) $(HANDOFF_PART)/$(PART)_$(1).spef
+	cp $(call handoff_spef,$(HANDOFF_TOP_SIGNOFF),$(1)) $(HANDOFF_TOP)/$(TOP)_$(1).spef
 
 endef
 
 # The netlist keeps the antenna diodes, whose pins sign-off times and the SPEF names, and leaves out filler
 # and tap cells.
 define handoff_netlist
-	HANDOFF_ODB=$(1)/7_eco.odb HANDOFF_OUT=$(2) HANDOFF_PHYSICAL='sg13g2_fill_*' \
+	HANDOFF_ODB=$(1).odb HANDOFF_OUT=$(2) HANDOFF_PHYSICAL='sg13g2_fill_*' \
 	  $(PNR) flow/handoff/netlist.tcl > $(HANDOFF_LOGS)/netlist_$(notdir $(2)).log 2>&1
 endef
 
 handoff-files: $(HANDOFF_BUILD)
-	python3 flow/handoff/compare_timing.py --report $(HANDOFF_SIGNOFF)/$(PART)/report.json $(HANDOFF_PART_INPUTS)
-	python3 flow/handoff/compare_timing.py --report $(HANDOFF_SIGNOFF)/$(TOP)/report.json $(HANDOFF_TOP_INPUTS)
+	python3 flow/handoff/compare_timing.py --report $(HANDOFF_PART_SIGNOFF)/report.json $(HANDOFF_PART_INPUTS)
+	python3 flow/handoff/compare_timing.py --report $(HANDOFF_TOP_SIGNOFF)/report.json $(HANDOFF_TOP_INPUTS)
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_PART) $(HANDOFF_PHY) $(HANDOFF_LOGS)
-	cp $(HANDOFF_TOP_RESULTS)/7_eco.gds $(HANDOFF_TOP)/$(TOP).gds
-	$(call handoff_netlist,$(HANDOFF_TOP_RESULTS),$(HANDOFF_TOP)/$(TOP).v)
+	cp $(handoff_top).gds $(HANDOFF_TOP)/$(TOP).gds
+	$(call handoff_netlist,$(handoff_top),$(HANDOFF_TOP)/$(TOP).v)
 	cp $(HANDOFF_PART_RESULTS)/7_eco.gds $(HANDOFF_PART)/$(PART).gds
-	$(call handoff_netlist,$(HANDOFF_PART_RESULTS),$(HANDOFF_PART)/$(PART).v)
+	$(call handoff_netlist,$(HANDOFF_PART_RESULTS)/7_eco,$(HANDOFF_PART)/$(PART).v)
 	cp $(HANDOFF_PART_VIEWS)/$(PART).lef $(HANDOFF_PART)/$(PART).lef
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner_files,$(corner)))
 	cp $(PHY_VIEWS) model/dphy_rx_model.sv $(HANDOFF_PHY)
+	$(if $(HANDOFF_CHANGED_LAYERS),cp $(HANDOFF_CHANGED_LAYERS) $(HANDOFF_DIR)/changed_layers.txt)
 
 # the top's timing views, one corner a session, with its abstract
 define handoff_top_view
-	HANDOFF_LIBS="$(call handoff_top_libs,$(1))" HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/7_eco.odb \
+	HANDOFF_LIBS="$(call handoff_top_libs,$(1))" HANDOFF_ODB=$(handoff_top).odb \
 	  HANDOFF_SPEF=$(HANDOFF_TOP)/$(TOP)_$(1).spef HANDOFF_SDC=$(TOP_SDC) \
 	  HANDOFF_SDC_COPY=$(HANDOFF_LOGS)/$(TOP)_$(1)_view.sdc HANDOFF_LIBRARY=$(TOP)_$(1) \
 	  HANDOFF_OUT=$(HANDOFF_TOP)/$(TOP)_$(1).lib $(2) $(PNR) flow/handoff/liberty.tcl > $(HANDOFF_LOGS)/liberty_$(1).log 2>&1
@@ -111,9 +122,9 @@ handoff-read-back: handoff-sdc
 	  $(call handoff_read_back,$(PART),$(HANDOFF_PART),$(call handoff_part_libs,$(corner)),$(mode),$(corner))\
 	  $(call handoff_read_back,$(TOP),$(HANDOFF_TOP),$(call handoff_top_libs,$(corner)),$(mode),$(corner))))
 	@(status=0; \
-	  echo $(PART); python3 flow/handoff/compare_timing.py --report $(HANDOFF_SIGNOFF)/$(PART)/report.json \
+	  echo $(PART); python3 flow/handoff/compare_timing.py --report $(HANDOFF_PART_SIGNOFF)/report.json \
 	    $(HANDOFF_PART_INPUTS) --tolerance-ns $(HANDOFF_TOLERANCE_NS) $(HANDOFF_LOGS)/read_back_$(PART)_*.log || status=1; \
-	  echo $(TOP); python3 flow/handoff/compare_timing.py --report $(HANDOFF_SIGNOFF)/$(TOP)/report.json \
+	  echo $(TOP); python3 flow/handoff/compare_timing.py --report $(HANDOFF_TOP_SIGNOFF)/report.json \
 	    $(HANDOFF_TOP_INPUTS) --tolerance-ns $(HANDOFF_TOLERANCE_NS) $(HANDOFF_LOGS)/read_back_$(TOP)_*.log || status=1; \
 	  exit $$status) | tee $(HANDOFF_LOGS)/read_back.txt; exit $${PIPESTATUS[0]}
 
@@ -121,30 +132,29 @@ handoff-read-back: handoff-sdc
 handoff-north-pins:
 	@mkdir -p $(HANDOFF_DIR)
 	@rm -f $(HANDOFF_DIR)/north_pins.csv
-	python3 flow/handoff/north_pins.py --def $(HANDOFF_TOP_RESULTS)/7_eco.def --out $(HANDOFF_DIR)/north_pins.csv
+	python3 flow/handoff/north_pins.py --def $(handoff_top).def --out $(HANDOFF_DIR)/north_pins.csv
 
-# sign-off compares the committed pin table with one made from the layout that it judges
-# A wrong order leaves no table, which sign-off then reports, so the other steps still run.
-.PHONY: signoff-north-pins
-signoff: signoff-north-pins
-signoff-north-pins: signoff-build
-	-$(MAKE) --no-print-directory handoff-north-pins
-
-# spare cells of both levels, as the committed table lists them
+# spare cells of both levels, as the committed table lists them, with those that the release's ECO took up
 handoff-spare-cells:
 	@mkdir -p $(HANDOFF_DIR)
 	@rm -f $(HANDOFF_DIR)/spare_cells.csv
 	python3 flow/handoff/spare_cells.py --def $(PART)=$(HANDOFF_PART_RESULTS)/7_eco.def \
-	  --def $(TOP)=$(HANDOFF_TOP_RESULTS)/7_eco.def --out $(HANDOFF_DIR)/spare_cells.csv
+	  --def $(TOP)=$(handoff_top).def $(if $(HANDOFF_SPARES_USED),--used $(TOP)=$(HANDOFF_SPARES_USED)) \
+	  --out $(HANDOFF_DIR)/spare_cells.csv
 
-.PHONY: signoff-spare-cells
-signoff: signoff-spare-cells
-signoff-spare-cells: signoff-build
+# the committed spare table of a release (make doc-spare-cells RELEASE=1p2), written from its final layout
+doc-spare-cells: handoff-spare-cells
+	cp $(HANDOFF_DIR)/spare_cells.csv $(RELEASE_SPARE_TABLE_$(RELEASE))
+
+# tables and views that sign-off compares with the committed ones, made before it runs
+# A wrong pin order or spare list leaves no table, which sign-off then reports, so the other steps still run.
+signoff-tables:
+	-$(MAKE) --no-print-directory handoff-north-pins
 	-$(MAKE) --no-print-directory handoff-spare-cells
+	$(MAKE) --no-print-directory handoff-phy-views
 
 # the receiver's committed views against a rebuild from their generator
 .PHONY: handoff-phy-views
-signoff: handoff-phy-views
 handoff-phy-views:
 	@rm -rf $(HANDOFF_DIR)/rebuilt && mkdir -p $(HANDOFF_DIR)/rebuilt
 	tclsh $(TOP_FLOW)/write_phy_views.tcl $(HANDOFF_DIR)/rebuilt
