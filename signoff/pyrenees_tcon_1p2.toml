@@ -132,3 +132,9 @@ built = "build/handoff_1p2/rebuilt/dphy_rx_typ_1p20V_25C.lib"
 [[rebuilt]]
 committed = "views/dphy_rx_fast_1p32V_m40C.lib"
 built = "build/handoff_1p2/rebuilt/dphy_rx_fast_1p32V_m40C.lib"
+
+# the truncated fix undone alone in the patched copy, with the revision kept, caught by the new link stimulus
+[[fault]]
+name = "truncated_without_in_line"
+patch = "tests/cases/eco_truncated_any_packet.patch"
+fails = "bench:run/test=link_errors"
