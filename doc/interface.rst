@@ -2,10 +2,10 @@ Pyrenees-TCON interface
 =======================
 
 This document specifies what is seen at the ports and registers of
-``pyrenees_tcon`` and ``column_partition``. The internal timing referred to
-here (line times, slot offsets, ``SLOT_LATENCY``) is defined in the
-specification, section Row scheduler. Cycles are ``clk_core`` cycles unless
-stated otherwise.
+``pyrenees_tcon`` and ``column_partition`` in release 1.2. Where an earlier
+release differs, a note names it. The internal timing referred to here (line
+times, slot offsets, ``SLOT_LATENCY``) is defined in the specification,
+section Row scheduler. Cycles are ``clk_core`` cycles unless stated otherwise.
 
 Top-level ports
 ---------------
@@ -438,7 +438,7 @@ addresses and bits 1:0 are ignored. Reserved bits read 0 and ignore writes.
      - ``ID``
      - RO
      - APB
-     - 31:0 0x5459_4E01
+     - see below (0x5459_4E02)
    * - 0x004
      - ``CONTROL``
      - RW, reads 0
@@ -482,6 +482,20 @@ addresses and bits 1:0 are ignored. Reserved bits read 0 and ignore writes.
        Bits 2:0 PWM weight, 9:3 analog code, 15:10 stored and unused
 
 Every other address is unmapped.
+
+.. list-table:: ``ID``
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Bits
+     - Name
+     - Value
+   * - 31:8
+     - ``code``
+     - 0x5459_4E in every release
+   * - 7:0
+     - ``revision``
+     - 0x02 in release 1.2, 0x01 in releases 1.0 and 1.1
 
 .. list-table:: ``STATUS``
    :header-rows: 1
@@ -528,7 +542,10 @@ Every other address is unmapped.
    * - 12
      - ``truncated``
      - W1C
-     - a pixel line was cut short and completed with level 0
+     - a pixel line that the core accepted was cut short and completed with
+       level 0. Other packets cut short, and pixel lines that arrive while
+       the core waits for a VSYNC start, do not set it. Release 1.1 set it
+       for these too.
    * - 13
      - ``row_overflow``
      - W1C
@@ -724,14 +741,19 @@ in the specification, section Resets.
        item written so far. The byte side drops packets from when it sees the
        core's ready flag fall until the flag has risen and crossed back, and
        then passes data from the next complete header. The core discards
-       items until the resend is complete and then until the next VSYNC
-       start. Column buses and the row port are 0 and no slot is issued
-       until a pixel line of the new frame has been received.
+       items until the resend is complete. It then takes line start events,
+       which begin line times, but drops pixel lines until the next VSYNC
+       start. No slot is issued until a pixel line of the new frame has been
+       received, so ``row_strobe`` and the column buses stay 0 until then.
+       ``row_line`` goes on pulsing at each line time start, whether the line
+       timer or a line start event begins it. ``row_addr`` and ``row_kind``
+       are valid only with ``row_strobe``.
    * - ``rst_phy_n``
      - the byte side and the write pointer are reset at once, and the core
        flushes the FIFO while it sees the reset, so items not yet read are
-       dropped. A pixel line cut short is completed with level 0 pixels and
-       sets ``truncated``. The core then waits for the next VSYNC start.
+       dropped. A pixel line that the core accepted and that is cut short is
+       completed with level 0 pixels and sets ``truncated``. The core then
+       waits for the next VSYNC start.
        Slots of rows already received are still issued while the line timer
        runs.
    * - ``rst_apb_n``

@@ -658,10 +658,14 @@ Lane skew up to one byte clock is aligned.
        inversion, LSB first). A mismatch sets ``STATUS.checksum_error``. Pixels
        already passed stay.
    * - burst ending inside a pixel line
-     - missing pixels are sent as level 0, so a line always has 640 pixels,
-       and ``STATUS.truncated`` is set. The padding runs at the link rate, and
-       a burst that starts while it runs (up to 6.4 us) is dropped whole.
-       Other packets cut short are dropped.
+     - missing pixels are sent as level 0, so a line always has 640 pixels.
+       ``STATUS.truncated`` is set if the core accepted the line, and not
+       while it waits for a VSYNC start. The padding runs at the link rate,
+       and a burst that starts while it runs (up to 6.4 us) is dropped whole.
+       The byte side pads every long packet with a word count of 640 in this
+       way, whatever its channel or type, since it does not see
+       ``DSI_CONFIG``. Other packets cut short are dropped and do not set
+       ``STATUS.truncated``, which release 1.1 set for them.
 
 Clocks and modes
 ----------------
@@ -790,8 +794,8 @@ needs it to clear.
   pointer crosses through two more stages than the reset indication, so the
   core is flushing before the cleared pointer, whose Gray bits change several
   at once, reaches it. A pixel line cut short is completed by the core's read
-  side with level 0 pixels and counted as truncated, and the core waits for
-  the next VSYNC start.
+  side with level 0 pixels, and counted as truncated if the core had accepted
+  it. The core then waits for the next VSYNC start.
 
 ``rst_apb_n`` alone
   clears the APB registers, including the sticky status bits, and drops any
