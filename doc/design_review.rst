@@ -6,8 +6,9 @@ requirements and the plan. They worked concrete cases through it and reported
 the faults R1 to R10. A second reading of the plan gave cases S1 to S4. The
 cases D1 to D9 were found while writing the specification, by working
 concrete cases through the plan and recomputing its area, pin and timing
-budgets. The cases L1 to L3 came from the first synthesis and placements, and
-N1 to N9 from release 1.0 and the work on release 1.1.
+budgets. The cases L1 to L4 came from the first synthesis and placements,
+N1 to N10 from release 1.0 and the work on release 1.1, and W1 and W2 from a
+review of the RTL at release 1.1.
 Testbench runs are named by their plusargs, and runs of the flow by their
 names in the run records. Sign-off checks named here have not run yet on a
 routed layout.
@@ -470,3 +471,71 @@ Findings for release 1.1
        parasitics read first and the port budgets read as sign-off reads
        them. The flow's repairs keep its own, more pessimistic, reading.
      - run H2, and the final figures of run R3
+
+Review of the RTL at release 1.1
+--------------------------------
+
+The RTL of release 1.1 was read against the interface document, the
+specification and the requirements for functional defects that a metal-only
+fix could mend. No serious defect was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - With ``DSI_CONFIG`` at its reset value and the core running, one
+       burst carries an HSYNC start and a blanking packet (0x19, word count
+       100) and ends 20 bytes into its payload. ``STATUS.truncated`` reads 1,
+       although the interface document sets it only for a pixel line cut
+       short and the specification drops other packets cut short. The byte
+       side closes every passed long packet cut short with a truncation
+       status item, and the core took the event from any such item. A
+       640-byte packet on virtual channel 1 cut short by the burst end or by
+       a PHY reset, a pixel-type packet of another word count cut short
+       (which sets ``length_error`` as well), and a pixel line cut short
+       while the core waits for a VSYNC start do the same.
+     - minor
+     - The event is taken only from a status item that closes an accepted
+       line (``in_line``, still 1 in that item's cycle). The fix is one AND
+       gate, made as a metal-only ECO on the layout of release 1.1, which
+       becomes release 1.2 with ``ID`` revision 0x02. The byte side still
+       pads a cut 640-byte packet of another channel at the link rate, so a
+       burst that starts during that padding is dropped whole. This stays a
+       limit of release 1.2, because its fix needs more than spare gates.
+     - ``+test=link_errors`` (the blanking packet, the other channel's line
+       and a 600-byte pixel-type packet, each cut short and followed by a
+       ``STATUS`` check) and ``+test=phy_reset`` (a pixel line cut short
+       before the VSYNC start, and a PHY reset inside the other channel's
+       line), which fail on the RTL of release 1.1 and pass on release 1.2.
+       The fault ``truncated_without_in_line`` of the release 1.2 sign-off
+       takes the ``in_line`` term out again and fails ``+test=link_errors``.
+   * - W2
+     - After ``rst_core_n`` is released with no pixel line sent, ``row_line``
+       pulses about 1,736 cycles later (``LINE_TIMER``) and at every line
+       time after, while the reset table of the interface document said
+       that the row port stays 0 until a pixel line of the new frame has
+       been received. ``row_strobe`` and the column buses stay 0.
+       ``row_addr`` and ``row_kind`` follow the slots of each line time
+       although none is issued.
+     - minor
+     - The interface document was wrong, not the RTL. ``row_line`` marks
+       cycle 0 of every line time, and the line timer begins line times
+       without a pixel line (specification, sections Line times and Slot
+       commands). The row driver acts on a row only with ``row_strobe``,
+       with which ``row_addr`` and ``row_kind`` are valid, and takes
+       ``row_line`` as its line time reference. Gating the pulse would cost
+       an ECO cell and break the testbench's line sync. The reset table now
+       says that ``row_strobe`` and the column buses stay 0 and that
+       ``row_line`` goes on pulsing.
+     - ``+test=core_reset``, which checks in every cycle from a core reset in
+       mid-frame to row 0 of the next frame that ``row_strobe`` and every
+       column bus are 0, and that ``row_line`` pulses ``LINE_TIMER`` cycles
+       apart with no host traffic. Every run relies on these pulses, since
+       it waits for a ``row_line`` after start-up and after each reset before
+       it sends the first frame.
