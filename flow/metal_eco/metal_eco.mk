@@ -20,7 +20,7 @@ REV_TOP_HELD := TopMetal1
 
 .PHONY: eco-synth top-metal-eco
 eco-synth: $(REV_STAMPS)/synth.done
-top-metal-eco: $(REV_STAMPS)/metal_eco.done
+top-metal-eco: $(REV_STAMPS)/synth.done $(REV_STAMPS)/metal_eco.done
 
 $(foreach kind,odb def v gds spef,$(REV_RESULTS)/8_metal_eco.$(kind)): $(REV_STAMPS)/metal_eco.done
 	@test -f $@
