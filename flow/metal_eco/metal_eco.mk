@@ -114,3 +114,14 @@ rev-extract:
 	$(call rev_nets,$(REV_RESULTS)/8_metal_eco,slow,$(TOP_LIBS),$(REV_REPORTS)/nets_after_slow.rpt)
 	$(call rev_nets,$(TOP_RESULTS)/7_eco,fast,$(TOP_FAST_LIBS),$(REV_REPORTS)/nets_before_fast.rpt)
 	$(call rev_nets,$(REV_RESULTS)/8_metal_eco,fast,$(TOP_FAST_LIBS),$(REV_REPORTS)/nets_after_fast.rpt)
+
+# picture of the change for the documents: the cells of the strip around clusters c02 and c03, the spares
+# taken up and the wiring of the changed nets by layer
+REV_IMAGE_AREA := 1620 120 2400 250
+
+.PHONY: rev-image
+rev-image: $(REV_STAMPS)/metal_eco.done
+	@mkdir -p doc/images
+	python3 $(REV_FLOW)/picture.py --def $(REV_RESULTS)/8_metal_eco.def $(addprefix --lef ,$(TOP_LEFS)) \
+	  --area $(REV_IMAGE_AREA) --scale 2 --nets $(REV_REPORTS)/changed_nets.txt \
+	  $(addprefix --cell ,$(shell cat $(REV_REPORTS)/spares_used.txt)) doc/images/pyrenees_tcon_1p2_eco.png
