@@ -7,11 +7,11 @@ the faults R1 to R10. A second reading of the plan gave cases S1 to S4. The
 cases D1 to D9 were found while writing the specification, by working
 concrete cases through the plan and recomputing its area, pin and timing
 budgets. The cases L1 to L4 came from the first synthesis and placements,
-N1 to N10 from release 1.0 and the work on release 1.1, and W1 and W2 from a
-review of the RTL at release 1.1.
+N1 to N10 from release 1.0 and the work on release 1.1, W1 and W2 from a
+review of the RTL at release 1.1, and X1 to X5 from the review of the plan
+for release 1.2.
 Testbench runs are named by their plusargs, and runs of the flow by their
-names in the run records. Sign-off checks named here have not run yet on a
-routed layout.
+names in the run records.
 
 First review
 ------------
@@ -539,3 +539,69 @@ fix could mend. No serious defect was found.
        apart with no host traffic. Every run relies on these pulses, since
        it waits for a ``row_line`` after start-up and after each reset before
        it sends the first frame.
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan for the metal-only ECO of release 1.2 (the fix of W1 and the ``ID``
+revision) was read against the project at release 1.1 and the sign-off
+command's documentation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The frozen check's layer list names the layers that must stay
+       unchanged. Listing the changed Metal1 to Metal3 instead fails on every
+       rerouted net and never compares Metal4 and up. An exception that names
+       spare cells that were only rewired matches no change and fails too.
+     - serious
+     - The release 1.2 configuration holds Via3, Metal4, Via4, Metal5,
+       TopVia1, TopMetal1, TopVia2 and TopMetal2, with the base layers, pins,
+       pin order, outline, ports and clock tree, and names no exception.
+     - sign-off's ``frozen`` check of release 1.2 (run M1)
+   * - X2
+     - The top's own checks read the 1.1 results folder and design file, so
+       either the 1.1 sign-off would judge the ECO layout against the 1.1
+       RTL, or scan, reset, antenna and the other checks would never run on
+       release 1.2.
+     - serious
+     - The ECO writes ``build/pyrenees_tcon_1p2``. Every check of the top
+       takes its release's results, stage, design file and sign-off folder
+       as parameters (``make checks RELEASE=1p2``), and ``make signoff`` runs
+       the checks of both releases.
+     - the own checks of both releases in run R4, and the planted faults of
+       the release 1.2 configuration
+   * - X3
+     - ``patience`` stands in the top's configuration, not in the locked
+       limits, so a configuration built on the limits alone loses it and
+       mutant 9 goes undecided again. The mutants are drawn again in the
+       edited expressions, and the top had one mutant to spare.
+     - serious
+     - Both releases include one shared configuration of the top, which
+       holds ``patience``, the macros, crossings, allowances, port budgets and
+       kept modules. Mutants and coverage ran on the patched copy before the
+       layout work.
+     - sign-off's ``mutants`` check of release 1.2: 26 of 30 and 19 of 20,
+       the survivors of release 1.1
+   * - X4
+     - A fault that reverses the whole patch also sets ``ID`` back, and the
+       bench's ``ID`` checks fail on that alone, so it proves nothing of the
+       new stimulus.
+     - serious
+     - The fault ``truncated_without_in_line`` takes out the ``in_line``
+       term alone and names the run that carries the new stimulus.
+     - sign-off's ``faults`` check of release 1.2
+   * - X5
+     - Every run waits for a ``row_line`` after the core reset before it
+       sends the first frame. With ``row_line`` gated, that wait would run
+       out silently and the model would lock to a later line time.
+     - serious
+     - The interface document was corrected instead of the RTL (W2).
+     - ``+test=core_reset``, which fails on a gated ``row_line``

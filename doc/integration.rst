@@ -9,6 +9,28 @@ macro ``dphy_rx`` and the lookup SRAMs. It is built in the IHP SG13G2 PDK for a
 100 MHz core clock. The ports and registers are specified in the interface
 document, and the floorplan, clocks and resets in the specification.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout of the top with a functional change made
+on the metal and via layers alone. It changes five masks, Metal1, Via1,
+Metal2, Via2 and Metal3, and keeps every other layer, every cell and its
+place, the pins, the outline and the clock tree of release 1.1. The partition
+is that of release 1.1. ``make signoff`` builds both releases, and
+``make handoff RELEASE=1p2`` writes the views of release 1.2 into
+``build/handoff_1p2``, laid out as ``build/handoff`` below. The top's GDS,
+netlist, SPEF and Liberty are those of the layout after the change, and the
+abstract is written again from it with the same pins and obstructions. The
+folder also holds ``changed_layers.txt``, the changed masks one a line, and
+``spare_cells.csv`` with a column ``used`` that marks the three spare cells
+that the change takes up (``spare_c02_mux2``, ``spare_c03_ao21`` and
+``spare_c03_mux2``, committed as ``doc/spare_cells_1p2.csv``).
+
+For software, ``STATUS.truncated`` is set only for a pixel line that was
+accepted and cut short, and ``ID`` reads 0x5459_4E02, whose low byte is the
+revision (0x01 in releases 1.0 and 1.1). A driver that must know whether
+other packets cut short set ``truncated`` reads the revision.
+
 Views handed over
 -----------------
 

@@ -1,6 +1,83 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's top with a functional change made on the metal and via layers alone, for design
+review W1. ``STATUS.truncated`` is set only for an accepted pixel line cut short, and ``ID`` reads
+0x5459_4E02, whose low byte is the revision. The change takes up three spare cells of the top and reroutes twelve
+nets on Metal1 to Metal3; it changes five masks (Metal1, Via1, Metal2, Via2, Metal3) and keeps every cell, its
+place and size, the base layers and every mask from Via3 up (record M1). The partition is release 1.1's. The
+RTL and bench of release 1.1 stay as they are, and the changes are patches in ``eco/`` that make applies to a
+copy, so ``make signoff`` builds and signs off both releases from one checkout.
+
+Changes against 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- ``STATUS.truncated``. The event is taken only from a status item that closes an accepted line. A blanking
+  packet, a 640-byte packet of another virtual channel, a pixel-type packet of another word count or a pixel
+  line before the VSYNC start, cut short by the burst's end or by a PHY reset, no longer sets it.
+- ``ID``. The revision field (bits 7:0) reads 0x02.
+- Interface document. After a core reset, ``row_line`` goes on pulsing from the line timer while
+  ``row_strobe`` and the column buses stay 0 until a pixel line of the new frame has been received (design
+  review W2). The RTL did this in every release, and the bench relies on it to lock to the line times.
+- Verification. The runs ``link_errors``, ``phy_reset`` and ``core_reset`` carry the new cases, which fail on
+  release 1.1's RTL, and a planted fault in the release 1.2 sign-off takes the fix out again.
+
+Figures
+~~~~~~~
+
+The top's figures of run M1 (``signoff run --record`` on the candidate) against release 1.1's of run R3. The
+partition is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``pyrenees_tcon`` 1.1 (R3)
+     - ``pyrenees_tcon`` 1.2 (M1)
+   * - setup slack, slow corner, ``func`` and ``shift``
+     - +2.382 ns, +14.819 ns
+     - +2.382 ns, +14.417 ns
+   * - hold slack, fast corner, ``func`` and ``shift``
+     - +0.091 ns, +0.091 ns
+     - +0.091 ns, +0.091 ns
+   * - power, workload's measured frame, typical corner
+     - 19.06 mW with the partitions
+     - 19.06 mW with the partitions
+   * - static IR drop
+     - 0.068% (limit 2%)
+     - 0.068% (limit 2%)
+   * - cells added, removed, moved, resized
+     - —
+     - none
+   * - nets rerouted, masks changed
+     - —
+     - 12; Metal1, Via1, Metal2, Via2, Metal3
+   * - spare cells used and left at the top
+     - 0 and 90
+     - 3 and 87
+   * - coverage, lines and branches
+     - 98.5%, 95.2%
+     - 98.8%, 95.6%
+   * - mutants caught, all and control
+     - 26 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+
+Known limits
+~~~~~~~~~~~~
+
+- The byte side still completes every long packet with a word count of 640 that a burst's end cuts short,
+  whatever its channel and type, with level 0 pixels at the link rate, since it does not see ``DSI_CONFIG``. A
+  burst that starts while that padding runs (up to 6.4 us) is dropped whole. The items of another channel's
+  packet are then dropped in the core and set nothing. A revision on all layers would give the byte side a copy
+  of ``DSI_CONFIG``'s channel and pixel type, carried into ``clk_byte`` by a toggle handshake like the register
+  requests' and taken at each packet header, and would pad only a cut packet that matches it. Other packets cut
+  short would then be dropped at once. That change needs more than spare gates and is not made.
+- The limits of release 1.1 stand for both levels.
+
 Release 1.1
 -----------
 
@@ -75,6 +152,10 @@ Known limits
   +3.09 ns of setup at sign-off. The partition's timing views for the top are extracted by the router.
 - The top still catches 26 of 30 mutants, one more than the bar. Survivors 2, 4, 17, 28 and 98 change no port
   under any input that the ports accept (specification, section Verification).
+- Known defect of releases 1.0 and 1.1, fixed in release 1.2: ``STATUS.truncated`` is also set when a burst or
+  a PHY reset cuts short a passed long packet that is not an accepted pixel line (a blanking packet, a 640-byte
+  packet of another virtual channel, a pixel-type packet of another word count, or a pixel line before the
+  VSYNC start), where the interface document sets it only for an accepted pixel line (design review W1).
 - The top's scan enable and its reset port are distributed by repair's repeaters, not by planned trees, since
   they cross the die.
 - The spare flops are clocked, which costs 0.10 mW in each partition and at the top over the workload frame.

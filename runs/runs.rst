@@ -251,6 +251,17 @@ give yet. Placement figures use estimated parasitics and ideal clocks.
      - 0
      - 1,345,060; 156,699
      - :doc:`r3_release`
+   * - M1
+     - pyrenees_tcon_1p2
+     - ca38af4, release 1.1's top with the patched RTL (metal-only ECO)
+     - SIGNOFF PASS, figures recorded
+     - +2.382
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 156,699
+     - :doc:`m1_metal_eco`
 
 Studies
 -------

@@ -33,3 +33,20 @@ pyrenees_tcon,setup_slack_ns,2.38205
 pyrenees_tcon,synth_cells,5176
 pyrenees_tcon,timed_endpoints,7441
 pyrenees_tcon,wire_length_um,910281
+pyrenees_tcon_1p2,bench_frame_end_ns,1.1992e+07
+pyrenees_tcon_1p2,bench_frame_start_ns,3.65915e+06
+pyrenees_tcon_1p2,bench_row_writes_per_line,4
+pyrenees_tcon_1p2,bench_slot_to_beat_cycles,5
+pyrenees_tcon_1p2,cell_area_um2,156699
+pyrenees_tcon_1p2,core_area_um2,1.02972e+07
+pyrenees_tcon_1p2,die_area_um2,1.05088e+07
+pyrenees_tcon_1p2,excepted_endpoints,496
+pyrenees_tcon_1p2,exceptions,26
+pyrenees_tcon_1p2,hold_slack_ns,0.090561
+pyrenees_tcon_1p2,max_delays_ns,50
+pyrenees_tcon_1p2,period_ns,10
+pyrenees_tcon_1p2,power_mw,19.0606
+pyrenees_tcon_1p2,setup_slack_ns,2.38203
+pyrenees_tcon_1p2,synth_cells,5150
+pyrenees_tcon_1p2,timed_endpoints,7441
+pyrenees_tcon_1p2,wire_length_um,911073

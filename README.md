@@ -89,16 +89,19 @@ Required tools: the machine's `signoff` command, Verilator, OpenROAD-flow-script
 | `tests/run_bench.sh` | every testbench run in Verilator |
 | `make partition` | the partition from synthesis to GDS and its views for the top |
 | `make top-gds` | the top from synthesis to GDS |
-| `make signoff` | both levels from a clean checkout to GDS through the ECO stage, `signoff run` on each, the project's own checks, then the hand-off |
-| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of both levels, the receiver's views, the north pin table and the spare cell table (after `make signoff`, whose parasitics it hands over) |
-| `make reset-trees` | insertion delay, depth, recovery and removal of the reset and scan enable trees on sign-off's parasitics |
-| `make checks` | the project's own checks on what is built |
+| `make signoff` | both levels of release 1.1 from a clean checkout to GDS through the ECO stage, then release 1.2's patched sources, synthesis and metal-only ECO; `signoff run` on the partition, the 1.1 top and the 1.2 top, each release's own checks, then each release's hand-off |
+| `make top-metal-eco` | release 1.2 alone from release 1.1's built top: the patched RTL's synthesis and the metal-only ECO into `build/pyrenees_tcon_1p2` (`make eco-sources` makes the patched copy of the RTL and bench) |
+| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of both levels, the receiver's views, the north pin table and the spare cell table (after `make signoff`, whose parasitics it hands over); `RELEASE=1p2` writes release 1.2's into `build/handoff_1p2` |
+| `make reset-trees` | insertion delay, depth, recovery and removal of the reset and scan enable trees on sign-off's parasitics (`make reset-trees-top RELEASE=1p2` for release 1.2's top) |
+| `make checks` | the project's own checks on what is built; `RELEASE=1p2` runs the top's checks on release 1.2 |
 | `make doc-images` | the pictures in `doc/images` from the final layouts |
 
 The documents are `doc/specification.rst` (the plan, with its floorplan and clocking), `doc/interface.rst`
 (ports and registers), `doc/design_review.rst`, `doc/integration.rst` (hand-off, budgets, pins and power
 hook-up), `doc/north_pins.csv` (the north pin order, written by `flow/handoff/north_pins.py`),
-`doc/spare_cells.csv` (every spare cell, written by `flow/handoff/spare_cells.py`) and `doc/release_notes.rst`.
+`doc/spare_cells.csv` (every spare cell, written by `flow/handoff/spare_cells.py`), `doc/spare_cells_1p2.csv` (the
+same after release 1.2's ECO, with the cells taken up marked, written by `make doc-spare-cells RELEASE=1p2`) and
+`doc/release_notes.rst`. The RTL and bench changes of release 1.2 are the patches in `eco/`.
 
 ## Releases
 
