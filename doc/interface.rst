@@ -544,7 +544,7 @@ Every other address is unmapped.
      - W1C
      - a pixel line that the core accepted was cut short and completed with
        level 0. Other packets cut short, and pixel lines that arrive while
-       the core waits for a VSYNC start, do not set it. Release 1.1 set it
+       the core waits for a VSYNC start, do not set it. Releases 1.0 and 1.1 set it
        for these too.
    * - 13
      - ``row_overflow``

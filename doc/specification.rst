@@ -665,7 +665,7 @@ Lane skew up to one byte clock is aligned.
        The byte side pads every long packet with a word count of 640 in this
        way, whatever its channel or type, since it does not see
        ``DSI_CONFIG``. Other packets cut short are dropped and do not set
-       ``STATUS.truncated``, which release 1.1 set for them.
+       ``STATUS.truncated``, which releases 1.0 and 1.1 set for them.
 
 Clocks and modes
 ----------------
