@@ -174,6 +174,8 @@ checks on release 1.2's files and the fault ``truncated_without_in_line``::
 output unknown after five resets on the patched RTL, flat timing of both levels with worst hold +0.082 ns and
 worst setup +1.623 ns, the analog supply at 0.084%, the PHY keep-out, TopMetal2 spacing and the edge antennas
 with no marker on 723 nets; utilization and the clock tree are reported, and no SDC sets a clock slew limit).
+``make reset-trees-top RELEASE=1p2`` reads the six reset trees of the top as in release 1.1: the same ends, depth
+and slacks within 2 ps, where the APB reset's earliest end arrives 2 ps later.
 
 .. list-table:: Sign-off figures of the top, release 1.1 (run R3) against release 1.2 (run M1)
    :header-rows: 1
