@@ -19,8 +19,9 @@ place, the pins, the outline and the clock tree of release 1.1. The partition
 is that of release 1.1. ``make signoff`` builds both releases, and
 ``make handoff RELEASE=1p2`` writes the views of release 1.2 into
 ``build/handoff_1p2``, laid out as ``build/handoff`` below. The top's GDS,
-netlist, SPEF and Liberty are those of the layout after the change, and the
-abstract is written again from it with the same pins and obstructions. The
+netlist, SPEF and Liberty are those of the layout after the change. The
+abstract is written again from it and has the same lines as release 1.1's,
+with the supply pins listed first. The
 folder also holds ``changed_layers.txt``, the changed masks one a line, and
 ``spare_cells.csv`` with a column ``used`` that marks the three spare cells
 that the change takes up (``spare_c02_mux2``, ``spare_c03_ao21`` and

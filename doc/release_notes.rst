@@ -10,7 +10,11 @@ review W1. ``STATUS.truncated`` is set only for an accepted pixel line cut short
 nets on Metal1 to Metal3; it changes five masks (Metal1, Via1, Metal2, Via2, Metal3) and keeps every cell, its
 place and size, the base layers and every mask from Via3 up (record M1). The partition is release 1.1's. The
 RTL and bench of release 1.1 stay as they are, and the changes are patches in ``eco/`` that make applies to a
-copy, so ``make signoff`` builds and signs off both releases from one checkout.
+copy, so ``make signoff`` builds and signs off both releases from one checkout. The figures were recorded on the
+candidate in run M1. A fresh clone of commit 0d95094 then built both releases with ``make signoff THREADS=8``
+with the same figures (SIGNOFF PASS at the partition, the 1.1 top and the 1.2 top, the own checks of both
+releases passing, both hand-offs read back), and ``signoff run --release`` on the top after the ECO passed with
+nothing open (run R4).
 
 Changes against 1.1
 ~~~~~~~~~~~~~~~~~~~

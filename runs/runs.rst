@@ -262,6 +262,17 @@ give yet. Placement figures use estimated parasitics and ideal clocks.
      - 0
      - 156,699
      - :doc:`m1_metal_eco`
+   * - R4
+     - all three
+     - 0d95094, fresh clone
+     - release, SIGNOFF PASS at the partition, the 1.1 top and the 1.2 top
+     - +1.624, +2.382, +2.382
+     - 0
+     - +0.082, +0.091, +0.091
+     - 0
+     - 0
+     - 1,345,060; 156,699; 156,699
+     - :doc:`r4_release`
 
 Studies
 -------

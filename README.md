@@ -119,7 +119,9 @@ same after release 1.2's ECO, with the cells taken up marked, written by `make d
 |---|---|---|---|
 | 1.0 | e633d0f (records 92e2b44) | P13 and T9, SIGNOFF PASS | R1: fresh clone of b449d99, `make signoff THREADS=8`, `signoff run --release` PASS at both levels |
 | 1.1 | ed46c32 (layouts and hand-off as built from 1fad80b) | P14 and T10 recorded on the candidate | R2: fresh clone of 1fad80b, `make signoff THREADS=8` SIGNOFF PASS at both levels (record 19 of 19 each, 14 own checks, hand-off read back within 1.4 ps), `signoff run --release` PASS at both levels with nothing open; R3: fresh clone of ed46c32, the same, with the flow's final figures within 20 ps of sign-off's |
+| 1.2 | 0d95094 (records after it) | M1 recorded on the candidate: SIGNOFF PASS of the top after the ECO, the partition of P14 | R4: fresh clone of 0d95094, `make signoff THREADS=8` (104 min) SIGNOFF PASS at the partition, the 1.1 top and the 1.2 top (record 19 of 19 each), own checks 15 of release 1.1 and 10 of release 1.2, both hand-offs read back, `signoff run --release` on the 1.2 top PASS with nothing open |
 
-Release 1.1 meets every target of section Targets and results. Commit ed46c32 changes only the flow's final
-extraction and figures against 1fad80b, and run R3 gave the same sign-off figures and hand-off files as R2.
-Nothing stands in `signoff/pending`.
+Release 1.2 meets every target of section Targets and results, and so does release 1.1. Release 1.2 changes no
+cell and no mask below Metal1 or above Metal3 of release 1.1's top, which sign-off's frozen check proves, and its
+clean run R4 gave the figures of M1. Commit ed46c32 changes only the flow's final extraction and figures against
+1fad80b, and run R3 gave the same sign-off figures and hand-off files as R2. Nothing stands in `signoff/pending`.
