@@ -229,8 +229,6 @@ FORCE:
 # top level
 -include flow/top/top.mk
 -include flow/eco/eco.mk
--include flow/eco/sources.mk
--include flow/metal_eco/metal_eco.mk
 -include flow/ci.mk
 -include signoff/signoff.mk
 -include flow/handoff/handoff.mk

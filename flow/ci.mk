@@ -22,13 +22,10 @@ ci:
 
 # sign-off on the sources
 # Mutants are judged at the top, whose bench drives every unit. The partition's bench is the same testbench
-# seen from one partition. Coverage is judged at both levels since the RTL freeze. Release 1.2's patched copy
-# of the RTL and bench is checked as well.
+# seen from one partition. Coverage is judged at both levels since the RTL freeze.
 ci-signoff:
 	signoff run -j $(THREADS) signoff/pyrenees_tcon.toml --only lock,design,bench,coverage,mutants
 	signoff run -j $(THREADS) signoff/column_partition.toml --only lock,design,bench,coverage
-	$(MAKE) --no-print-directory eco-sources
-	signoff run -j $(THREADS) signoff/pyrenees_tcon_1p2.toml --only lock,design,bench
 
 # partition flow from a clean folder
 # The flow goes on past global placement and the scan stitch to detailed placement, because check_placement

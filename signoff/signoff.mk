@@ -1,42 +1,11 @@
-# releases of the top
-# Release 1.2 is a metal-only ECO on the routed top of release 1.1. The partition is the same in both, so its
-# files, sign-off and own checks stand for both releases, and only the top's checks take a release's files.
-# Every top check, the reset trees and the hand-off follow RELEASE (make checks RELEASE=1p2).
-RELEASE := 1p1
-
-RELEASE_LABEL_1p1 := 1.1
-RELEASE_DIR_1p1 := build/$(TOP)
-RELEASE_STAGE_1p1 := 7_eco
-RELEASE_DESIGN_1p1 := designs/$(TOP).json
-RELEASE_CONFIG_1p1 := $(TOP)
-RELEASE_BUILD_1p1 := top-eco
-RELEASE_CHECKS_1p1 := build/checks
-RELEASE_HANDOFF_1p1 := build/handoff
-RELEASE_SPARE_TABLE_1p1 := doc/spare_cells.csv
-
-RELEASE_LABEL_1p2 := 1.2
-RELEASE_DIR_1p2 := build/$(TOP)_1p2
-RELEASE_STAGE_1p2 := 8_metal_eco
-RELEASE_DESIGN_1p2 := $(RELEASE_DIR_1p2)/src/designs/$(TOP).json
-RELEASE_CONFIG_1p2 := $(TOP)_1p2
-RELEASE_BUILD_1p2 := top-metal-eco
-RELEASE_CHECKS_1p2 := build/checks_1p2
-RELEASE_HANDOFF_1p2 := build/handoff_1p2
-RELEASE_SPARE_TABLE_1p2 := doc/spare_cells_1p2.csv
-RELEASE_CHANGED_LAYERS_1p2 := $(RELEASE_DIR_1p2)/reports/changed_layers.txt
-RELEASE_SPARES_USED_1p2 := $(RELEASE_DIR_1p2)/reports/spares_used.txt
-
-$(if $(RELEASE_STAGE_$(RELEASE)),,$(error RELEASE is 1p1 or 1p2, not $(RELEASE)))
-
-# the top's files that its own checks read; each may be set on its own
-CHECK_TOP_RESULTS = $(RELEASE_DIR_$(RELEASE))/results
-CHECK_TOP_REPORTS = $(RELEASE_DIR_$(RELEASE))/reports
-CHECK_TOP_STAGE = $(RELEASE_STAGE_$(RELEASE))
-CHECK_DESIGN = $(RELEASE_DESIGN_$(RELEASE))
-CHECK_TOP_SIGNOFF = build/signoff/$(RELEASE_CONFIG_$(RELEASE))
+# the top's files that its own checks read; each may be set on its own, for example to check an earlier build
+CHECK_TOP_RESULTS = $(TOP_RESULTS)
+CHECK_TOP_REPORTS = $(TOP_REPORTS)
+CHECK_TOP_STAGE = 7_eco
+CHECK_DESIGN = designs/$(TOP).json
+CHECK_TOP_SIGNOFF = build/signoff/$(TOP)
 CHECK_PART_SIGNOFF = build/signoff/$(PART)
-CHECKS_DIR = $(RELEASE_CHECKS_$(RELEASE))
-CHECK_SOURCES = $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(CHECK_DESIGN)))))
+CHECKS_DIR = build/checks
 
 # check names
 CHECKS := signoff/checks
@@ -46,59 +15,38 @@ PART_CHECK_NAMES := scan-partition utilization-partition clock-tree-partition cl
   topmetal2-spacing-partition
 TOP_CHECK_NAMES := scan-top reset-outputs flat-timing utilization-top clock-tree-top clock-slew-top analog-supply \
   phy-keepout topmetal2-spacing antenna-edge
-RELEASE_CHECK_NAMES_1p1 := $(PART_CHECK_NAMES) $(TOP_CHECK_NAMES)
-RELEASE_CHECK_NAMES_1p2 := $(TOP_CHECK_NAMES)
-CHECK_NAMES = $(RELEASE_CHECK_NAMES_$(RELEASE))
+CHECK_NAMES = $(PART_CHECK_NAMES) $(TOP_CHECK_NAMES)
 
 .PHONY: signoff signoff-build checks $(addprefix check-,$(PART_CHECK_NAMES) $(TOP_CHECK_NAMES))
 
-# Release 1.1 is built to its GDS first. A stage reruns only where its inputs changed, so on a clean checkout
-# this is the whole flow.
+# both levels to their GDS; a stage reruns only where its inputs changed, so on a clean checkout this is the
+# whole flow
 signoff-build:
 	$(MAKE) --no-print-directory partition-eco partition-views top-eco
 
-# one release's top: the tables that its sign-off compares, its sign-off and its own checks
-# The shell variable top is set to 1 where the release was not built or failed sign-off, and each failed step
-# is added to failed.
-define signoff_release
-echo "signoff: release $(RELEASE_LABEL_$(1))"; \
-$(MAKE) --no-print-directory signoff-tables RELEASE=$(1) || failed="$$failed tables-$(1)"; \
-signoff run -j $(THREADS) signoff/$(RELEASE_CONFIG_$(1)).toml || { failed="$$failed $(RELEASE_CONFIG_$(1))"; top=1; }; \
-$(MAKE) --no-print-directory checks RELEASE=$(1) || failed="$$failed checks-$(1)"
-endef
-
-# a release's hand-off, made only where the partition and the release's top passed sign-off
-define handoff_release
-if [ $$part = 0 ] && [ $$top = 0 ]; then \
-  $(MAKE) --no-print-directory handoff RELEASE=$(1) || failed="$$failed handoff-$(1)"; \
-else echo "signoff: release $(RELEASE_LABEL_$(1)) failed sign-off or was not built, so it gets no hand-off"; \
-  failed="$$failed handoff-$(1)"; fi
-endef
-
-# Release 1.2 is built from the partition and the top of 1.1. A failed 1.2 build leaves 1.1 to go on, and its
-# own sign-off is then not run, since older 1.2 files may still stand in its folder. The partition is signed
-# off before either top, whose levels check reads the partition's verdict. Every step runs, and the target
-# fails at the end if one of them failed.
+# The partition is signed off before the top, whose levels check reads the partition's verdict. Every step
+# runs, and the target fails at the end if one of them failed. The hand-off is made only from layouts that
+# passed sign-off.
 signoff: signoff-build
-	@failed=""; part=0; build=0; \
-	$(MAKE) --no-print-directory eco-sources $(RELEASE_BUILD_1p2) || { failed="$$failed build-1p2"; build=1; }; \
-	signoff run -j $(THREADS) signoff/$(PART).toml || { failed="$$failed $(PART)"; part=1; }; \
-	top=0; $(call signoff_release,1p1); $(call handoff_release,1p1); \
-	top=$$build; \
-	if [ $$build = 0 ]; then $(call signoff_release,1p2); \
-	else echo "signoff: release 1.2 was not built, so it is not signed off"; fi; \
-	$(call handoff_release,1p2); \
+	@failed=""; signed=0; \
+	signoff run -j $(THREADS) signoff/$(PART).toml || { failed="$$failed $(PART)"; signed=1; }; \
+	$(MAKE) --no-print-directory signoff-tables || failed="$$failed tables"; \
+	signoff run -j $(THREADS) signoff/$(TOP).toml || { failed="$$failed $(TOP)"; signed=1; }; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory reset-trees || failed="$$failed reset-trees"; \
+	if [ $$signed = 0 ]; then $(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	else echo "signoff: a level failed sign-off, so no hand-off is made"; failed="$$failed handoff"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
-	echo "signoff: PASS $(PART), releases 1.1 and 1.2 with their own checks and hand-offs"
+	echo "signoff: PASS $(PART) and $(TOP), their own checks and the hand-off"
 
-# own checks on what is built, of the partition and the top of release 1.1, or of the top of release 1.2
+# own checks on what is built, of both levels
 checks:
 	@mkdir -p $(CHECKS_DIR); failed=""; \
 	for name in $(CHECK_NAMES); do \
 	  $(MAKE) --no-print-directory check-$$name || failed="$$failed $$name"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "checks: FAIL release $(RELEASE_LABEL_$(RELEASE)):$$failed"; exit 1; fi; \
-	echo "checks: PASS $(words $(CHECK_NAMES)) checks of release $(RELEASE_LABEL_$(RELEASE))"
+	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
+	echo "checks: PASS $(words $(CHECK_NAMES)) checks"
 
 # inputs
 KIT_SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -129,7 +77,7 @@ check-scan-partition:
 
 check-scan-top:
 	THREADS=$(THREADS) python3 $(CHECKS)/scan_shift.py --netlist $(top_layout).v --top $(TOP) \
-	  --block $(PART_RESULTS)/7_eco.v $(addprefix --model ,$(CHECK_SOURCES)/rtl/top/dphy_rx.sv $(KIT_SRAM_MODELS)) \
+	  --block $(PART_RESULTS)/7_eco.v $(addprefix --model ,rtl/top/dphy_rx.sv $(KIT_SRAM_MODELS)) \
 	  --clock clk_core --clock clk_apb --clock clk_scan --hold rst_core_n=1 --hold rst_phy_n=1 \
 	  --hold rst_apb_n=1 --hold scan_en=1 --hold scan_mode=1 --work $(CHECKS_DIR)/scan/$(TOP) \
 	  --simulate $(SIMULATE)

@@ -1,19 +1,15 @@
 # hand-off views for chip integration
 # The parasitics are sign-off's extraction of the same layouts, so the hand-off is made after 'make signoff'.
-# Each release has its own folder (make handoff RELEASE=1p2), with the top of that release and the partition
-# that both releases share. The folders below may be pointed at other copies of the results
-# (make handoff HANDOFF_BUILD= ...).
-HANDOFF_DIR ?= $(RELEASE_HANDOFF_$(RELEASE))
-HANDOFF_TOP_RESULTS ?= $(RELEASE_DIR_$(RELEASE))/results
-HANDOFF_TOP_STAGE ?= $(RELEASE_STAGE_$(RELEASE))
+# The folders below may be pointed at other copies of the results (make handoff HANDOFF_BUILD= ...).
+HANDOFF_DIR ?= build/handoff
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_TOP_STAGE ?= 7_eco
 HANDOFF_PART_RESULTS ?= $(PART_RESULTS)
 HANDOFF_PART_VIEWS ?= $(TOP_VIEWS)
 HANDOFF_SIGNOFF ?= build/signoff
-HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/$(RELEASE_CONFIG_$(RELEASE))
+HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/$(TOP)
 HANDOFF_PART_SIGNOFF ?= $(HANDOFF_SIGNOFF)/$(PART)
-HANDOFF_BUILD ?= $(RELEASE_BUILD_$(RELEASE)) partition-views
-HANDOFF_CHANGED_LAYERS ?= $(RELEASE_CHANGED_LAYERS_$(RELEASE))
-HANDOFF_SPARES_USED ?= $(RELEASE_SPARES_USED_$(RELEASE))
+HANDOFF_BUILD ?= top-eco partition-views
 # One reference pin serves every corner of a mode, where sign-off takes the nearest pin at each corner apart.
 # That moved the partition's scan port slacks by 12 ps in shift, so the read-back allows 20 ps.
 HANDOFF_TOLERANCE_NS ?= 0.020
@@ -43,7 +39,7 @@ handoff: handoff-top-views handoff-read-back
 # sign-off's reports must come from these layouts and partition views, or their parasitics and slacks are others'
 # The keys are the files as the release's sign-off configuration names them.
 HANDOFF_PART_INPUTS = --input build/$(PART)/results/7_eco.def=$(HANDOFF_PART_RESULTS)/7_eco.def
-HANDOFF_TOP_INPUTS = --input $(RELEASE_DIR_$(RELEASE))/results/$(HANDOFF_TOP_STAGE).def=$(handoff_top).def \
+HANDOFF_TOP_INPUTS = --input $(TOP_RESULTS)/7_eco.def=$(handoff_top).def \
   --input $(TOP_VIEWS)/$(PART).lef=$(HANDOFF_PART_VIEWS)/$(PART).lef \
   $(foreach corner,slow typ fast,--input $(TOP_VIEWS)/$(PART)_$(corner).lib=$(HANDOFF_PART_VIEWS)/$(PART)_$(corner).lib)
 
@@ -74,7 +70,6 @@ handoff-files: $(HANDOFF_BUILD)
 	cp $(HANDOFF_PART_VIEWS)/$(PART).lef $(HANDOFF_PART)/$(PART).lef
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner_files,$(corner)))
 	cp $(PHY_VIEWS) model/dphy_rx_model.sv $(HANDOFF_PHY)
-	$(if $(HANDOFF_CHANGED_LAYERS),cp $(HANDOFF_CHANGED_LAYERS) $(HANDOFF_DIR)/changed_layers.txt)
 
 # the top's timing views, one corner a session, with its abstract
 define handoff_top_view
@@ -134,17 +129,16 @@ handoff-north-pins:
 	@rm -f $(HANDOFF_DIR)/north_pins.csv
 	python3 flow/handoff/north_pins.py --def $(handoff_top).def --out $(HANDOFF_DIR)/north_pins.csv
 
-# spare cells of both levels, as the committed table lists them, with those that the release's ECO took up
+# spare cells of both levels, as the committed table lists them
 handoff-spare-cells:
 	@mkdir -p $(HANDOFF_DIR)
 	@rm -f $(HANDOFF_DIR)/spare_cells.csv
 	python3 flow/handoff/spare_cells.py --def $(PART)=$(HANDOFF_PART_RESULTS)/7_eco.def \
-	  --def $(TOP)=$(handoff_top).def $(if $(HANDOFF_SPARES_USED),--used $(TOP)=$(HANDOFF_SPARES_USED)) \
-	  --out $(HANDOFF_DIR)/spare_cells.csv
+	  --def $(TOP)=$(handoff_top).def --out $(HANDOFF_DIR)/spare_cells.csv
 
-# the committed spare table of a release (make doc-spare-cells RELEASE=1p2), written from its final layout
+# the committed spare table, written from the final layouts
 doc-spare-cells: handoff-spare-cells
-	cp $(HANDOFF_DIR)/spare_cells.csv $(RELEASE_SPARE_TABLE_$(RELEASE))
+	cp $(HANDOFF_DIR)/spare_cells.csv doc/spare_cells.csv
 
 # tables and views that sign-off compares with the committed ones, made before it runs
 # A wrong pin order or spare list leaves no table, which sign-off then reports, so the other steps still run.

@@ -6,7 +6,7 @@ Usage: spare_cells.py --def LEVEL=DEF ... [--used LEVEL=LIST ...] --out TABLE.cs
 Reads each level's final DEF and lists every instance whose name starts with spare_, with its cell, its cluster
 and its place in um in the level's own coordinates (doc/spare_cells.csv is this table, committed). After a
 metal-only fix, --used names a file that lists the level's spare cells taken up, one instance a line, and the
-table gains a column that marks them (doc/spare_cells_1p2.csv). Exits 1 without writing the table where a
+table gains a column that marks them. Exits 1 without writing the table where a
 level has no spare cell, or where a listed cell is not one of the level's spares.
 """
 
