@@ -10,6 +10,7 @@ set ::hfn_leaf_master [$db findMaster sg13g2_buf_4]
 set ::hfn_upper_master [$db findMaster sg13g2_buf_8]
 set ::hfn_root_master [$db findMaster sg13g2_buf_16]
 set ::hfn_fanout 8
+set ::hfn_leaf_span [expr {[info exists ::env(HFN_LEAF_SPAN)] ? $::env(HFN_LEAF_SPAN) * [$block getDbUnitsPerMicron] : 1e12}]
 
 proc hfn_kind {inst} {
   if {[$inst isDoNotTouch]} {
@@ -76,6 +77,22 @@ proc hfn_split {items count} {
          [hfn_split [lrange $sorted $cut end] [expr {$count - $first}]]
 }
 
+# groups wider than the span limit halved along their wider side, so that no leaf net runs across the die
+proc hfn_span_split {group limit} {
+  if {[llength $group] <= 1} {
+    return [list $group]
+  }
+  set xs [lmap item $group {lindex [hfn_place $item] 0}]
+  set ys [lmap item $group {lindex [hfn_place $item] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $limit} {
+    return [list $group]
+  }
+  set halves [hfn_split $group 2]
+  concat [hfn_span_split [lindex $halves 0] $limit] [hfn_span_split [lindex $halves 1] $limit]
+}
+
 proc hfn_tree {name root_net loads} {
   global hfn_leaf_master hfn_upper_master hfn_root_master hfn_fanout
   set block [ord::get_db_block]
@@ -85,7 +102,11 @@ proc hfn_tree {name root_net loads} {
   while {[llength $items] > $hfn_fanout} {
     set master [expr {$level ? $hfn_upper_master : $hfn_leaf_master}]
     set next {}
-    foreach group [hfn_split $items [expr {([llength $items] + $hfn_fanout - 1) / $hfn_fanout}]] {
+    set groups [hfn_split $items [expr {([llength $items] + $hfn_fanout - 1) / $hfn_fanout}]]
+    if {$level == 0} {
+      set groups [concat {*}[lmap group $groups {hfn_span_split $group $::hfn_leaf_span}]]
+    }
+    foreach group $groups {
       set buffer [odb::dbInst_create $block $master ${name}_$count]
       set net [odb::dbNet_create $block ${name}_net$count]
       [$buffer findITerm X] connect $net

@@ -58,9 +58,11 @@ export SETUP_SLACK_MARGIN = 0.0
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/scripts/post_global_place.tcl
 export SCAN_CHAINS = clk_core scan_in[8] scan_out[8] clk_byte scan_in[9] scan_out[9] clk_apb scan_in[10] scan_out[10]
-# The scan enable crosses 6 mm to the partitions within 4 ns, which takes the repeaters that repair puts on
-# it, so only the resets are built as trees.
 export HFN_DRIVERS = *reset*.u_bypass
+export HFN_PORTS = scan_en scan_mode rst_core_n
+# The scan enable, scan mode and core reset reach all four partitions, so a leaf whose loads lie further apart
+# than this is split, and the long wires are left to the upper levels' stronger buffers.
+export HFN_LEAF_SPAN = 300
 # spares: a cluster in every 400 um tile of the strip that holds 3% of the logic cells, one under the middle
 # of each partition's south pins, where the broadcast registers drive it, and one beside the APB read
 # registers at the east edge
