@@ -263,15 +263,18 @@ doc-images: $(PART_STAMPS)/eco.done top-route-image
 	convert $(PART_REPORTS)/spares.png -resize 700x -strip -colors 64 doc/images/column_partition_spares.png
 	convert $(TOP_REPORTS)/spares.png -resize 1600x -strip -colors 64 doc/images/pyrenees_tcon_spares.png
 
-# insertion, depth, recovery and removal of the reset and scan enable trees, on sign-off's parasitics
-# The top's trees are those of the release that RELEASE names (make reset-trees-top RELEASE=1p2).
+# insertion, depth, recovery and removal of the reset and scan trees, on sign-off's parasitics
+# The top's trees are those of the release that RELEASE names (make reset-trees-top RELEASE=1p2). Both levels
+# read scan_en free, the func constraints' branch for the flow, so that its tree is timed. scan_mode is held in
+# every mode, and the report lifts its case analysis after the other trees to measure its tree unclocked.
 TOP_TREE_ROOTS := u_core_reset.u_bypass/X u_core_link_reset.u_bypass/X u_lookup_reset.u_bypass/X \
-  u_apb_reset.u_bypass/X u_apb_link_reset.u_bypass/X u_receiver.u_byte_reset.u_bypass/X
+  u_apb_reset.u_bypass/X u_apb_link_reset.u_bypass/X u_receiver.u_byte_reset.u_bypass/X scan_en rst_core_n
+TOP_TREE_HELD := scan_mode
 define tree_report
-	TIMING_LIBS="$(2)" TIMING_ODB=$(3).odb TIMING_SDC=constraints/$(1).func.sdc \
-	  TIMING_SPEF=$(4)/parasitics/$(5).spef TREE_ROOTS="$(6)" TIMING_REPORT=$(7) \
-	  $(PNR) $(SCRIPTS)/report_reset_tree.tcl > $(7).log 2>&1
-	@grep -E ' ends, |no timed path' $(7)
+	TIMING_LIBS="$(2)" TIMING_ODB=$(3).odb TIMING_SDC=constraints/$(1).func.sdc FLOW_SCAN_EN_FREE=1 \
+	  TIMING_SPEF=$(4)/parasitics/$(5).spef TREE_ROOTS="$(6)" TREE_HELD_ROOTS="$(8)" TIMING_REPORT=$(7) \
+	  $(PNR) $(SCRIPTS)/report_reset_tree.tcl > $(7).log 2>&1 || { tail -n 5 $(7).log; exit 1; }
+	@sed '/^$$/q' $(7)
 
 endef
 
@@ -284,5 +287,5 @@ reset-trees-partition:
 
 reset-trees-top:
 	@mkdir -p $(CHECK_TOP_REPORTS)
-	$(call tree_report,$(TOP),$(TOP_LIBS),$(top_layout),$(CHECK_TOP_SIGNOFF),slow_1p08V_125C,$(TOP_TREE_ROOTS),$(CHECK_TOP_REPORTS)/reset_tree_slow.rpt)
-	$(call tree_report,$(TOP),$(TOP_FAST_LIBS),$(top_layout),$(CHECK_TOP_SIGNOFF),fast_1p32V_m40C,$(TOP_TREE_ROOTS),$(CHECK_TOP_REPORTS)/reset_tree_fast.rpt)
+	$(call tree_report,$(TOP),$(TOP_LIBS),$(top_layout),$(CHECK_TOP_SIGNOFF),slow_1p08V_125C,$(TOP_TREE_ROOTS),$(CHECK_TOP_REPORTS)/reset_tree_slow.rpt,$(TOP_TREE_HELD))
+	$(call tree_report,$(TOP),$(TOP_FAST_LIBS),$(top_layout),$(CHECK_TOP_SIGNOFF),fast_1p32V_m40C,$(TOP_TREE_ROOTS),$(CHECK_TOP_REPORTS)/reset_tree_fast.rpt,$(TOP_TREE_HELD))
