@@ -270,6 +270,7 @@ doc-images: $(PART_STAMPS)/eco.done top-route-image
 TOP_TREE_ROOTS := u_core_reset.u_bypass/X u_core_link_reset.u_bypass/X u_lookup_reset.u_bypass/X \
   u_apb_reset.u_bypass/X u_apb_link_reset.u_bypass/X u_receiver.u_byte_reset.u_bypass/X scan_en rst_core_n
 TOP_TREE_HELD := scan_mode
+CHECK_PART_REPORTS = $(PART_REPORTS)
 define tree_report
 	TIMING_LIBS="$(2)" TIMING_ODB=$(3).odb TIMING_SDC=constraints/$(1).func.sdc FLOW_SCAN_EN_FREE=1 \
 	  TIMING_SPEF=$(4)/parasitics/$(5).spef TREE_ROOTS="$(6)" TREE_HELD_ROOTS="$(8)" TIMING_REPORT=$(7) \
@@ -282,8 +283,9 @@ endef
 reset-trees: reset-trees-partition reset-trees-top
 
 reset-trees-partition:
-	$(call tree_report,$(PART),$(PART_LIBS),$(PART_RESULTS)/7_eco,$(CHECK_PART_SIGNOFF),slow_1p08V_125C,u_reset_sync.u_bypass/X scan_en,$(PART_REPORTS)/reset_tree_slow.rpt)
-	$(call tree_report,$(PART),$(PART_FAST_LIBS),$(PART_RESULTS)/7_eco,$(CHECK_PART_SIGNOFF),fast_1p32V_m40C,u_reset_sync.u_bypass/X scan_en,$(PART_REPORTS)/reset_tree_fast.rpt)
+	@mkdir -p $(CHECK_PART_REPORTS)
+	$(call tree_report,$(PART),$(PART_LIBS),$(PART_RESULTS)/7_eco,$(CHECK_PART_SIGNOFF),slow_1p08V_125C,u_reset_sync.u_bypass/X scan_en,$(CHECK_PART_REPORTS)/reset_tree_slow.rpt)
+	$(call tree_report,$(PART),$(PART_FAST_LIBS),$(PART_RESULTS)/7_eco,$(CHECK_PART_SIGNOFF),fast_1p32V_m40C,u_reset_sync.u_bypass/X scan_en,$(CHECK_PART_REPORTS)/reset_tree_fast.rpt)
 
 reset-trees-top:
 	@mkdir -p $(CHECK_TOP_REPORTS)
