@@ -146,6 +146,28 @@ check-flat-timing:
 	  --block-signoff $(CHECK_PART_SIGNOFF) $(call modes_of,$(TOP)) $(corners) --work $(CHECKS_DIR)/flat \
 	  --pnr "$(PNR)" --hold-margin 0.05
 
+# setup and hold with the coupling capacitance read early as ground and late doubled, flat across both levels
+# and on the partition alone, at the typical corner too
+# The top's func mode leaves scan_en free, so that its tree and its budget into the partitions are timed.
+CHECK_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(PART_SRAM)_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/$(LOOKUP_SRAM)_typ_1p20V_25C.lib views/dphy_rx_typ_1p20V_25C.lib
+crosstalk_corners = --libs "slow=$(CHECK_SLOW_LIBS)" --libs "typ=$(CHECK_TYP_LIBS)" --libs "fast=$(CHECK_FAST_LIBS)"
+crosstalk_part_corners = --libs "slow=$(SLOW_CELLS) $(SRAM_DIR)/lib/$(PART_SRAM)_slow_1p08V_125C.lib" \
+  --libs "typ=$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(PART_SRAM)_typ_1p20V_25C.lib" \
+  --libs "fast=$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(PART_SRAM)_fast_1p32V_m55C.lib"
+
+.PHONY: check-crosstalk-delay check-crosstalk-delay-partition
+check-crosstalk-delay:
+	python3 $(CHECKS)/crosstalk_delay.py --top $(TOP) --top-results $(CHECK_TOP_RESULTS) --stage $(CHECK_TOP_STAGE) \
+	  --top-signoff $(CHECK_TOP_SIGNOFF) --block $(PART) --block-results $(PART_RESULTS) --block-stage 7_eco \
+	  --block-signoff $(CHECK_PART_SIGNOFF) $(call modes_of,$(TOP)) --free-scan-enable func $(crosstalk_corners) \
+	  --work $(CHECKS_DIR)/crosstalk_delay/$(TOP) --pnr "$(PNR)"
+
+check-crosstalk-delay-partition:
+	python3 $(CHECKS)/crosstalk_delay.py --top $(PART) --top-results $(PART_RESULTS) --stage 7_eco \
+	  --top-signoff $(CHECK_PART_SIGNOFF) $(call modes_of,$(PART)) $(crosstalk_part_corners) \
+	  --work $(CHECKS_DIR)/crosstalk_delay/$(PART) --pnr "$(PNR)"
+
 # measurements on the final layouts
 check-utilization-partition:
 	python3 $(CHECKS)/utilization.py --def $(PART_RESULTS)/7_eco.def $(lef_options) --core $(PART_CORE)
