@@ -111,3 +111,12 @@ command = "make --no-print-directory check-antenna-edge"
 says = "antenna_edge: FAIL"
 needs = ["build/pyrenees_tcon/results/7_eco.gds", "build/pyrenees_tcon/results/7_eco.def", "build/column_partition/results/7_eco.def"]
 
+
+# coupled timing, with the coupling of the worst coupled setup path's nets raised by a factor sized to its slack
+# The check runs once on the clean copy to find that path, and its verdict there is ignored.
+[[fault]]
+name = "worst_path_coupling_raised"
+build = "make --no-print-directory check-crosstalk-delay > /dev/null || true; python3 tests/cases/crosstalk_damage.py build/checks/crosstalk_delay/pyrenees_tcon/summary.json build/pyrenees_tcon/results/7_eco.spef build/signoff/pyrenees_tcon/parasitics/*.spef build/column_partition/results/7_eco.spef build/signoff/column_partition/parasitics/*.spef"
+command = "make --no-print-directory check-crosstalk-delay"
+says = "crosstalk_delay: FAIL"
+needs = ["build/pyrenees_tcon/results/7_eco.v", "build/pyrenees_tcon/results/7_eco.def", "build/pyrenees_tcon/results/7_eco.spef", "build/signoff/pyrenees_tcon/parasitics/slow_1p08V_125C.spef", "build/signoff/pyrenees_tcon/parasitics/typ_1p20V_25C.spef", "build/signoff/pyrenees_tcon/parasitics/fast_1p32V_m40C.spef", "build/column_partition/results/7_eco.v", "build/column_partition/results/7_eco.def", "build/column_partition/results/7_eco.spef", "build/signoff/column_partition/parasitics/slow_1p08V_125C.spef", "build/signoff/column_partition/parasitics/typ_1p20V_25C.spef", "build/signoff/column_partition/parasitics/fast_1p32V_m40C.spef"]
