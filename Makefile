@@ -262,9 +262,9 @@ doc-images: $(PART_STAMPS)/eco.done top-route-image
 	convert $(TOP_REPORTS)/spares.png -resize 1600x -strip -colors 64 doc/images/pyrenees_tcon_spares.png
 
 # insertion, depth, recovery and removal of the reset and scan trees, on sign-off's parasitics
-# The top's trees are those of the release that RELEASE names (make reset-trees-top RELEASE=1p2). Both levels
-# read scan_en free, the func constraints' branch for the flow, so that its tree is timed. scan_mode is held in
-# every mode, and the report lifts its case analysis after the other trees to measure its tree unclocked.
+# Both levels read scan_en free, the func constraints' branch for the flow, so that its tree is timed.
+# scan_mode is held in every mode, and the report lifts its case analysis after the other trees to measure
+# its tree unclocked.
 TOP_TREE_ROOTS := u_core_reset.u_bypass/X u_core_link_reset.u_bypass/X u_lookup_reset.u_bypass/X \
   u_apb_reset.u_bypass/X u_apb_link_reset.u_bypass/X u_receiver.u_byte_reset.u_bypass/X scan_en rst_core_n
 TOP_TREE_HELD := scan_mode

@@ -8,11 +8,6 @@ foreach corner $corners {
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 
-# sign-off parasitics
-foreach corner $corners {
-  read_spef -name $corner $::env(ECO_[string toupper $corner]_SPEF)
-}
-
 # one scene for each mode and corner
 set modes [list func $::env(ECO_SDC)]
 if {[info exists ::env(ECO_SHIFT_SDC)] && $::env(ECO_SHIFT_SDC) ne ""} {
@@ -21,7 +16,19 @@ if {[info exists ::env(ECO_SHIFT_SDC)] && $::env(ECO_SHIFT_SDC) ne ""} {
 foreach {mode sdc} $modes {
   set_mode $mode
   foreach corner $corners {
-    define_scene ${mode}_$corner -mode $mode -liberty $::env(ECO_[string toupper $corner]_LIBS) -spef $corner
+    define_scene ${mode}_$corner -mode $mode -liberty $::env(ECO_[string toupper $corner]_LIBS)
+  }
+}
+
+# sign-off parasitics with their coupling kept
+# Early delays take every neighbour as switching with the net and late delays every neighbour against it,
+# so the repairs below meet setup and hold as the crosstalk check reads them. Each scene reads its corner's
+# file for both sides, since the timer stopped on one file read under two names.
+foreach {mode sdc} $modes {
+  foreach corner $corners {
+    set spef $::env(ECO_[string toupper $corner]_SPEF)
+    read_spef -corner ${mode}_$corner -min -keep_capacitive_coupling -coupling_reduction_factor 0 $spef
+    read_spef -corner ${mode}_$corner -max -keep_capacitive_coupling -coupling_reduction_factor 2 $spef
   }
 }
 
