@@ -146,6 +146,21 @@ check-flat-timing:
 	  --block-signoff $(CHECK_PART_SIGNOFF) $(call modes_of,$(TOP)) $(corners) --work $(CHECKS_DIR)/flat \
 	  --pnr "$(PNR)" --hold-margin 0.05
 
+# crosstalk glitch on quiet nets at the fast corner, the top with its partition copies flat and the partition alone
+# The D-PHY lane ports go straight to the receiver's analog inputs, so they are held to carry no coupling at all.
+.PHONY: check-crosstalk-glitch check-crosstalk-glitch-partition
+check-crosstalk-glitch:
+	python3 $(CHECKS)/crosstalk_glitch.py --top $(TOP) --top-results $(CHECK_TOP_RESULTS) --stage $(CHECK_TOP_STAGE) \
+	  --top-signoff $(CHECK_TOP_SIGNOFF) --block $(PART) --block-results $(PART_RESULTS) --block-stage 7_eco \
+	  --block-signoff $(CHECK_PART_SIGNOFF) $(call modes_of,$(TOP)) --libs $(CHECK_FAST_LIBS) \
+	  --analog dphy_clk_p dphy_clk_n dphy_d0_p dphy_d0_n dphy_d1_p dphy_d1_n \
+	  --work $(CHECKS_DIR)/crosstalk_glitch/$(TOP) --pnr "$(PNR)"
+
+check-crosstalk-glitch-partition:
+	python3 $(CHECKS)/crosstalk_glitch.py --top $(PART) --top-results $(PART_RESULTS) --stage 7_eco \
+	  --top-signoff $(CHECK_PART_SIGNOFF) $(call modes_of,$(PART)) --libs $(CHECK_FAST_LIBS) \
+	  --work $(CHECKS_DIR)/crosstalk_glitch/$(PART) --pnr "$(PNR)"
+
 # measurements on the final layouts
 check-utilization-partition:
 	python3 $(CHECKS)/utilization.py --def $(PART_RESULTS)/7_eco.def $(lef_options) --core $(PART_CORE)
