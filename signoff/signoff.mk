@@ -161,6 +161,13 @@ check-crosstalk-glitch-partition:
 	  --top-signoff $(CHECK_PART_SIGNOFF) $(call modes_of,$(PART)) --libs $(CHECK_FAST_LIBS) \
 	  --work $(CHECKS_DIR)/crosstalk_glitch/$(PART) --pnr "$(PNR)"
 
+# Bound on the coupling between top wires beside a partition's outline and the partition's wires inside it, which
+# neither level's extraction sees (report only), with the extraction rules that sign-off uses.
+.PHONY: check-crosstalk-edges
+check-crosstalk-edges:
+	python3 $(CHECKS)/crosstalk_edges.py --def $(top_layout).def --block $(PART) --block-def $(PART_RESULTS)/7_eco.def \
+	  --lef $(TECH_LEF) --rules $(KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
 # measurements on the final layouts
 check-utilization-partition:
 	python3 $(CHECKS)/utilization.py --def $(PART_RESULTS)/7_eco.def $(lef_options) --core $(PART_CORE)
