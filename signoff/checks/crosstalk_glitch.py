@@ -638,7 +638,6 @@ class Design:
         self.by_id = {id(net): net for net in self.nets.values()}
         for net in self.nets.values():
             net.name = net.name or net.members[0]
-        self.driver_net = {label: net for net in self.nets.values() for label, _ in net.drivers}
         self.instances = {}
         for net in self.nets.values():
             for label, cell in net.receivers:
@@ -855,7 +854,7 @@ def write_figures(path, mode, figures):
         for figure in sorted(figures, key=lambda figure: -figure.peak):
             worst = figure.aggressors[0] if figure.aggressors else (0.0, "")
             writer.writerow([mode, figure.net.name, figure.kind, figure.bar, f"{figure.peak:.4f}", figure.driver,
-                             figure.cell, f"{figure.holding:.3f}", f"{figure.wire / 1:.4f}",
+                             figure.cell, f"{figure.holding:.3f}", f"{figure.wire:.4f}",
                              f"{figure.capacitance:.5f}", f"{figure.coupling:.5f}", len(figure.aggressors),
                              figure.constant, worst[1], f"{worst[0] / figure.peak if figure.peak else 0:.3f}"])
 
