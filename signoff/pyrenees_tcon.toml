@@ -76,7 +76,7 @@ command = "make --no-print-directory check-topmetal2-spacing"
 says = "topmetal2_spacing: FAIL"
 needs = ["build/pyrenees_tcon/results/7_eco.def", "build/column_partition/results/7_eco.def"]
 
-# Crosstalk glitch: the tie-high net on eight receiver FIFO flops' RESET_B with its coupling raised tenfold. The
+# crosstalk glitch: the tie-high net on eight receiver FIFO flops' RESET_B with its coupling raised tenfold. The
 # buffered reset trees stay under their bar even with tenfold coupling (0.245 at most on release 1.1), so the fault
 # is planted on the most weakly held net that reaches reset pins.
 [[fault]]

@@ -19,7 +19,7 @@ CLOCK_RESET_BAR = 0.25
 OTHER_BAR = 0.45
 BIN = 0.05
 
-# Holding resistance of drivers without a load-dependent arc, in kilohms, by cell and pin pattern.
+# holding resistance of drivers without a load-dependent arc, in kilohms, by cell and pin pattern.
 # sg13g2_tiehi holds its output through one PMOS of 1.155 um and sg13g2_tielo through one NMOS of 0.88 um (the
 # kit's SPICE netlist of the cells). Each figure scales sg13g2_inv_1's holding resistance from the fast Liberty
 # (1.860 kohm high, 1.483 kohm low, for its PMOS of 1.12 um and NMOS of 0.74 um) by the device widths.
@@ -209,7 +209,7 @@ def read_library(path):
     for kind in group.children("type"):
         types[kind.names[0]] = (int(kind.value("bit_from")), int(kind.value("bit_to")))
 
-    # Holding resistance comes from the transition tables rather than the delay tables. An RC output crosses the
+    # holding resistance comes from the transition tables rather than the delay tables. An RC output crosses the
     # slew thresholds in RC ln((1 - low) / (1 - high)) rising and RC ln(high / low) falling, so R is the slope
     # against load at the largest loads, where the output is closest to a resistor, over that logarithm.
     ramp = {"rise": math.log((1 - library.span["rise"][0]) / (1 - library.span["rise"][1])),

@@ -24,7 +24,7 @@ set start [clock milliseconds]
 report_checks -path_delay min_max -group_path_count 1 > /dev/null
 puts "glitch: update [expr {[clock milliseconds] - $start}] ms"
 
-# Every leaf output pin and input port, with its cell, fastest slews, logic value in this mode and the number
+# every leaf output pin and input port, with its cell, fastest slews, logic value in this mode and the number
 # of pins on its net. A net that crosses into a partition counts the hierarchical pin.
 set start [clock milliseconds]
 set out [open $::env(GLITCH_DUMP) w]
