@@ -19,6 +19,9 @@ set_case_analysis 1 [get_ports rst_core_n]
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+# Edges are kept sharp, so that no net is left to a small driver over a long wire, which switching neighbours
+# would slow and move the most.
+set_max_transition 0.75 [current_design]
 
 # budgets count from the mean clock arrival at the registers
 set outside [at_mean_arrival clk_core]

@@ -31,7 +31,7 @@ if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
 }
 
 # ports by interface
-set clock_ports [get_ports {clk_core clk_apb}]
+set clock_ports [get_ports {clk_core clk_apb clk_scan}]
 set reset_ports [get_ports {rst_core_n rst_phy_n rst_apb_n}]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
@@ -46,6 +46,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X $reset_ports
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {scan_en scan_mode scan_in[*]}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $apb_inputs
 set_load 0.010 [all_outputs]
+# Edges are kept sharp, so that no net is left to a small driver over a long wire, which switching neighbours
+# would slow and move the most.
+set_max_transition 0.75 [current_design]
 
 # port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl

@@ -46,6 +46,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_core_n rst_phy_n 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {scan_en scan_mode scan_in[*]}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $apb_inputs
 set_load 0.010 [all_outputs]
+# Edges are kept sharp, so that no net is left to a small driver over a long wire, which switching neighbours
+# would slow and move the most.
+set_max_transition 0.75 [current_design]
 
 # port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
