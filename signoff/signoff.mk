@@ -116,6 +116,8 @@ check-crosstalk-delay-partition:
 	  --top-signoff $(CHECK_PART_SIGNOFF) $(call modes_of,$(PART)) $(crosstalk_part_corners) \
 	  --work $(CHECKS_DIR)/crosstalk_delay/$(PART) --pnr "$(PNR)"
 
+ANALOG_PORTS := dphy_clk_p dphy_clk_n dphy_d0_p dphy_d0_n dphy_d1_p dphy_d1_n
+
 # crosstalk glitch on quiet nets at the fast corner, the top with its partition copies flat and the partition alone
 # The D-PHY lane ports go straight to the receiver's analog inputs, so they are held to carry no coupling at all.
 .PHONY: check-crosstalk-glitch check-crosstalk-glitch-partition
@@ -123,7 +125,7 @@ check-crosstalk-glitch:
 	python3 $(CHECKS)/crosstalk_glitch.py --top $(TOP) --top-results $(CHECK_TOP_RESULTS) --stage $(CHECK_TOP_STAGE) \
 	  --top-signoff $(CHECK_TOP_SIGNOFF) --block $(PART) --block-results $(PART_RESULTS) --block-stage 7_eco \
 	  --block-signoff $(CHECK_PART_SIGNOFF) $(call modes_of,$(TOP)) --libs $(CHECK_FAST_LIBS) \
-	  --analog dphy_clk_p dphy_clk_n dphy_d0_p dphy_d0_n dphy_d1_p dphy_d1_n \
+	  --analog $(ANALOG_PORTS) \
 	  --work $(CHECKS_DIR)/crosstalk_glitch/$(TOP) --pnr "$(PNR)"
 
 check-crosstalk-glitch-partition:

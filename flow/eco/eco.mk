@@ -22,9 +22,23 @@ $(foreach kind,odb def v gds spef,$(TOP_RESULTS)/7_eco.$(kind)): $(TOP_STAMPS)/e
 # The level's configuration is copied with [files] pointed at the DEF, and with the level's folder in place
 # of build/NAME, so that a copy of a level elsewhere reads its own files.
 define eco_parasitics
-sed -e 's|build/$(ECO_LEVEL)/|$(ECO_DIR)/|g' -e '/^\[files\]/,/^\[/s|^def = .*|def = "$(1)"|' \
+sed -e 's|build/$(ECO_LEVEL)/|$(ECO_DIR)/|g' -e "/^\[files\]/,/^\[/s|^def = .*|def = \"$(1)\"|" \
   signoff/$(ECO_LEVEL).toml > $(ECO_DIR)/eco/$(ECO_LEVEL).toml && \
   signoff run $(ECO_DIR)/eco/$(ECO_LEVEL).toml --only parasitics --out $(2) -j $(THREADS) >> $(ECO_LOG) 2>&1
+endef
+
+# nets that come near their crosstalk glitch bar on the final layout, as the glitch check figures them, which the
+# round routes again at twice the spacing
+ECO_SPACING_SHARE := 0.8
+ECO_NEW_NET_SPAN := 100
+ECO_GLITCH_FILES := signoff/checks/crosstalk_glitch.py signoff/checks/crosstalk_glitch.tcl signoff/checks/flat_timing.py \
+  flow/eco/spaced_nets.py
+define eco_glitch
+rm -rf $(ECO_DIR)/eco/glitch $(ECO_DIR)/eco/spaced_nets.txt; \
+python3 $(CHECKS)/crosstalk_glitch.py $(ECO_GLITCH_ARGS) --stage $(1) --top-signoff $(2) --work $(ECO_DIR)/eco/glitch \
+  --pnr "$(PNR)" >> $(ECO_LOG) 2>&1; \
+python3 flow/eco/spaced_nets.py --share $(ECO_SPACING_SHARE) $(ECO_GLITCH_OWN) --out $(ECO_DIR)/eco/spaced_nets.txt \
+  $(ECO_DIR)/eco/glitch/glitch_func.csv $(ECO_DIR)/eco/glitch/glitch_shift.csv >> $(ECO_LOG)
 endef
 
 # one ECO round, or with 0 as the repair flag a report of the figures alone
@@ -34,27 +48,60 @@ ECO_ODB=$(1) ECO_SLOW_SPEF=$(2)/parasitics/slow_1p08V_125C.spef ECO_FAST_SPEF=$(
   ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" ECO_TYP_LIBS="$(ECO_TYP_LIBS)" \
   ECO_SDC=constraints/$(ECO_LEVEL).func.sdc ECO_SHIFT_SDC=constraints/$(ECO_LEVEL).shift.sdc \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
-  ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" \
+  ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" ECO_SPACED_NETS=$(ECO_DIR)/eco/spaced_nets.txt \
+  ECO_NEW_NET_SPAN=$(ECO_NEW_NET_SPAN) \
   ECO_ROUTE_TCL=$(ECO_ROUTE_TCL) \
   MIN_ROUTING_LAYER=$(call config_value,$(ECO_CONFIG),MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(call config_value,$(ECO_CONFIG),MAX_ROUTING_LAYER) \
   ECO_FILL_CELLS="$(call config_value,$(ECO_CONFIG),FILL_CELLS)" ECO_DROP_OBSTRUCTIONS=$(ECO_DROP_OBSTRUCTIONS) \
-  ECO_DRC_REPORT=$(ECO_DIR)/reports/7_eco_drc.rpt ECO_OUTPUT=$(ECO_DIR)/results/7_eco PLATFORM_DIR=$(PLATFORM_DIR) \
+  ECO_DRC_REPORT=$(ECO_DIR)/reports/7_eco_drc.rpt ECO_OUTPUT=$(ECO_DIR)/results/$(if $(5),$(5),7_eco) \
+  PLATFORM_DIR=$(PLATFORM_DIR) \
   $(PNR) $(ECO_SCRIPT) >> $(ECO_LOG) 2>&1
 endef
 
 # The round reads sign-off's parasitics of the final layout. Where it finds nothing to repair, the final
 # files are copied unchanged.
+# A round routes the nets near their glitch bar again at twice the spacing, then repairs setup, hold and the
+# electrical limits on the spaced layout's parasitics, since the router moves neighbouring wires to make room.
+# Rounds go on, each judged on the last one's parasitics, until one finds nothing to do, up to three.
 define eco_start
 @mkdir -p $(ECO_DIR)/eco $(ECO_DIR)/logs $(ECO_DIR)/reports $(ECO_DIR)/excerpts
-@rm -f $(ECO_DIR)/eco/status $(ECO_DIR)/eco/status_after $(ECO_DIR)/results/7_eco.*
+@rm -rf $(ECO_DIR)/eco/status* $(ECO_DIR)/eco/signoff_round* $(ECO_DIR)/results/7_eco.* $(ECO_DIR)/results/7_0_round*
 @echo "eco: sign-off parasitics of $(ECO_DIR)/results/6_final.def" > $(ECO_LOG)
 $(call eco_parasitics,$(ECO_DIR)/results/6_final.def,$(ECO_DIR)/eco/signoff)
-$(call eco_round,$(ECO_DIR)/results/6_final.odb,$(ECO_DIR)/eco/signoff,1,$(ECO_DIR)/eco/status)
-@if grep -qx unchanged $(ECO_DIR)/eco/status; then \
+@base=6_final; signoff=$(ECO_DIR)/eco/signoff; \
+for round in 1 2 3; do \
+  echo "eco: round $$round on $$base" >> $(ECO_LOG); \
+  $(call eco_glitch,$$base,$$signoff) || exit 1; \
+  spaced=0; \
+  if [ -s $(ECO_DIR)/eco/spaced_nets.txt ]; then \
+    $(call eco_round,$(ECO_DIR)/results/$$base.odb,$$signoff,spacing,$(ECO_DIR)/eco/status_spacing$$round,7_0_round$${round}_spaced) \
+      || exit 1; \
+    if grep -qx changed $(ECO_DIR)/eco/status_spacing$$round; then \
+      spaced=1; base=7_0_round$${round}_spaced; signoff=$(ECO_DIR)/eco/signoff_round$${round}_spaced; \
+      echo "eco: sign-off parasitics of $(ECO_DIR)/results/$$base.def" >> $(ECO_LOG); \
+      $(call eco_parasitics,$(ECO_DIR)/results/$$base.def,$$signoff) || exit 1; \
+    fi; \
+  fi; \
+  $(call eco_round,$(ECO_DIR)/results/$$base.odb,$$signoff,1,$(ECO_DIR)/eco/status_repair$$round,7_0_round$${round}_repaired) \
+    || exit 1; \
+  if grep -qx changed $(ECO_DIR)/eco/status_repair$$round; then \
+    base=7_0_round$${round}_repaired; signoff=$(ECO_DIR)/eco/signoff_round$${round}_repaired; \
+    echo "eco: sign-off parasitics of $(ECO_DIR)/results/$$base.def" >> $(ECO_LOG); \
+    $(call eco_parasitics,$(ECO_DIR)/results/$$base.def,$$signoff) || exit 1; \
+  elif [ $$spaced = 0 ]; then \
+    break; \
+  fi; \
+done; \
+if [ $$base = 6_final ]; then \
   for kind in odb def v gds; do cp $(ECO_DIR)/results/6_final.$$kind $(ECO_DIR)/results/7_eco.$$kind; done; \
   cp $(ECO_DIR)/results/6_final_rcx.spef $(ECO_DIR)/results/7_eco.spef; \
+  echo unchanged > $(ECO_DIR)/eco/status; \
   echo "eco: 7_eco.odb, .def, .v and .gds are copies of 6_final, 7_eco.spef of its final extraction" >> $(ECO_LOG); \
+else \
+  for kind in odb def v; do cp $(ECO_DIR)/results/$$base.$$kind $(ECO_DIR)/results/7_eco.$$kind; done; \
+  echo changed > $(ECO_DIR)/eco/status; \
+  echo "eco: 7_eco.odb, .def and .v are copies of $$base" >> $(ECO_LOG); \
 fi
 endef
 
@@ -83,6 +130,9 @@ $(PART_STAMPS)/eco.%: ECO_CONFIG := $(PART_CONFIG)
 $(PART_STAMPS)/eco.%: ECO_LEFS = $(PART_LEFS)
 $(PART_STAMPS)/eco.%: ECO_ROUTE_TCL := $(PART_FLOW)/fastroute.tcl
 $(PART_STAMPS)/eco.%: ECO_DROP_OBSTRUCTIONS := 0
+$(PART_STAMPS)/eco.%: ECO_GLITCH_ARGS = --top $(PART) --top-results $(PART_RESULTS) $(call modes_of,$(PART)) \
+  --libs $(CHECK_FAST_LIBS)
+$(PART_STAMPS)/eco.%: ECO_GLITCH_OWN :=
 $(PART_STAMPS)/eco.%: ECO_SLOW_LIBS := $(PART_LIBS)
 $(PART_STAMPS)/eco.%: ECO_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PART_SRAM_LIB)_fast_1p32V_m55C.lib
@@ -91,7 +141,7 @@ $(PART_STAMPS)/eco.%: ECO_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p2
 
 $(PART_STAMPS)/eco.hash: $(PART_STAMPS)/extract.done FORCE
 	$(call stamp,$(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/6_final_rcx.spef $(PART_SDC) constraints/$(PART).shift.sdc \
-	  $(ECO_SCRIPT) $(SCRIPTS)/via_resistance.tcl $(PART_FLOW)/fastroute.tcl,$(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(ECO_TYP_LIBS) $(ECO_SETUP_MARGIN) \
+	  $(ECO_SCRIPT) $(SCRIPTS)/via_resistance.tcl $(PART_FLOW)/fastroute.tcl $(ECO_GLITCH_FILES),$(ECO_SPACING_SHARE) $(ECO_NEW_NET_SPAN) $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(ECO_TYP_LIBS) $(ECO_SETUP_MARGIN) \
 	  $(ECO_HOLD_MARGIN) $(ECO_HOLD_TARGET) $(ECO_REPAIR_OPTIONS))
 
 # the flow's GDS step, pointed at a folder whose 6_final.def is the changed layout
@@ -114,6 +164,12 @@ $(TOP_STAMPS)/eco.%: ECO_CONFIG := $(TOP_CONFIG)
 $(TOP_STAMPS)/eco.%: ECO_LEFS = $(TOP_LEFS)
 $(TOP_STAMPS)/eco.%: ECO_ROUTE_TCL := $(TOP_FLOW)/fastroute.tcl
 $(TOP_STAMPS)/eco.%: ECO_DROP_OBSTRUCTIONS := 1
+# The top's nets are figured with the partitions read flat, and the partitions' own nets are left to their ECO.
+$(TOP_STAMPS)/eco.%: ECO_GLITCH_ARGS = --top $(TOP) --top-results $(TOP_RESULTS) \
+  --block $(PART) --block-results $(PART_RESULTS) --block-stage 7_eco \
+  --block-signoff $(PART_DIR)/eco/signoff_after $(call modes_of,$(TOP)) --libs $(CHECK_FAST_LIBS) \
+  --analog $(ANALOG_PORTS)
+$(TOP_STAMPS)/eco.%: ECO_GLITCH_OWN := --own-only
 $(TOP_STAMPS)/eco.%: ECO_SLOW_LIBS = $(TOP_LIBS)
 $(TOP_STAMPS)/eco.%: ECO_FAST_LIBS = $(TOP_FAST_LIBS)
 $(TOP_STAMPS)/eco.%: ECO_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -122,9 +178,10 @@ $(TOP_STAMPS)/eco.%: ECO_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V
 
 $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/extract.done $(TOP_RESULTS)/6_final.gds FORCE
 	$(call stamp,$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final_rcx.spef $(TOP_SDC) constraints/$(TOP).shift.sdc \
-	  $(ECO_SCRIPT) $(SCRIPTS)/via_resistance.tcl $(TOP_FLOW)/fastroute.tcl $(TOP_VIEWS)/column_partition_slow.lib \
+	  $(ECO_SCRIPT) $(SCRIPTS)/via_resistance.tcl $(TOP_FLOW)/fastroute.tcl $(ECO_GLITCH_FILES) $(PART_RESULTS)/7_eco.def \
+	  $(PART_RESULTS)/7_eco.spef $(TOP_VIEWS)/column_partition_slow.lib \
 	  $(TOP_VIEWS)/column_partition_fast.lib $(TOP_VIEWS)/column_partition_typ.lib,$(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) \
-	  $(ECO_TYP_LIBS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_TARGET) $(ECO_REPAIR_OPTIONS))
+	  $(ECO_TYP_LIBS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_TARGET) $(ECO_REPAIR_OPTIONS) $(ECO_SPACING_SHARE) $(ECO_NEW_NET_SPAN))
 
 # the top's own GDS step and partition merge, as for its final layout
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash

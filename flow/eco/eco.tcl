@@ -85,7 +85,7 @@ proc figures {when} {
 set status_file [open $::env(ECO_STATUS) w]
 
 # a changed layout, read again on its own sign-off parasitics
-if {!$::env(ECO_REPAIR)} {
+if {$::env(ECO_REPAIR) eq "0"} {
   set after [figures after]
   if {[tcl::mathop::+ {*}[dict values $after]]} {
     report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end -digits 3
@@ -102,6 +102,33 @@ if {!$::env(ECO_REPAIR)} {
 
 set before [figures before]
 set failing [tcl::mathop::+ {*}[dict values $before]]
+
+# nets that switching neighbours move too far, routed again at twice the spacing
+# This round changes no cell: the router moves neighbouring wires to make room, so the repairs follow in a
+# round of their own on the new layout's parasitics.
+set spaced {}
+set spacing_round [expr {$::env(ECO_REPAIR) eq "spacing"}]
+if {$spacing_round} {
+  set failing 0
+  set source [open $::env(ECO_SPACED_NETS)]
+  foreach name [split [string trim [read $source]] \n] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name, named for spacing"
+    }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      puts "eco: $name already has the rule [[$net getNonDefaultRule] getName], so it is left as routed"
+      continue
+    }
+    lappend spaced $name
+  }
+  close $source
+  puts "eco: [llength $spaced] nets to route again at twice the spacing"
+  incr failing [llength $spaced]
+}
 
 if {!$failing} {
   puts "eco: nothing under the margins on the sign-off parasitics, so the stage changed nothing"
@@ -137,16 +164,62 @@ global_route -start_incremental
 # repairs
 # Only sizing and buffering: gates are not cloned, and the router's own options (ECO_REPAIR_OPTIONS) keep
 # the other cells and the logic as they are.
-if {[dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout]} {
-  repair_design
+if {!$spacing_round} {
+  if {[dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout]} {
+    repair_design
+  }
+  if {[dict get $before setup]} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning {*}$::env(ECO_REPAIR_OPTIONS)
+  }
+  # Hold is counted again because the repairs above change it. Every end under the target is then padded,
+  # not only those under the margin.
+  if {[ends_below min $::env(ECO_HOLD_MARGIN)]} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_TARGET) {*}$::env(ECO_REPAIR_OPTIONS)
+  }
 }
-if {[dict get $before setup]} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning {*}$::env(ECO_REPAIR_OPTIONS)
+
+# Nets that the repairs add and that run further than ECO_NEW_NET_SPAN um get the same spacing, since repair
+# drives them with small buffers.
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]}
 }
-# Hold is counted again because the repairs above change it. Every end under the target is then padded,
-# not only those under the margin.
-if {[ends_below min $::env(ECO_HOLD_MARGIN)]} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_TARGET) {*}$::env(ECO_REPAIR_OPTIONS)
+if {!$spacing_round} {
+  set span_limit [expr {$::env(ECO_NEW_NET_SPAN) * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {[dict exists $state [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getNonDefaultRule] eq "NULL" &&
+          [pin_span $net] > $span_limit} {
+        lappend spaced [$net getName]
+      }
+    }
+  }
+  puts "eco: [llength $spaced] new nets over $::env(ECO_NEW_NET_SPAN) um at twice the spacing"
+}
+if {[llength $spaced] && [$block findNonDefaultRule crosstalk_double_spacing] eq "NULL"} {
+  create_ndr -name crosstalk_double_spacing -spacing *2
+}
+foreach name $spaced {
+  assign_ndr -ndr crosstalk_double_spacing -net $name
 }
 
 # legalize the new and changed cells around the others
@@ -202,6 +275,9 @@ dict for {name old} $state {
   foreach net_name [lindex $old 3] {
     mark_for_routing $net_name
   }
+}
+foreach name $spaced {
+  mark_for_routing $name
 }
 dict for {name net} $touched {
   set wire [$net getWire]
