@@ -31,7 +31,7 @@ package tcon_model_pkg;
   localparam logic [11:0] ADDR_DSI_CONFIG = 12'h018;
   localparam logic [11:0] ADDR_FRAME_LINES = 12'h01C;
   localparam logic [11:0] ADDR_LUT = 12'h400;
-  localparam logic [31:0] ID_VALUE = 32'h5459_4E01;
+  localparam logic [31:0] ID_VALUE = 32'h5459_4E03;
 
   // status bits
   localparam int STATUS_SWAP_PENDING = 0;
@@ -237,7 +237,6 @@ package tcon_model_pkg;
             pixels.levels[c] = arrived ? packet.payload[c] : 8'd0;
           end
           pixels.truncated = !packet_whole;
-          if (!packet_whole) result.status[STATUS_TRUNCATED] = 1'b1;
           if (packet_whole && packet.bad_checksum) result.status[STATUS_CHECKSUM_ERROR] = 1'b1;
           result.events.push_back(pixels);
         end
@@ -493,6 +492,9 @@ package tcon_model_pkg;
     function void pixels(const ref byte unsigned levels[COLUMNS], input bit truncated);
       row_record record;
       if (waiting_vsync) return;
+
+      // only an accepted line counts as cut short
+      if (truncated) status[STATUS_TRUNCATED] = 1'b1;
       if (pixel_in_line) line_start(1'b0);
       if (vsync_seen) begin
         if (row0_seen) frame_lines = line;

@@ -122,7 +122,8 @@ module pixel_broadcast (
       event_truncated     <= 1'b0;
     end else begin
       event_checksum      <= is_status & item_data[0];
-      event_truncated     <= is_status & item_data[1];
+      // only an accepted line counts as cut short, and in_line still holds in the cycle of its closing status item
+      event_truncated     <= is_status & item_data[1] & in_line;
       event_ecc_corrected <= is_status & item_data[2];
       event_ecc_error     <= is_status & item_data[3];
       event_length        <= is_long & type_match & ~item_length_ok;

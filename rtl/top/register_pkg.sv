@@ -10,7 +10,8 @@ package register_pkg;
   localparam logic [9:0] WORD_DSI_CONFIG  = 10'h006;
   localparam logic [9:0] WORD_FRAME_LINES = 10'h007;
 
-  localparam logic [31:0] ID_VALUE = 32'h5459_4E01;
+  // fixed code in bits 31:8, release revision in bits 7:0
+  localparam logic [31:0] ID_VALUE = 32'h5459_4E03;
 
   localparam logic [1:0] DSI_VC_RESET         = 2'd0;
   localparam logic [5:0] DSI_PIXEL_TYPE_RESET = 6'h3E;
