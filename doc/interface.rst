@@ -2,7 +2,7 @@ Pyrenees-TCON interface
 =======================
 
 This document specifies what is seen at the ports and registers of
-``pyrenees_tcon`` and ``column_partition`` in release 1.2. Where an earlier
+``pyrenees_tcon`` and ``column_partition`` in release 1.3. Where an earlier
 release differs, a note names it. The internal timing referred to here (line
 times, slot offsets, ``SLOT_LATENCY``) is defined in the specification,
 section Row scheduler. Cycles are ``clk_core`` cycles unless stated otherwise.
@@ -438,7 +438,7 @@ addresses and bits 1:0 are ignored. Reserved bits read 0 and ignore writes.
      - ``ID``
      - RO
      - APB
-     - see below (0x5459_4E02)
+     - see below (0x5459_4E03)
    * - 0x004
      - ``CONTROL``
      - RW, reads 0
@@ -495,7 +495,8 @@ Every other address is unmapped.
      - 0x5459_4E in every release
    * - 7:0
      - ``revision``
-     - 0x02 in release 1.2, 0x01 in releases 1.0 and 1.1
+     - 0x03 in release 1.3. Earlier releases read 0x02 (release 1.2) and
+       0x01 (releases 1.0 and 1.1)
 
 .. list-table:: ``STATUS``
    :header-rows: 1

@@ -1413,10 +1413,14 @@ sticky ``STATUS`` bits with the model and by reporting ``slot_to_beat_cycles``.
        and a core reset in mid-slot with ``scan_mode`` = 1, every clock
        running and ``clk_scan`` at 40 ns
      - tables and windows kept, every output at its reset value with no
-       clock edge, no slot while ``scan_mode`` stays 1
+       clock edge, no slot while ``scan_mode`` stays 1, ``row_strobe`` and
+       the column buses 0 from the mid-frame reset to row 0 of the next
+       frame, ``row_line`` ``LINE_TIMER`` cycles apart with no host traffic
    * - ``+test=phy_reset``
-     - PHY resets inside a pixel line and at rest
-     - ``truncated``
+     - PHY resets inside a pixel line, at rest and inside a 640-byte packet
+       of another virtual channel, and a pixel line cut short before the
+       VSYNC start
+     - ``truncated`` only for the accepted line
    * - ``+test=apb_reset``
      - an APB reset alone in mid-frame
      - the core keeps its table
@@ -1430,7 +1434,9 @@ sticky ``STATUS`` bits with the model and by reporting ``slot_to_beat_cycles``.
      - register reset values
    * - ``+test=link_errors``
      - header errors at every bit, checksum errors, pixel-type packets of
-       600 and 1,664 bytes, odd packet lengths, lane skew, other channels and types, a cut burst, two pixel
+       600 and 1,664 bytes, odd packet lengths, lane skew, other channels
+       and types, bursts cut inside a pixel line, a blanking packet, another
+       channel's pixel line and a 600-byte pixel-type packet, two pixel
        lines in one line time
      - the error bits of ``STATUS``
    * - ``+test=tall_frame``
