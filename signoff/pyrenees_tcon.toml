@@ -111,3 +111,9 @@ command = "make --no-print-directory check-antenna-edge"
 says = "antenna_edge: FAIL"
 needs = ["build/pyrenees_tcon/results/7_eco.gds", "build/pyrenees_tcon/results/7_eco.def", "build/column_partition/results/7_eco.def"]
 
+
+# the truncated event taken from any cut packet again, with the revision kept, caught by the link stimulus
+[[fault]]
+name = "truncated_without_in_line"
+patch = "tests/cases/truncated_without_in_line.patch"
+fails = "bench:run/test=link_errors"
