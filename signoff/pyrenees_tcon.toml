@@ -130,3 +130,9 @@ build = "make --no-print-directory check-crosstalk-delay > /dev/null || true; py
 command = "make --no-print-directory check-crosstalk-delay"
 says = "crosstalk_delay: FAIL"
 needs = ["build/pyrenees_tcon/results/7_eco.v", "build/pyrenees_tcon/results/7_eco.def", "build/pyrenees_tcon/results/7_eco.spef", "build/signoff/pyrenees_tcon/parasitics/slow_1p08V_125C.spef", "build/signoff/pyrenees_tcon/parasitics/typ_1p20V_25C.spef", "build/signoff/pyrenees_tcon/parasitics/fast_1p32V_m40C.spef", "build/column_partition/results/7_eco.v", "build/column_partition/results/7_eco.def", "build/column_partition/results/7_eco.spef", "build/signoff/column_partition/parasitics/slow_1p08V_125C.spef", "build/signoff/column_partition/parasitics/typ_1p20V_25C.spef", "build/signoff/column_partition/parasitics/fast_1p32V_m40C.spef"]
+
+# the truncated event taken from any cut packet again, with the revision kept, caught by the link stimulus
+[[fault]]
+name = "truncated_without_in_line"
+patch = "tests/cases/truncated_without_in_line.patch"
+fails = "bench:run/test=link_errors"
