@@ -76,12 +76,14 @@ command = "make --no-print-directory check-topmetal2-spacing"
 says = "topmetal2_spacing: FAIL"
 needs = ["build/pyrenees_tcon/results/7_eco.def", "build/column_partition/results/7_eco.def"]
 
-# crosstalk glitch: the tie-high net on eight receiver FIFO flops' RESET_B with its coupling raised tenfold. The
-# buffered reset trees stay under their bar even with tenfold coupling (0.245 at most on release 1.1), so the fault
-# is planted on the most weakly held net that reaches reset pins.
+# crosstalk glitch: a tie-held net on reset pins with its coupling raised tenfold. The buffered reset trees stay
+# under their bar even with tenfold coupling (0.245 at most on release 1.1), so the fault is planted on the most
+# weakly held nets that reach reset pins: the damage script takes, from the clean run's figures, the tie-held
+# clock/reset net of the top with the highest peak that reaches a RESET_B pin. The check's verdict on the clean
+# copy is ignored.
 [[fault]]
 name = "reset_net_coupling_tenfold"
-build = "python3 tests/cases/crosstalk_glitch_damage.py net264 build/pyrenees_tcon/results/7_eco.spef build/signoff/pyrenees_tcon/parasitics/*.spef"
+build = "make --no-print-directory check-crosstalk-glitch > /dev/null || true; python3 tests/cases/crosstalk_glitch_damage.py figures=build/checks/crosstalk_glitch/pyrenees_tcon/glitch_func.csv build/pyrenees_tcon/results/7_eco.spef build/signoff/pyrenees_tcon/parasitics/*.spef"
 command = "make --no-print-directory check-crosstalk-glitch"
 says = "crosstalk_glitch: FAIL"
 needs = ["build/pyrenees_tcon/results/7_eco.v", "build/pyrenees_tcon/results/7_eco.def", "build/pyrenees_tcon/results/7_eco.spef", "build/signoff/pyrenees_tcon/parasitics/fast_1p32V_m40C.spef", "build/signoff/pyrenees_tcon/parasitics/slow_1p08V_125C.spef", "build/signoff/pyrenees_tcon/parasitics/typ_1p20V_25C.spef", "build/column_partition/results/7_eco.v", "build/column_partition/results/7_eco.def", "build/column_partition/results/7_eco.spef", "build/signoff/column_partition/parasitics/fast_1p32V_m40C.spef"]

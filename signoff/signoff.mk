@@ -12,9 +12,9 @@ CHECKS := signoff/checks
 SIMULATE := $(ROOT)/tools/simulate.sh
 export PYTHONDONTWRITEBYTECODE := 1
 PART_CHECK_NAMES := scan-partition utilization-partition clock-tree-partition clock-slew-partition \
-  topmetal2-spacing-partition
+  topmetal2-spacing-partition crosstalk-delay-partition crosstalk-glitch-partition
 TOP_CHECK_NAMES := scan-top reset-outputs flat-timing utilization-top clock-tree-top clock-slew-top analog-supply \
-  phy-keepout topmetal2-spacing antenna-edge
+  phy-keepout topmetal2-spacing antenna-edge crosstalk-delay crosstalk-glitch crosstalk-edges
 CHECK_NAMES = $(PART_CHECK_NAMES) $(TOP_CHECK_NAMES)
 
 .PHONY: signoff signoff-build checks $(addprefix check-,$(PART_CHECK_NAMES) $(TOP_CHECK_NAMES))

@@ -3,15 +3,22 @@
 glitch check must fail on it.
 
 Usage: crosstalk_glitch_damage.py NET SPEF ...
+       crosstalk_glitch_damage.py figures=CSV SPEF ...
 The net must reach an asynchronous reset pin (RESET_B). Its coupling entries are raised in its own section and in
 its neighbours', with each net's total. Paths may be patterns, and at least one file must match.
+With figures=CSV, the net is taken from a clean run's figures of the crosstalk glitch check: of the level's own
+nets in the clock/reset class that a tie cell holds (the most weakly held there), the one with the highest peak
+that reaches a RESET_B pin in the first file.
 """
 
+import csv
 import glob
 import re
 import sys
 
 FACTOR = 10.0
+CLASS = "clock/reset"
+TIE_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")
 
 
 def blocks(text):
@@ -73,11 +80,35 @@ def damage(path, net):
     print(f"crosstalk_glitch_damage: coupling of {net} raised {FACTOR:g} times in {path}")
 
 
+def chosen(figures, path):
+    """The own tie-held clock/reset net with the highest peak that reaches RESET_B in the file."""
+    with open(figures, newline="") as handle:
+        rows = [row for row in csv.DictReader(handle)
+                if row["class"] == CLASS and "/" not in row["net"] and row["cell"].startswith(TIE_CELLS)]
+    if not rows:
+        sys.exit(f"crosstalk_glitch_damage: no tie-held {CLASS} net in {figures}")
+    with open(path) as handle:
+        text = handle.read()
+    mapping = names(text)
+    reaching = set()
+    for block in blocks(text):
+        if re.search(r"^\*I \S+:RESET_B I", block.group(3), re.M):
+            reaching.add(mapping.get(block.group(1), block.group(1)).replace("\\", ""))
+    for row in sorted(rows, key=lambda row: -float(row["peak"])):
+        if row["net"] in reaching:
+            print(f"crosstalk_glitch_damage: chose {row['net']} ({row['cell']}, peak {row['peak']}) from {figures}")
+            return row["net"]
+    sys.exit(f"crosstalk_glitch_damage: no tie-held {CLASS} net of {figures} reaches RESET_B in {path}")
+
+
 if __name__ == "__main__":
     if len(sys.argv) < 3:
         sys.exit(__doc__)
     paths = sorted({path for pattern in sys.argv[2:] for path in glob.glob(pattern)})
     if not paths:
         sys.exit(f"crosstalk_glitch_damage: no file matches {' '.join(sys.argv[2:])}")
+    net = sys.argv[1]
+    if net.startswith("figures="):
+        net = chosen(net[len("figures="):], paths[0])
     for path in paths:
-        damage(path, sys.argv[1])
+        damage(path, net)
