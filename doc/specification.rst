@@ -1208,6 +1208,425 @@ to 180 and from x 360 to 380. That is 0.042 ohm and a 0.5 mV drop against
 the 24 mV allowed, and 0.6 mA/um against the technology LEF's 15 mA/um for
 TopMetal1. Any via on these nets needs at least 9 TopVia1 cuts (1.4 mA each).
 
+Signal integrity
+----------------
+
+Sign-off times each mode and corner on its extraction, in which a coupling
+capacitance counts once as a capacitance to ground, as if the neighbouring
+wire were quiet. It does not judge crosstalk. A neighbour that
+switches against a net slows it, one that switches with it speeds it up, and
+one that switches beside a quiet net puts a glitch on it. The project's
+checks judge these effects on the final layouts, with the top and its four
+partition copies read flat and with the partition alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Target
+     - Judges
+   * - ``make check-crosstalk-delay``
+     - setup and hold with coupling, the top and the partition copies flat
+   * - ``make check-crosstalk-delay-partition``
+     - setup and hold with coupling, the partition alone
+   * - ``make check-crosstalk-glitch``
+     - glitch on quiet nets, the top and the partition copies flat
+   * - ``make check-crosstalk-glitch-partition``
+     - glitch on quiet nets, the partition alone
+   * - ``make check-crosstalk-edges``
+     - bound on the coupling across the partition outline (a report)
+
+``make checks`` runs all five, and ``make signoff`` runs ``make checks``. The
+checks read sign-off's parasitics of each corner. Where these are older than
+the layout, the flow's own extraction stands in and the check prints a note.
+In the flat reading each partition copy is linked from the partition's final
+netlist, and its parasitics are read under its instance path
+(``u_partition0`` to ``u_partition3``).
+
+Delay with coupling
+~~~~~~~~~~~~~~~~~~~
+
+The delay check runs one timer session for each corner (slow, typical and
+fast) and mode (``func`` and ``shift``). The session reads each parasitics
+file twice, as the early and the late parasitics of its one scene:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Side
+     - Read with
+     - Neighbours taken as
+   * - early (hold)
+     - ``read_spef -min -keep_capacitive_coupling
+       -coupling_reduction_factor 0``
+     - switching with the net, which removes the coupling
+   * - late (setup)
+     - ``read_spef -max -keep_capacitive_coupling
+       -coupling_reduction_factor 2``
+     - switching against the net, which doubles the coupling
+
+Setup and hold are timed in the same session. Each branch of a path then
+takes its early or late delay as it does under on-chip variation. For hold
+the launching clock branch and the data path are early and the capturing
+branch is late, and for setup it is the reverse. A hold session read at
+factor 0 throughout would give the capturing branch the same speed-up as the
+data path. Common path pessimism removal is on, as in sign-off, and takes
+the difference between the sides off the clock path that launch and capture
+share.
+The constraints are read a second time once the propagated clock arrivals are
+known, because the port budgets count from the mean clock arrival at the
+registers.
+
+The top's constraints hold ``scan_en`` at 0 in ``func``. The flat check reads
+``func`` with ``FLOW_SCAN_EN_FREE`` set, as the flow does, so that the scan
+enable and its tree are timed, with an input delay of 2 ns at the port (a fifth
+of the core period). In ``shift`` it is held at 1.
+
+Each run proves its reading. Of the nets on the worst coupled setup path,
+the one whose late and early wire capacitance differ most (a port's net
+aside) is the proof net. The coupled session prints the net's wire delay from
+its driver to the next pin of the path, early and late. A second session of
+the same corner and mode reads the parasitics plainly, as sign-off does, and
+times the same arc and the coupled reading's worst setup path again. The check
+fails unless the late delay exceeds the plain late delay and the early delay
+is below the plain early delay.
+
+The bar is a setup slack and a hold slack of at least 0 ns on each clock, at
+the slow, typical and fast corners in both modes. The plain reading has no
+bar in this check. It is sign-off's reading, where the hold goal of +0.05 ns
+stays, since a later metal-only fix reroutes nets beside the paths that it
+touches.
+
+The check fails where a slack is below its bar, where the proof does not hold,
+where a netlist, constraints file, Liberty file or corner's parasitics is
+missing, where a loaded driver has no wire capacitance on the early or the
+late side, where a session ends in an error or runs past 30 minutes, and where
+a clock or the worst setup path is not reported in both readings. It prints,
+for each mode, corner and clock, the coupled setup and hold slack with the
+plain figure beside it, the worst coupled path of each clock and check with its
+start and end, the proof net's four wire delays and the time of each session.
+The figures, the worst setup path of each session with its nets and the proofs
+are also written to ``summary.json`` in the check's folder.
+
+Glitch on quiet nets
+~~~~~~~~~~~~~~~~~~~~
+
+The glitch check judges each net of the level as a victim, held quiet by its
+driver while its neighbours switch. It works at the fast corner, whose edges
+are the sharpest, from the fast Liberty of the cells and sign-off's fast
+parasitics, in each mode. One timer session in the mode gives each driver's
+slew and logic value, and the check computes the rest from the parasitics
+file. In the flat reading a net that crosses a partition pin is one net from
+its driver to all its receivers, with the capacitance, resistors and coupling
+of both levels.
+
+The peak of the glitch is the sum over the net's aggressors, all taken to
+switch at once in the same direction:
+
+.. math::
+
+   V_\mathrm{peak} = V_\mathrm{DD} \sum_{a}
+   \frac{R\, C_{c,a}}{t_a} \left( 1 - e^{-t_a / (R\, C_v)} \right)
+
+``C_c,a``
+  The coupling capacitance between the net and aggressor ``a``, summed over
+  the file's coupling capacitors between the two nets.
+
+``C_v``
+  The victim's total capacitance in the parasitics (to ground and coupling),
+  plus the capacitance of its receiving pins from the fast Liberty, or the
+  load that the constraints set on an output port.
+
+``t_a``
+  The aggressor's full transition at its driver at the fast corner. It is the
+  faster of the two edges' slews from the timer, scaled to the whole swing by
+  the library's slew derate and thresholds (a 20 to 80% slew with no derate is
+  divided by 0.6). A clock source whose slew is zero adds ``C_c,a / C_v``.
+
+``R``
+  The holding resistance of the victim's driver plus the resistance of its
+  wire from the driver to the farthest receiver, along the net's resistors.
+  The holding resistance comes from the driver's fast-corner Liberty. The
+  slope of the output transition against load, at the smallest input
+  transition and between the two largest loads, times the library's slew
+  derate, is divided by ``ln((1 - low) / (1 - high))`` for the rising edge and
+  ``ln(high / low)`` for the falling edge (``low`` and ``high`` being the slew
+  thresholds), because an RC output crosses the thresholds in those multiples
+  of RC. The larger result is taken, which is the weaker of the two output
+  states. An input port is held by the driving cell that the constraints set
+  on it.
+
+The check reports ``V_peak / V_DD``. A net that the timer's logic simulation
+holds at 0 or 1 in the mode judged, by case analysis and what follows from it,
+is no aggressor in that mode. It is still judged as a victim. The top's
+``scan_en``, held by case analysis in both modes, is therefore judged only as
+a victim at the top.
+
+Each net belongs to one of two classes, each with its bar as a fraction of the
+supply:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Class
+     - Bar
+     - Nets
+   * - clock/reset
+     - 0.25
+     - a net that reaches a clock pin or an asynchronous set or reset
+       pin, directly or through an input of a combinational cell that can
+       change the cell's output alone, with the other inputs at their values
+       in the mode judged (an unknown input takes both). A mux select or a gate
+       input that passes the signal in that mode therefore counts. Sequential
+       cells, clock gates among them, and macros end the search.
+   * - other
+     - 0.45
+     - all other nets
+
+A glitch on a clock pin or an asynchronous set or reset pin changes state at
+once, whatever the timing, and that class has the tighter bar. ``scan_mode``
+shows why the search passes through gates. It reaches no clock or reset pin,
+but it selects the byte clock mux and the bypass of each reset synchronizer.
+A glitch on it while ``byte_clk`` is high adds a runt edge to ``clk_byte``,
+and one in the two cycles after a reset's release briefly releases that
+domain's reset. A glitch on a data net matters only if it is still there at
+the capture edge, and the cells' noise immunity is around half the supply.
+The kit ships no noise library, and fixed fractions of the supply stand in for
+the receivers' immunity.
+
+Drivers without a load-dependent arc take a holding resistance stated in the
+check. The tie cells have no timing arc. The receiver's ``byte_clk`` has none
+either, and the delay of its data outputs does not vary with load. Both take
+the slope of the view's transition table. The Liberty-derived figures of
+some other drivers are given for comparison.
+
+.. list-table:: Holding resistances (fast corner)
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Driver
+     - kohm
+     - Source
+   * - ``sg13g2_tiehi`` (``L_HI``)
+     - 1.804
+     - stated. One PMOS of 1.155 um in the kit's SPICE netlist of the cell,
+       scaled by width from ``sg13g2_inv_1``'s 1.860 kohm high (PMOS 1.12 um)
+   * - ``sg13g2_tielo`` (``L_LO``)
+     - 1.247
+     - stated. One NMOS of 0.88 um in the kit's SPICE netlist, scaled by
+       width from ``sg13g2_inv_1``'s 1.483 kohm low (NMOS 0.74 um)
+   * - ``dphy_rx`` ``byte_clk`` and ``rx_*`` outputs
+     - 2.186
+     - stated. The receiver view's transition table, 0.050 to 0.350 ns over
+       0.001 to 0.100 pF between 20 and 80%, is 3.03 ns/pF, divided by ln 4
+   * - ``sg13g2_inv_1``
+     - 1.860
+     - Liberty, rising edge (1.483 falling)
+   * - ``sg13g2_buf_2``
+     - 0.941
+     - Liberty, rising edge
+   * - ``sg13g2_buf_4``
+     - 0.469
+     - Liberty, rising edge
+   * - ``sg13g2_buf_16``
+     - 0.118
+     - Liberty, rising edge
+   * - SRAM ``A_DOUT`` (both macros)
+     - 0.684
+     - Liberty, rising edge, with the macros' 30 to 70% thresholds and slew
+       derate of 0.5
+
+The D-PHY lane ports (``dphy_clk_p``, ``dphy_clk_n``, ``dphy_d0_p``,
+``dphy_d0_n``, ``dphy_d1_p``, ``dphy_d1_n``) go straight to the receiver's
+analog inputs and must carry no coupling. The flat check names them as analog.
+Their nets are neither victims nor aggressors, and any coupling capacitance
+between one of them and another net fails the check.
+
+The check fails on any of the following:
+
+* a net whose peak is over its class's bar
+* a parasitics file that is missing or cannot be read, or a line of it or of a
+  Liberty file that the check does not parse
+* a loaded net of the netlist without parasitics, a driver of the parasitics
+  that the netlist lacks, or a driver whose cell differs between the two
+* a cell without a Liberty view, a pin that its view lacks, or a pin that
+  the parasitics give as neither input nor output
+* a driver with neither a load-dependent arc nor a stated holding resistance,
+  or an input port without a driving cell in the constraints
+* a net with other than one driver, or a receiver that the net's resistors do
+  not join to the driver
+* an aggressor, not held constant in the mode, for which the timer reports no
+  slew
+* coupling to a D-PHY lane net
+* a timer session that ends in an error or runs past 15 minutes
+
+It prints its rules, the formula and the stated resistances, then for each mode
+the distribution of each class in steps of 0.05 with its worst net, and each
+net over its bar with its peak, driver, cell, holding and wire resistance,
+capacitance, coupling and the shares of its three largest aggressors. The
+figures of all nets are written to ``glitch_func.csv`` and
+``glitch_shift.csv``. The last line gives the verdict with, for each mode, the
+number of nets over a bar and the worst peak of each class.
+
+Coupling across the partition outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's abstract keeps the top's signals off the partitions, and each
+level is extracted alone. A top wire that runs beside a partition's outline
+couples to the partition's wires just inside it, and neither extraction sees
+that coupling. ``make check-crosstalk-edges`` bounds it from the final DEF of
+both levels. For each partition copy and edge, it takes the top's signal wires
+outside every outline that run parallel to the edge within 10 um of it, and
+the partition's wires within 10 um inside. For every pair on the same layer
+whose runs overlap, apart from a top net and the partition net that it joins
+through a pin, the overlap is multiplied by a coupling per micrometre from the
+extraction rules that sign-off uses. The figure is read from the layer's table
+for a wire with nothing above or below it, which gives the largest coupling,
+at the largest listed spacing up to the pair's spacing. It is never taken
+below the figure at the layer's smallest spacing scaled by the smallest
+spacing over the pair's, because the rules give no coupling past two pitches
+on Metal2 to Metal5 and the bound must not vanish there.
+
+The pairs are summed for each net. For each edge the check prints the nearest
+top wire with its gap and run, and the largest sum on one partition net and
+on one top net, and at the end the largest of all. The bound is a report and
+has no bar. The check fails only where it cannot read its inputs or a
+partition is placed in another orientation than R0.
+
+Design rules against crosstalk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four rules of the flow follow from the checks, one for each cause.
+
+Clock nets at twice the spacing
+  At both levels, once the clock tree is built, a non-default rule
+  (``create_ndr -name clock_double_spacing -spacing *2``) is assigned to every
+  clock net, leaves included (``assign_ndr -all_clocks``). At release 1.2 the
+  partition's clock and reset class was within its bar (worst 0.095 in
+  ``func`` and 0.138 in ``shift``, run X1). The rule is there because the
+  extraction rules give Metal2 to Metal5 coupling only at the minimum spacing
+  and none from 0.42 um on. At twice the spacing a clock net therefore has no
+  coupling in the extraction, whatever its neighbours do. At the partition's
+  global route the rule costs 0.8% of wire length and raises the number of
+  congested edges from 32 to 41. A wider wire was not chosen, because width
+  lowers the resistance and leaves the coupling that the rules model as it
+  is.
+
+A transition limit of 0.75 ns
+  The SDC of each level and mode sets ``set_max_transition 0.75`` on
+  the design. Edges are kept sharp, so that repair leaves no long wire to a
+  small driver, which switching neighbours slow and disturb the most. At
+  release 1.2 the worst coupled setup path ran through an ``sg13g2_inv_1`` and
+  an ``sg13g2_a22oi_1`` that drove 0.18 to 0.21 pF with slews of 2.8 ns
+  (run X1).
+
+Repair on coupled parasitics, and spacing rounds
+  The ECO stage reads sign-off's parasitics of every corner with the coupling
+  kept, at factor 0 on the early side (hold) and factor 2 on the late side
+  (setup), in one scene for each mode and corner, and repairs setup, hold and
+  the electrical limits on that reading. Each round first runs the glitch
+  check on the layout. Nets whose peak exceeds 0.8 of their bar in either mode
+  are routed again at twice the spacing under the rule
+  ``crosstalk_double_spacing``, with no change to any cell. The router moves
+  neighbouring wires to make room, and repair then runs in a separate round
+  on the spaced layout's parasitics. Nets that repair adds and whose pins span
+  more than 100 um (the width plus the height of the box around their cells)
+  are spaced as well, since repair drives them with small buffers. Nets that
+  already have a rule keep it. The top spaces only its nets and leaves the
+  partition's nets to the partition's ECO stage. Rounds repeat, each judged on
+  the last one's parasitics, until one finds nothing to do, at most three
+  times.
+
+Planted trees for the top's scan enable, scan mode and core reset
+  At the top, ``scan_en``, ``scan_mode`` and ``rst_core_n`` (``HFN_PORTS``)
+  are buffer trees, as the reset synchronizers' outputs at both levels and the
+  partition's ``scan_en`` already were. The existing buffers and inverters of
+  the net are removed. Its loads are cut by place into groups of at most
+  eight, each group gets an ``sg13g2_buf_4`` at its centre, the buffers are
+  grouped in the same way with ``sg13g2_buf_8`` up to the root, and an
+  ``sg13g2_buf_16`` stands beside the driver. A leaf whose loads lie more than
+  300 um apart is halved until none does, so that the long wires belong to the
+  stronger buffers above. The nets that the tree's upper buffers drive, down to
+  the inputs of the leaf buffers, are routed at twice the spacing (rule
+  ``hfn_double_spacing``), and repair keeps the trees as built. In the
+  candidate build of release 1.3 ``scan_en`` has 1,226 loads, 197 buffers and
+  4 levels, ``scan_mode`` 13 loads, 9 buffers and 2 levels, and
+  ``rst_core_n`` 11 loads, 9 buffers and 2 levels.
+
+Other ways were tried and not taken:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Tried
+     - Outcome
+   * - every signal net over 200 um at twice the spacing before global
+       routing
+     - 2,116 nets. The global router dropped the rule on 1,001 of them for
+       lack of room. Detailed routing took 9.5 minutes, and 68 routing
+       violations remained after the ECO route.
+   * - every signal net over 500 um at twice the spacing before global
+       routing
+     - 746 nets, the rule dropped on 534. Detailed routing took 13 minutes,
+       and 13 routing violations remained.
+   * - a spacing round without the transition limit
+     - The neighbours that the router moved cost up to 0.84 ns of coupled
+       setup slack, and the repair round left 11 routing violations.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+The top's sign-off configuration holds a planted fault for each of the two
+checks, which sign-off's fault check builds and runs. Each build first runs its
+check on the clean copy to choose its target, and that verdict is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Fault
+     - Change
+     - Must fail
+   * - ``worst_path_coupling_raised``
+     - Each coupling capacitor of the nets on the worst coupled setup path is
+       raised in place, in the parasitics files of the level that holds each
+       net (the flow's extraction and sign-off's, of the top and the
+       partition). The factor is ``1 + s / d`` (at least 2), where ``s`` is
+       the path's slack and ``d`` the delay that the doubled coupling of the
+       late reading added to it, so that the late reading loses about twice
+       the slack.
+     - ``make check-crosstalk-delay``
+   * - ``reset_net_coupling_tenfold``
+     - Of the top's clock/reset nets driven by a tie cell, the one with the
+       highest peak in ``func`` that reaches a ``RESET_B`` pin has its
+       coupling raised tenfold in the top's parasitics files, in its
+       entries and its neighbours', with each net's total.
+     - ``make check-crosstalk-glitch``
+
+Timer behaviour behind the checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Parasitics read under one ``read_spef -name`` keep only the last file, which
+leaves one partition copy of four under a name, and a scene takes one named
+parasitics file for each side, not a list. Reads with ``-min`` and
+``-max`` and no name do accumulate, each read under ``-path`` adding its
+copy. The delay check therefore reads each file once for each side of the
+session's one scene and names none. In the ECO stage each scene reads its
+corner's file for both sides in the same way, because the timer stopped on
+one file read under two names.
+
+The plain reading runs in a session of its own. A plain scene beside the
+coupled one timed hold up to 20 ps away from a plain session, and with the
+readings in the other order the timer crashed.
+
+The reduction factor scales the coupling capacitance whether or not
+``-keep_capacitive_coupling`` is given, and the timer counts the scaled
+coupling as capacitance to ground. The coupled reads of the checks and the
+ECO stage give both options, and the plain reading gives neither.
+
 Test
 ----
 
