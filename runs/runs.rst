@@ -273,6 +273,17 @@ give yet. Placement figures use estimated parasitics and ideal clocks.
      - 0
      - 1,345,060; 156,699; 156,699
      - :doc:`r4_release`
+   * - X1
+     - both, release 1.2
+     - 0d95094, layouts of run R4
+     - crosstalk checks, FAIL (coupled delay and glitch)
+     - -0.121 (coupled)
+     - —
+     - -0.058 (coupled)
+     - —
+     - —
+     - —
+     - :doc:`x1_crosstalk_baseline`
 
 Studies
 -------
