@@ -8,8 +8,8 @@ cases D1 to D9 were found while writing the specification, by working
 concrete cases through the plan and recomputing its area, pin and timing
 budgets. The cases L1 to L4 came from the first synthesis and placements,
 N1 to N10 from release 1.0 and the work on release 1.1, W1 and W2 from a
-review of the RTL at release 1.1, and X1 to X5 from the review of the plan
-for release 1.2.
+review of the RTL at release 1.1, X1 to X5 from the review of the plan for
+release 1.2, and Z1 from the review of signal integrity at release 1.2.
 Testbench runs are named by their plusargs, and runs of the flow by their
 names in the run records.
 
@@ -605,3 +605,40 @@ command's documentation.
      - serious
      - The interface document was corrected instead of the RTL (W2).
      - ``+test=core_reset``, which fails on a gated ``row_line``
+
+Review of signal integrity at release 1.2
+-----------------------------------------
+
+Release 1.2 was read for crosstalk, which neither sign-off nor any check of
+the project judged, on its layouts (run X1) and in the router's noise estimate
+at global routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - No check judged crosstalk. The router's noise estimate named two reset
+       tree nets of the partition and three at the top that switching
+       neighbours could move by up to 0.80 of the supply. The clock trees
+       were routed without a non-default rule, and the top's ``scan_en`` and
+       ``rst_core_n`` crossed up to 6 mm on repair's repeater chains. Read
+       with coupling, release 1.2 fails setup by 0.121 ns and hold by
+       0.058 ns, and 112 nets exceed the glitch bars flat (run X1).
+     - serious
+     - Release 1.3 routes the clock nets of both levels at twice the spacing
+       by a non-default rule, and sets a transition limit of 0.75 ns in every
+       SDC. Its ECO stage repairs on sign-off's parasitics with the coupling
+       kept, and routes the nets near their glitch bar again at twice the
+       spacing. The top's ``scan_en``, ``scan_mode`` and ``rst_core_n`` are
+       planned trees whose upper nets are at twice the spacing
+       (specification, section Signal integrity).
+     - the crosstalk delay and glitch checks, flat and on the partition
+       alone, in ``make checks`` and ``make signoff``, and their planted
+       faults ``worst_path_coupling_raised`` and
+       ``reset_net_coupling_tenfold``
