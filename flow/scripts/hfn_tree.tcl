@@ -11,6 +11,7 @@ set ::hfn_upper_master [$db findMaster sg13g2_buf_8]
 set ::hfn_root_master [$db findMaster sg13g2_buf_16]
 set ::hfn_fanout 8
 set ::hfn_leaf_span [expr {[info exists ::env(HFN_LEAF_SPAN)] ? $::env(HFN_LEAF_SPAN) * [$block getDbUnitsPerMicron] : 1e12}]
+set ::hfn_upper_span [expr {[info exists ::env(HFN_UPPER_SPAN)] ? $::env(HFN_UPPER_SPAN) * [$block getDbUnitsPerMicron] : 1e12}]
 
 proc hfn_kind {inst} {
   if {[$inst isDoNotTouch]} {
@@ -93,37 +94,69 @@ proc hfn_span_split {group limit} {
   concat [hfn_span_split [lindex $halves 0] $limit] [hfn_span_split [lindex $halves 1] $limit]
 }
 
-proc hfn_tree {name root_net loads} {
-  global hfn_leaf_master hfn_upper_master hfn_root_master hfn_fanout
+# largest side of the box around the items and any extra points
+proc hfn_extent {items {points {}}} {
+  set xs [concat [lmap item $items {lindex [hfn_place $item] 0}] [lmap point $points {lindex $point 0}]]
+  set ys [concat [lmap item $items {lindex [hfn_place $item] 1}] [lmap point $points {lindex $point 1}]]
+  expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}
+}
+
+proc hfn_buffer {name count master group} {
   set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master ${name}_$count]
+  set net [odb::dbNet_create $block ${name}_net$count]
+  [$buffer findITerm X] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach item $group {
+    lassign [hfn_place $item] x y
+    incr sum_x $x
+    incr sum_y $y
+    hfn_connect $item $net
+  }
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  list buffer $buffer $x $y
+}
+
+# Levels are added until the top items fit under one driver and lie within the span limit of the root, so
+# that no net of the tree runs across the die. Upper groups are halved to the limit; where that leaves every
+# item alone, the limit is doubled for that level. A lone item far from the root gets repeaters towards it.
+proc hfn_tree {name root_net loads} {
+  global hfn_leaf_master hfn_upper_master hfn_root_master hfn_fanout hfn_leaf_span hfn_upper_span
+  set block [ord::get_db_block]
+  set driver [hfn_driver_place $root_net]
   set items [lmap iterm $loads {list load $iterm}]
   set count 0
   set level 0
-  while {[llength $items] > $hfn_fanout} {
+  while {[llength $items] > $hfn_fanout || [hfn_extent $items [list $driver]] > $hfn_upper_span} {
     set master [expr {$level ? $hfn_upper_master : $hfn_leaf_master}]
     set next {}
-    set groups [hfn_split $items [expr {([llength $items] + $hfn_fanout - 1) / $hfn_fanout}]]
-    if {$level == 0} {
-      set groups [concat {*}[lmap group $groups {hfn_span_split $group $::hfn_leaf_span}]]
-    }
-    foreach group $groups {
-      set buffer [odb::dbInst_create $block $master ${name}_$count]
-      set net [odb::dbNet_create $block ${name}_net$count]
-      [$buffer findITerm X] connect $net
-      set sum_x 0
-      set sum_y 0
-      foreach item $group {
-        lassign [hfn_place $item] x y
-        incr sum_x $x
-        incr sum_y $y
-        hfn_connect $item $net
-      }
-      set x [expr {$sum_x / [llength $group]}]
-      set y [expr {$sum_y / [llength $group]}]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      lappend next [list buffer $buffer $x $y]
+    if {[llength $items] == 1} {
+      lassign [hfn_place [lindex $items 0]] x y
+      lassign $driver driver_x driver_y
+      set share [expr {0.9 * $hfn_upper_span / max(abs($driver_x - $x), abs($driver_y - $y))}]
+      set repeater [hfn_buffer $name $count $master $items]
+      set repeater [lreplace $repeater 2 3 [expr {int($x + $share * ($driver_x - $x))}] \
+        [expr {int($y + $share * ($driver_y - $y))}]]
+      [lindex $repeater 1] setLocation {*}[lrange $repeater 2 3]
+      lappend next $repeater
       incr count
+    } else {
+      set groups [hfn_split $items [expr {([llength $items] + $hfn_fanout - 1) / $hfn_fanout}]]
+      set limit [expr {$level ? $hfn_upper_span : $hfn_leaf_span}]
+      set halved [concat {*}[lmap group $groups {hfn_span_split $group $limit}]]
+      while {$level && [llength $halved] >= [llength $items]} {
+        set limit [expr {2 * $limit}]
+        set halved [concat {*}[lmap group $groups {hfn_span_split $group $limit}]]
+      }
+      foreach group $halved {
+        lappend next [hfn_buffer $name $count $master $group]
+        incr count
+      }
     }
     set items $next
     incr level
@@ -137,7 +170,7 @@ proc hfn_tree {name root_net loads} {
     foreach item $items {
       hfn_connect $item $net
     }
-    $buffer setLocation {*}[hfn_driver_place $root_net]
+    $buffer setLocation {*}$driver
     $buffer setPlacementStatus PLACED
     set items [list [list buffer $buffer]]
     incr count

@@ -63,6 +63,9 @@ export HFN_PORTS = scan_en scan_mode rst_core_n
 # The scan enable, scan mode and core reset reach all four partitions, so a leaf whose loads lie further apart
 # than this is split, and the long wires are left to the upper levels' stronger buffers.
 export HFN_LEAF_SPAN = 300
+# No net above the leaves spans more than this either, and repeaters carry the root across the die, since the
+# ports sit at the east edge and a single net from there broke the 0.75 ns slew limit by up to 1.7 ns.
+export HFN_UPPER_SPAN = 1600
 # spares: a cluster in every 400 um tile of the strip that holds 3% of the logic cells, one under the middle
 # of each partition's south pins, where the broadcast registers drive it, and one beside the APB read
 # registers at the east edge
