@@ -286,6 +286,12 @@ dict for {name net} $touched {
   }
 }
 puts "eco: $changed_cells cells added, changed or removed, [dict size $touched] nets to route again"
+if {!$changed_cells && ![dict size $touched]} {
+  puts "eco: the repairs changed nothing, so the layout stands as it was"
+  puts $status_file unchanged
+  close $status_file
+  exit
+}
 
 # routing of the touched nets
 global_route -end_incremental
