@@ -56,7 +56,13 @@ proc hfn_place {item} {
   if {[lindex $item 0] eq "buffer"} {
     return [lrange $item 2 3]
   }
-  set box [[[lindex $item 1] getInst] getBBox]
+  # a block's pin may lie a millimetre from its centre, so a load on a block counts at the pin
+  set iterm [lindex $item 1]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+  } else {
+    set box [[$iterm getInst] getBBox]
+  }
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
@@ -123,8 +129,9 @@ proc hfn_buffer {name count master group} {
 }
 
 # Levels are added until the top items fit under one driver and lie within the span limit of the root, so
-# that no net of the tree runs across the die. Upper groups are halved to the limit; where that leaves every
-# item alone, the limit is doubled for that level. A lone item far from the root gets repeaters towards it.
+# that no net of the tree runs across the die. Upper groups are halved to the limit, and an item left alone
+# goes up a level without a buffer; where halving leaves every item alone, the limit is doubled for that
+# level. A lone item far from the root gets repeaters towards it.
 proc hfn_tree {name root_net loads} {
   global hfn_leaf_master hfn_upper_master hfn_root_master hfn_fanout hfn_leaf_span hfn_upper_span
   set block [ord::get_db_block]
@@ -154,6 +161,10 @@ proc hfn_tree {name root_net loads} {
         set halved [concat {*}[lmap group $groups {hfn_span_split $group $limit}]]
       }
       foreach group $halved {
+        if {$level && [llength $group] == 1} {
+          lappend next [lindex $group 0]
+          continue
+        }
         lappend next [hfn_buffer $name $count $master $group]
         incr count
       }
