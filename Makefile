@@ -255,7 +255,16 @@ doc-images: $(PART_STAMPS)/eco.done top-route-image
 	  openroad -no_init -no_splash -threads $(THREADS) -exit $(SCRIPTS)/save_image.tcl > $(TOP_LOGS)/image_spares.log 2>&1
 	python3 $(SCRIPTS)/mark_cells.py --def $(TOP_RESULTS)/7_eco.def --lef $(CELL_LEF) --area $(TOP_STRIP) \
 	  --resolution 2.0 --mark 'spare_*=yellow:8' $(TOP_REPORTS)/spares_plain.png $(TOP_REPORTS)/spares.png
+	IMAGE_LEFS="$(TOP_LEFS)" IMAGE_DEF=$(TOP_RESULTS)/7_eco.def IMAGE_FILE=$(TOP_REPORTS)/trees_plain.png \
+	  IMAGE_RESOLUTION=2.0 IMAGE_AREA="$(TOP_STRIP)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit $(SCRIPTS)/save_image.tcl > $(TOP_LOGS)/image_trees.log 2>&1
+	convert $(TOP_REPORTS)/trees_plain.png -fill white -colorize 70% $(TOP_REPORTS)/trees_faded.png
+	python3 $(SCRIPTS)/mark_cells.py --def $(TOP_RESULTS)/7_eco.def --lef $(CELL_LEF) --area $(TOP_STRIP) \
+	  --resolution 2.0 --tree hfn_scan_en=darkcyan --tree hfn_scan_mode=orange --tree hfn_rst_core_n=magenta \
+	  --mark 'hfn_scan_en_*=cyan:4' --mark 'hfn_scan_mode_*=orange:6' --mark 'hfn_rst_core_n_*=magenta:6' \
+	  $(TOP_REPORTS)/trees_faded.png $(TOP_REPORTS)/trees.png
 	@mkdir -p doc/images
+	convert $(TOP_REPORTS)/trees.png -resize 2400x -strip -colors 64 doc/images/pyrenees_tcon_trees.png
 	convert $(TOP_REPORTS)/6_final.png -resize 1100x -strip -colors 64 doc/images/pyrenees_tcon.png
 	convert $(PART_REPORTS)/6_final.png -resize 700x -strip -colors 64 doc/images/column_partition.png
 	convert $(PART_REPORTS)/spares.png -resize 700x -strip -colors 64 doc/images/column_partition_spares.png
