@@ -76,17 +76,17 @@ command = "make --no-print-directory check-topmetal2-spacing"
 says = "topmetal2_spacing: FAIL"
 needs = ["build/pyrenees_tcon/results/7_eco.def", "build/column_partition/results/7_eco.def"]
 
-# crosstalk glitch: a tie-held net on reset pins with its coupling raised tenfold. The buffered reset trees stay
-# under their bar even with tenfold coupling (0.245 at most on release 1.1), so the fault is planted on the most
-# weakly held nets that reach reset pins: the damage script takes, from the clean run's figures, the tie-held
-# clock/reset net of the top with the highest peak that reaches a RESET_B pin. The check's verdict on the clean
-# copy is ignored.
+# crosstalk glitch: the reset net with the highest clean peak has its coupling raised tenfold. The damage script
+# takes it from the clean run's flat figures among the clock/reset nets that reach a RESET_B pin, and damages the
+# files of the level that holds it (a partition net in every copy). The reset trees' own nets, routed at twice
+# the spacing, stay under the bar even with tenfold coupling, so the net chosen is a tie net that holds spare
+# flops' resets. The check's verdict on the clean copy is ignored.
 [[fault]]
 name = "reset_net_coupling_tenfold"
-build = "make --no-print-directory check-crosstalk-glitch > /dev/null || true; python3 tests/cases/crosstalk_glitch_damage.py figures=build/checks/crosstalk_glitch/pyrenees_tcon/glitch_func.csv build/pyrenees_tcon/results/7_eco.spef build/signoff/pyrenees_tcon/parasitics/*.spef"
+build = "make --no-print-directory check-crosstalk-glitch > /dev/null || true; python3 tests/cases/crosstalk_glitch_damage.py figures=build/checks/crosstalk_glitch/pyrenees_tcon/glitch_func.csv build/pyrenees_tcon/results/7_eco.spef build/signoff/pyrenees_tcon/parasitics/*.spef block:build/column_partition/results/7_eco.spef block:build/signoff/column_partition/parasitics/*.spef"
 command = "make --no-print-directory check-crosstalk-glitch"
 says = "crosstalk_glitch: FAIL"
-needs = ["build/pyrenees_tcon/results/7_eco.v", "build/pyrenees_tcon/results/7_eco.def", "build/pyrenees_tcon/results/7_eco.spef", "build/signoff/pyrenees_tcon/parasitics/fast_1p32V_m40C.spef", "build/signoff/pyrenees_tcon/parasitics/slow_1p08V_125C.spef", "build/signoff/pyrenees_tcon/parasitics/typ_1p20V_25C.spef", "build/column_partition/results/7_eco.v", "build/column_partition/results/7_eco.def", "build/column_partition/results/7_eco.spef", "build/signoff/column_partition/parasitics/fast_1p32V_m40C.spef"]
+needs = ["build/pyrenees_tcon/results/7_eco.v", "build/pyrenees_tcon/results/7_eco.def", "build/pyrenees_tcon/results/7_eco.spef", "build/signoff/pyrenees_tcon/parasitics/fast_1p32V_m40C.spef", "build/signoff/pyrenees_tcon/parasitics/slow_1p08V_125C.spef", "build/signoff/pyrenees_tcon/parasitics/typ_1p20V_25C.spef", "build/column_partition/results/7_eco.v", "build/column_partition/results/7_eco.def", "build/column_partition/results/7_eco.spef", "build/signoff/column_partition/parasitics/fast_1p32V_m40C.spef", "build/signoff/column_partition/parasitics/slow_1p08V_125C.spef", "build/signoff/column_partition/parasitics/typ_1p20V_25C.spef"]
 
 # north pin order for the driver strip, made from the final DEF by make handoff-north-pins
 [[rebuilt]]

@@ -2,13 +2,14 @@
 """Deliberate test bug: raises one reset net's coupling tenfold in SPEF files, in place, so that the crosstalk
 glitch check must fail on it.
 
-Usage: crosstalk_glitch_damage.py NET SPEF ...
-       crosstalk_glitch_damage.py figures=CSV SPEF ...
+Usage: crosstalk_glitch_damage.py NET SPEF ... [block:SPEF ...]
+       crosstalk_glitch_damage.py figures=CSV SPEF ... block:SPEF ...
 The net must reach an asynchronous reset pin (RESET_B). Its coupling entries are raised in its own section and in
-its neighbours', with each net's total. Paths may be patterns, and at least one file must match.
-With figures=CSV, the net is taken from a clean run's figures of the crosstalk glitch check: of the level's own
-nets in the clock/reset class that a tie cell holds (the most weakly held there), the one with the highest peak
-that reaches a RESET_B pin in the first file.
+its neighbours', with each net's total. Paths may be patterns, and at least one file must match. Files marked
+block: hold the partition's parasitics.
+With figures=CSV, the net is taken from a clean run's figures of the flat crosstalk glitch check: of the nets in
+the clock/reset class that reach a RESET_B pin, the one with the highest peak. A net of a partition copy
+(u_partitionN/NET) is damaged in the partition's files, and so in every copy; a net of the top in the others.
 """
 
 import csv
@@ -18,7 +19,6 @@ import sys
 
 FACTOR = 10.0
 CLASS = "clock/reset"
-TIE_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")
 
 
 def blocks(text):
@@ -80,35 +80,43 @@ def damage(path, net):
     print(f"crosstalk_glitch_damage: coupling of {net} raised {FACTOR:g} times in {path}")
 
 
-def chosen(figures, path):
-    """The own tie-held clock/reset net with the highest peak that reaches RESET_B in the file."""
-    with open(figures, newline="") as handle:
-        rows = [row for row in csv.DictReader(handle)
-                if row["class"] == CLASS and "/" not in row["net"] and row["cell"].startswith(TIE_CELLS)]
-    if not rows:
-        sys.exit(f"crosstalk_glitch_damage: no tie-held {CLASS} net in {figures}")
+def reaching(path):
+    """Names of the nets that reach a RESET_B pin in a SPEF file."""
     with open(path) as handle:
         text = handle.read()
     mapping = names(text)
-    reaching = set()
-    for block in blocks(text):
-        if re.search(r"^\*I \S+:RESET_B I", block.group(3), re.M):
-            reaching.add(mapping.get(block.group(1), block.group(1)).replace("\\", ""))
-    for row in sorted(rows, key=lambda row: -float(row["peak"])):
-        if row["net"] in reaching:
-            print(f"crosstalk_glitch_damage: chose {row['net']} ({row['cell']}, peak {row['peak']}) from {figures}")
-            return row["net"]
-    sys.exit(f"crosstalk_glitch_damage: no tie-held {CLASS} net of {figures} reaches RESET_B in {path}")
+    return {mapping.get(block.group(1), block.group(1)).replace("\\", "")
+            for block in blocks(text) if re.search(r"^\*I \S+:RESET_B I", block.group(3), re.M)}
+
+
+def chosen(figures, top_path, block_path):
+    """The clock/reset net with the highest clean peak that reaches RESET_B, with its level."""
+    with open(figures, newline="") as handle:
+        rows = [row for row in csv.DictReader(handle) if row["class"] == CLASS]
+    own = reaching(top_path)
+    inside = reaching(block_path) if block_path else set()
+    rows = [row for row in rows if (row["net"].split("/", 1)[1] in inside if "/" in row["net"] else row["net"] in own)]
+    if not rows:
+        sys.exit(f"crosstalk_glitch_damage: no {CLASS} net of {figures} reaches RESET_B")
+    row = max(rows, key=lambda row: float(row["peak"]))
+    print(f"crosstalk_glitch_damage: chose {row['net']} ({row['cell']}, peak {row['peak']}) from {figures}")
+    if "/" in row["net"]:
+        return row["net"].split("/", 1)[1], "block"
+    return row["net"], "top"
 
 
 if __name__ == "__main__":
     if len(sys.argv) < 3:
         sys.exit(__doc__)
-    paths = sorted({path for pattern in sys.argv[2:] for path in glob.glob(pattern)})
-    if not paths:
+    levels = {"top": [], "block": []}
+    for pattern in sys.argv[2:]:
+        level = "block" if pattern.startswith("block:") else "top"
+        levels[level] += glob.glob(pattern[len("block:"):] if level == "block" else pattern)
+    levels = {level: sorted(set(paths)) for level, paths in levels.items()}
+    if not levels["top"]:
         sys.exit(f"crosstalk_glitch_damage: no file matches {' '.join(sys.argv[2:])}")
-    net = sys.argv[1]
+    net, level = sys.argv[1], "top"
     if net.startswith("figures="):
-        net = chosen(net[len("figures="):], paths[0])
-    for path in paths:
+        net, level = chosen(net[len("figures="):], levels["top"][0], levels["block"][0] if levels["block"] else "")
+    for path in levels[level]:
         damage(path, net)
