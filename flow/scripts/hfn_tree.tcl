@@ -174,7 +174,8 @@ proc hfn_tree {name root_net loads} {
   }
 
   # one strong buffer beside the driver, so that no repair strings buffers along the root net
-  if {[llength $items] > 1} {
+  # A port's driving cell is weak, so a lone top item far from it gets the buffer too.
+  if {[llength $items] > 1 || [hfn_extent $items [list $driver]] > $hfn_leaf_span} {
     set buffer [odb::dbInst_create $block $hfn_root_master ${name}_root]
     set net [odb::dbNet_create $block ${name}_net_root]
     [$buffer findITerm X] connect $net
