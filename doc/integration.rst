@@ -9,28 +9,25 @@ macro ``dphy_rx`` and the lookup SRAMs. It is built in the IHP SG13G2 PDK for a
 100 MHz core clock. The ports and registers are specified in the interface
 document, and the floorplan, clocks and resets in the specification.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1's layout of the top with a functional change made
-on the metal and via layers alone. It changes five masks, Metal1, Via1,
-Metal2, Via2 and Metal3, and keeps every other layer, every cell and its
-place, the pins, the outline and the clock tree of release 1.1. The partition
-is that of release 1.1. ``make signoff`` builds both releases, and
-``make handoff RELEASE=1p2`` writes the views of release 1.2 into
-``build/handoff_1p2``, laid out as ``build/handoff`` below. The top's GDS,
-netlist, SPEF and Liberty are those of the layout after the change. The
-abstract is written again from it and has the same lines as release 1.1's,
-with the supply pins listed first. The
-folder also holds ``changed_layers.txt``, the changed masks one a line, and
-``spare_cells.csv`` with a column ``used`` that marks the three spare cells
-that the change takes up (``spare_c02_mux2``, ``spare_c03_ao21`` and
-``spare_c03_mux2``, committed as ``doc/spare_cells_1p2.csv``).
+Release 1.3 is laid out again from synthesis at both levels. The top's RTL
+takes release 1.2's change, so ``STATUS.truncated`` is set only for a pixel
+line that was accepted and cut short, and ``ID`` reads 0x5459_4E03, whose low
+byte is the revision (0x01 in releases 1.0 and 1.1, 0x02 in release 1.2). A
+driver that must know whether other packets cut short set ``truncated`` reads
+the revision.
 
-For software, ``STATUS.truncated`` is set only for a pixel line that was
-accepted and cut short, and ``ID`` reads 0x5459_4E02, whose low byte is the
-revision (0x01 in releases 1.0 and 1.1). A driver that must know whether
-other packets cut short set ``truncated`` reads the revision.
+The layout is changed against crosstalk: clock nets at twice the spacing at
+both levels, a transition limit of 0.75 ns in every mode, the nets that come
+near their glitch bar routed at twice the spacing, and buffer trees for the
+top's ``scan_en``, ``scan_mode`` and ``rst_core_n``. The outline, the pins,
+the north pin order and the power hook-up are those of release 1.2. The spare
+cells of both levels are placed again with the layouts, and
+``doc/spare_cells.csv`` lists them. ``make signoff`` builds and signs off
+release 1.3 and ``make handoff`` writes its views into ``build/handoff``.
+Release 1.2 is built from its own commit.
 
 Views handed over
 -----------------
@@ -423,7 +420,7 @@ edges, so the crossing to ``u_partition3`` is about 4.4 mm. The budget assumes
    * - ``scan_en``
      - 0.0 to 4.0 ns
      -
-     - up to 6 mm of buffered wire from the east edge
+     - a buffer tree from the east edge, over up to 6.2 mm
    * - ``scan_in``, ``scan_out``
      - 0.0 to 6.5 ns, 20.0 ns in ``shift``
      - the same

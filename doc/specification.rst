@@ -1154,7 +1154,7 @@ has 2.25 ns of slack, because the partition's input needs 0.70 ns where its
 budget allows 3.2 ns. The crossing must come within 6.5 ns at sign-off. The
 repeater register that the latency allocation keeps in reserve is not needed
 for the flat path. ``scan_en`` comes from the
-east edge over up to 6 mm of buffered wire. In ``shift`` the chains get half
+east edge through a buffer tree over up to 6.2 mm (section Signal integrity). In ``shift`` the chains get half
 the period, and the functional ports keep their ``func`` budgets.
 ``rst_core_n`` is asynchronous and enters only the partition's ``reset_sync``,
 so it has a 5.0 ns bound on its wire and no hold check. ``scan_mode`` is held
@@ -1504,8 +1504,8 @@ Clock nets at twice the spacing
   At both levels, once the clock tree is built, a non-default rule
   (``create_ndr -name clock_double_spacing -spacing *2``) is assigned to every
   clock net, leaves included (``assign_ndr -all_clocks``). At release 1.2 the
-  partition's clock and reset class was within its bar (worst 0.095 in
-  ``func`` and 0.138 in ``shift``, run X1). The rule is there because the
+  partition's clock and reset class was within its bar (worst 0.138 in
+  both modes, run X1). The rule is there because the
   extraction rules give Metal2 to Metal5 coupling only at the minimum spacing
   and none from 0.42 um on. At twice the spacing a clock net therefore has no
   coupling in the extraction, whatever its neighbours do. At the partition's
@@ -1544,16 +1544,53 @@ Planted trees for the top's scan enable, scan mode and core reset
   are buffer trees, as the reset synchronizers' outputs at both levels and the
   partition's ``scan_en`` already were. The existing buffers and inverters of
   the net are removed. Its loads are cut by place into groups of at most
-  eight, each group gets an ``sg13g2_buf_4`` at its centre, the buffers are
-  grouped in the same way with ``sg13g2_buf_8`` up to the root, and an
-  ``sg13g2_buf_16`` stands beside the driver. A leaf whose loads lie more than
-  300 um apart is halved until none does, so that the long wires belong to the
-  stronger buffers above. The nets that the tree's upper buffers drive, down to
-  the inputs of the leaf buffers, are routed at twice the spacing (rule
-  ``hfn_double_spacing``), and repair keeps the trees as built. In the
-  candidate build of release 1.3 ``scan_en`` has 1,226 loads, 197 buffers and
-  4 levels, ``scan_mode`` 13 loads, 9 buffers and 2 levels, and
-  ``rst_core_n`` 11 loads, 9 buffers and 2 levels.
+  eight, each group gets an ``sg13g2_buf_4`` at its centre, and the buffers are
+  grouped in the same way with ``sg13g2_buf_8`` up to the root, where an
+  ``sg13g2_buf_16`` stands beside the driver. A load on a
+  partition counts at its pin, which lies on the partition's south edge. A
+  leaf whose loads lie more than 300 um apart is halved until none does
+  (``HFN_LEAF_SPAN``). At the top no net above the leaves spans more than
+  1,600 um either (``HFN_UPPER_SPAN``). A group wider than that is halved, an
+  item left alone goes up a level without a buffer, and repeaters carry the
+  tree from the port towards loads farther away. The nets that the tree's
+  upper buffers drive, down to the inputs of the leaf buffers, are routed at
+  twice the spacing (rule ``hfn_double_spacing``), and repair keeps the trees
+  as built.
+
+  The three ports enter at the east edge, and the farthest loads lie 6.2 mm
+  to the west, beside the receiver. With the 0.75 ns transition limit a net
+  of the tree can span about 1.6 mm, so these trees are deeper than four
+  levels. Each port drives an ``sg13g2_buf_16`` beside it, since the port's
+  driving cell is weak. Without that buffer repair strung ten buffers along
+  the 1.6 mm from ``rst_core_n`` to its tree, and a first build with a single
+  net from each root to the upper buffers broke the transition limit by up to
+  1.68 ns. Release 1.3 has the following trees (final layout of run X2, depth
+  and insertion at the slow corner from the reset trees report):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 20 12 12 18 38
+
+     * - Port
+       - Loads
+       - Buffers
+       - Depth
+       - Insertion delay
+     * - ``scan_en``
+       - 1,226
+       - 191
+       - 6 to 8
+       - 1.483 to 2.110 ns
+     * - ``scan_mode``
+       - 13
+       - 13
+       - 4 to 7
+       - 1.124 to 1.991 ns
+     * - ``rst_core_n``
+       - 11
+       - 16
+       - 5 to 6
+       - 1.467 to 1.728 ns, +7.971 ns against its 10 ns bound
 
 Other ways were tried and not taken:
 
@@ -1600,10 +1637,13 @@ check on the clean copy to choose its target, and that verdict is ignored.
        the slack.
      - ``make check-crosstalk-delay``
    * - ``reset_net_coupling_tenfold``
-     - Of the top's clock/reset nets driven by a tie cell, the one with the
-       highest peak in ``func`` that reaches a ``RESET_B`` pin has its
-       coupling raised tenfold in the top's parasitics files, in its
-       entries and its neighbours', with each net's total.
+     - Of the clock/reset nets in the flat figures of ``func`` that reach a
+       ``RESET_B`` pin, the one with the highest peak has its coupling raised
+       tenfold, in its entries and its neighbours', with each net's total, in
+       the parasitics files of the level that holds it (a partition net in
+       every copy). The reset trees' nets, at twice the spacing, stay under
+       the bar with tenfold coupling, so the net is a tie net that holds the
+       resets of spare flops.
      - ``make check-crosstalk-glitch``
 
 Timer behaviour behind the checks

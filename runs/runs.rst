@@ -275,7 +275,7 @@ give yet. Placement figures use estimated parasitics and ideal clocks.
      - :doc:`r4_release`
    * - X1
      - both, release 1.2
-     - 0d95094, layouts of run R4
+     - 0d95094, layouts built again
      - crosstalk checks, FAIL (coupled delay and glitch)
      - -0.121 (coupled)
      - —
