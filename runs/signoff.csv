@@ -3,19 +3,19 @@ column_partition,bench_frame_end_ns,1.1992e+07
 column_partition,bench_frame_start_ns,3.65915e+06
 column_partition,bench_row_writes_per_line,4
 column_partition,bench_slot_to_beat_cycles,5
-column_partition,cell_area_um2,289275
+column_partition,cell_area_um2,297525
 column_partition,core_area_um2,1.96445e+06
 column_partition,die_area_um2,1.9908e+06
 column_partition,excepted_endpoints,6
 column_partition,exceptions,6
-column_partition,hold_slack_ns,0.081875
+column_partition,hold_slack_ns,0.072221
 column_partition,max_delays_ns,5
 column_partition,period_ns,10
-column_partition,power_mw,3.06028
-column_partition,setup_slack_ns,1.62392
+column_partition,power_mw,3.03466
+column_partition,setup_slack_ns,1.7444
 column_partition,synth_cells,6668
 column_partition,timed_endpoints,21088
-column_partition,wire_length_um,1.08288e+06
+column_partition,wire_length_um,1.01349e+06
 pyrenees_tcon,bench_frame_end_ns,1.1992e+07
 pyrenees_tcon,bench_frame_start_ns,3.65915e+06
 pyrenees_tcon,bench_row_writes_per_line,4
@@ -33,20 +33,3 @@ pyrenees_tcon,setup_slack_ns,2.38205
 pyrenees_tcon,synth_cells,5176
 pyrenees_tcon,timed_endpoints,7441
 pyrenees_tcon,wire_length_um,910281
-pyrenees_tcon_1p2,bench_frame_end_ns,1.1992e+07
-pyrenees_tcon_1p2,bench_frame_start_ns,3.65915e+06
-pyrenees_tcon_1p2,bench_row_writes_per_line,4
-pyrenees_tcon_1p2,bench_slot_to_beat_cycles,5
-pyrenees_tcon_1p2,cell_area_um2,156699
-pyrenees_tcon_1p2,core_area_um2,1.02972e+07
-pyrenees_tcon_1p2,die_area_um2,1.05088e+07
-pyrenees_tcon_1p2,excepted_endpoints,496
-pyrenees_tcon_1p2,exceptions,26
-pyrenees_tcon_1p2,hold_slack_ns,0.090561
-pyrenees_tcon_1p2,max_delays_ns,50
-pyrenees_tcon_1p2,period_ns,10
-pyrenees_tcon_1p2,power_mw,19.0606
-pyrenees_tcon_1p2,setup_slack_ns,2.38203
-pyrenees_tcon_1p2,synth_cells,5150
-pyrenees_tcon_1p2,timed_endpoints,7441
-pyrenees_tcon_1p2,wire_length_um,911073
