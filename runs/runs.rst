@@ -284,6 +284,17 @@ give yet. Placement figures use estimated parasitics and ideal clocks.
      - —
      - —
      - :doc:`x1_crosstalk_baseline`
+   * - X2
+     - both, release 1.3
+     - 0245648 (candidate)
+     - partition SIGNOFF PASS, figures recorded; top groups up to mutants pass, DRC not ended; 20 own checks pass
+     - +1.744, +3.320
+     - 0
+     - +0.072, +0.068
+     - 0
+     - 0
+     - 1,353,310; —
+     - :doc:`x2_release_candidate`
 
 Studies
 -------
