@@ -1,6 +1,105 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is laid out again from synthesis at both levels, with the fix of release 1.2 folded into the RTL
+and with the layout changed against crosstalk. Release 1.2 left crosstalk judged by no check (design review
+Z1). Release 1.3 measures it at both levels and flat with checks of the project's own, which join ``make
+checks`` and ``make signoff``, and fixes what they found at its causes. ``ID`` reads 0x5459_4E03. The figures
+were recorded on the candidate in run X2. A fresh clone of the release commit has not yet been built and
+signed off with ``make signoff THREADS=8``, and ``signoff run --release`` has not yet run on release 1.3.
+
+Changes against 1.2
+~~~~~~~~~~~~~~~~~~~
+
+- RTL and bench. Release 1.2's change to ``STATUS.truncated`` and its bench cases are in ``rtl/`` and ``tb/``,
+  no longer patches. ``ID``'s revision field reads 0x03, and the bench checks the revision of the design that
+  it runs on.
+- Crosstalk checks. ``make check-crosstalk-delay`` times setup and hold with every coupling capacitance read
+  early as grounded and late doubled, flat and on the partition alone, at the slow, typical and fast corners in
+  both modes. ``make check-crosstalk-glitch`` figures the peak noise on every quiet net from sign-off's fast
+  parasitics and judges it against 0.25 of the supply on clock and reset nets and 0.45 on the others.
+  ``make check-crosstalk-edges`` bounds the coupling across the partitions' outlines, which neither level's
+  extraction sees. Each of the first two has a planted fault in the top's sign-off configuration
+  (specification, section Signal integrity).
+- Clock nets at twice the spacing at both levels, by a non-default rule assigned after the tree is built.
+- A transition limit of 0.75 ns in every mode at both levels.
+- The ECO stage repairs on sign-off's parasitics with the coupling kept, and routes the nets that come within
+  0.8 of their glitch bar again at twice the spacing, in rounds until one finds nothing.
+- The top's ``scan_en``, ``scan_mode`` and ``rst_core_n`` are buffer trees, in place of repair's repeater
+  chains, each with a strong buffer beside its port, no net above the leaves wider than 1.6 mm, and the leaves
+  of the partitions' pins beside those pins.
+- ``clk_scan`` has the driving cell of the other clock ports in the ``func`` constraints.
+
+Figures
+~~~~~~~
+
+The candidate's figures (run X2, ``signoff run --record`` and the own checks) against release 1.2's (runs R4
+and M1, and run X1 for the crosstalk readings). Setup is at the slow corner and hold at the worst corner, both
+modes, in sign-off's plain reading. The top's sign-off run had not ended when these were taken, so its slacks
+come from the run's slack reports, and its power and wire length were not read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - setup slack, partition and top
+     - +1.624 ns, +2.382 ns
+     - +1.744 ns, +3.320 ns
+   * - hold slack, partition and top (goal +0.05 ns)
+     - +0.082 ns, +0.091 ns
+     - +0.072 ns, +0.068 ns
+   * - coupled setup and hold, flat (own check)
+     - -0.121 ns, -0.058 ns
+     - +1.749 ns, +0.055 ns
+   * - coupled setup and hold, partition alone
+     - -0.121 ns, -0.058 ns
+     - +1.749 ns, +0.075 ns
+   * - nets over a glitch bar, flat, ``func`` and ``shift``
+     - 112 and 104
+     - none
+   * - worst glitch, flat, clock/reset and other
+     - 0.358 and 0.534
+     - 0.189 and 0.357
+   * - largest coupling across a partition outline
+     - 21.1 fF
+     - 4.2 fF
+   * - power, workload's measured frame, typical corner, partition and top with partitions
+     - 3.06 mW, 19.06 mW
+     - 3.03 mW, top not read
+   * - wire length, partition and top
+     - 1,082,880 um, 911,073 um
+     - 1,013,494 um, top not read
+   * - global-route overflow at the final route, partition and top
+     - 32 and 1
+     - 0 and 0
+
+Known limits
+~~~~~~~~~~~~
+
+- The byte side still completes every long packet with a word count of 640 that a burst's end cuts short,
+  whatever its channel and type, with level 0 pixels at the link rate, since it does not see ``DSI_CONFIG``. A
+  burst that starts while that padding runs (up to 6.4 us) is dropped whole. Release 1.3 does not change this
+  (release 1.2's notes give the fix that a later revision would make).
+- The glitch figure is a bound of the check's own model, not a noise analysis: every aggressor switches at once
+  in one direction, without timing windows, and the victim is one lumped RC. The kit ships no noise library, so
+  the bars are fixed fractions of the supply. Only the fast corner is judged.
+- The holding resistances of the tie cells come from the kit's SPICE netlist scaled by width, and the receiver's
+  from its view's transition table, not from characterisation.
+- The coupling across a partition's outline is bounded from the layout and reported, not extracted. Its largest
+  bound, 4.2 fF on ``scan_out[1]`` of ``u_partition2``, is not added to the glitch or delay figures.
+- Where the detailed router finds no room beside a pin, it writes that part of a spaced net at the default
+  spacing (584.5 um of 17 nets in the partition's ECO stage, 10 um of 5 nets in the top's). The extraction and
+  the checks read the wires as built. The global router dropped no rule in release 1.3's builds.
+- The top's ``scan_en``, ``scan_mode`` and ``rst_core_n`` trees are deeper than four levels, since their ports
+  sit at the east edge up to 6.2 mm from their loads and no net of a tree may span more than 1.6 mm.
+- The limits of release 1.1 stand for both levels.
+
 Release 1.2
 -----------
 
