@@ -1,8 +1,10 @@
 include = "signoff/pyrenees_tcon.limits.toml"
 
 # The mutant proofs of the top ran into their time-out on a loaded machine, and an undecided mutant counts as
-# a survivor. Every time-out is four times its default, which the proofs of this design need.
-patience = 4
+# a survivor. With four times the default, one CI run still left the comparator mutant of the row scheduler
+# undecided, which other runs prove equivalent in well under a second, so every time-out is eight times its
+# default.
+patience = 8
 
 # power over the frame whose figures the workload run measures
 [power]
