@@ -1968,6 +1968,11 @@ stimulus aimed at its reason, and the runs keep that stimulus.
        ``clk_core`` edges after a release with ``scan_mode`` = 1, and then the
        top's core logic, which shares the port and the bypass, has only just
        left reset and sends no pixel and no slot for at least 7 cycles.
+       With ``scan_en`` = 1 in those edges the clock gates are open, and the
+       original's bank read registers load the SRAM outputs while the
+       mutant's stay 0. No beat shows the difference, because a bank's read
+       register is loaded again in the same edge in which a plane slot first
+       selects that bank.
      - A core reset in mid-slot with ``scan_mode`` = 1, every clock running
        and ``clk_scan`` in place of the byte clock, with the buses checked
        for 40 cycles after the release (``core_reset``). Not caught, because
