@@ -1981,7 +1981,9 @@ stimulus aimed at its reason, and the runs keep that stimulus.
    * - ``u_table0``, read enable high during writes
      - The SRAM model then writes through to ``A_DOUT``, but no user of the
        read data register takes it after a write (section Pixel path at the
-       top).
+       top). The only sequence that would use it is a state load while a copy
+       runs, which needs a core reset that the lookup does not see, shorter
+       than the reset's minimum length.
      - Shadow reads right after writes, at the same and at the next entry,
        while ``u_table0`` is the shadow, and shadow reads while the copy
        runs (``lookup``). Not caught, because each of them reads the SRAM
