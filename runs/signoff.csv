@@ -28,7 +28,7 @@ pyrenees_tcon,exceptions,26
 pyrenees_tcon,hold_slack_ns,0.068091
 pyrenees_tcon,max_delays_ns,50
 pyrenees_tcon,period_ns,10
-pyrenees_tcon,power_mw,6.72814
+pyrenees_tcon,power_mw,18.8668
 pyrenees_tcon,setup_slack_ns,3.32036
 pyrenees_tcon,synth_cells,5176
 pyrenees_tcon,timed_endpoints,7441
