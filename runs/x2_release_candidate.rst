@@ -70,12 +70,12 @@ Before and after
      - 3.06
      - 3.03
      - 19.06
-     - not read
+     - 18.87
    * - wire length (um)
      - 1,082,880
      - 1,013,494
      - 911,073
-     - not read
+     - 929,425
    * - global-route overflow, final route
      - 32
      - 0
@@ -85,17 +85,20 @@ Before and after
      - —
      - 55.3
      - —
-     - not read
+     - 49.7
    * - port skew, worst (ns, bar 0.5)
      - —
      - 0.087
      - —
-     - not read
+     - 0.050
 
-The top's sign-off run had not ended when this record was written (below), so its setup and hold come from
-the run's slack reports (the worst setup at the slow corner is on the output ports, the worst hold at the fast
-corner is the lookup address into its SRAM), and its power, wire length, clock slew and port skew, which the
-run's report gives at its end, were not read. Wire length and overflow are each level's own.
+The top's whole sign-off run did not end here (below). Its setup and hold come from the run's slack reports
+(the worst setup at the slow corner is on the output ports, the worst hold at the fast corner is the lookup
+address into its SRAM), and were then recorded with its wire length, clock slew and port skew by a run of the
+figure groups alone on the same layout (section Recorded figures). The top's power counts each partition with
+the power of the partition's own run; it was recorded from the clean build of run R5, because on the candidate
+the partition's last run had checked an earlier stream of its GDS (below). Wire length and overflow are each
+level's own.
 
 .. list-table:: Coupled reading, worst slack in ns (own check)
    :header-rows: 1
@@ -214,6 +217,35 @@ groups, and with them the crosstalk faults' verdicts in sign-off, are not part o
   PASS  power        4 of 4 items passed, 679 s
   PASS  ir           4 of 4 items passed, 816 s
   PASS  mutants      3 of 3 items passed, 1312 s
+
+The cause of the long DRC was found afterwards. The partition's ECO stage had run again after the partition's
+sign-off had started, and wrote its GDS anew with the same layout. A GDS stream holds the time of its writing, so
+the file's hash no longer matched the one that the partition's run had checked. The top's run then found no
+passing run on that GDS and checked the four partitions inside, with the contents of their SRAMs, which the
+partition's own run reads as black boxes: its deck read 1,787,257 Activ shapes against the partition run's
+52,245. The kernel's out-of-memory killer stopped a KLayout deck process of that run three times, at 21:03, 22:12
+and 23:26, holding 10.6 to 18.2 GB each. Once the partition's DRC and LVS had passed again on the current GDS
+(``signoff run --only drc,lvs``, 14 minutes), the top's DRC alone passed in 862 s with the main and extra rules,
+the partitions read as black boxes::
+
+  signoff run signoff/pyrenees_tcon.toml --only drc -j 4
+  PASS  drc          3 of 3 items passed, 862 s
+          note: black boxes, not checked inside: column_partition (passed in build/signoff/column_partition-decks/report.json)
+
+In a clean ``make signoff`` the partition's run checks the GDS that the top reads, so this cannot recur there.
+
+Recorded figures
+----------------
+
+The top's figures were recorded from runs of its figure groups alone (``signoff run --record --only``): slack,
+size, placement, routing, power and the timing groups on the candidate's layout, and the same groups again on the
+clean build of run R5, which differs from the first only in the top's power. With the partition's own run found,
+each partition counts with its 3.035 mW, and the top reads 18.867 mW; on the candidate, where the partition's run
+had checked the earlier GDS stream, it read 6.728 mW, the top's own logic and macros alone::
+
+  figures: synth_cells=5176 die_area_um2=1.0509e+07 core_area_um2=1.0201e+07 cell_area_um2=1.5889e+05
+    wire_length_um=9.2942e+05 power_mw=18.867 period_ns=10 setup_slack_ns=3.3204 hold_slack_ns=0.068091
+    timed_endpoints=7441 exceptions=26 excepted_endpoints=496 max_delays_ns=50
 
 The own checks on the final layouts (``make checks``, 20 of 20 passing, the partition's run in the same way),
 with the reset trees report (``make reset-trees``) in the table above::
