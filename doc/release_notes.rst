@@ -8,8 +8,11 @@ Release 1.3 is laid out again from synthesis at both levels, with the fix of rel
 and with the layout changed against crosstalk. Release 1.2 left crosstalk judged by no check (design review
 Z1). Release 1.3 measures it at both levels and flat with checks of the project's own, which join ``make
 checks`` and ``make signoff``, and fixes what they found at its causes. ``ID`` reads 0x5459_4E03. The figures
-were recorded on the candidate in run X2. A fresh clone of the release commit has not yet been built and
-signed off with ``make signoff THREADS=8``, and ``signoff run --release`` has not yet run on release 1.3.
+were recorded on the candidate in run X2. Fresh clones of commit 2e7cf96 then built both levels with the same
+DEFs byte for byte (run R5). ``make signoff THREADS=8`` signed off the partition, passed the 20 own checks and
+failed the top at ``mutants`` alone, where one proof ran out of CPU time; the top's sign-off, run again in the
+same clone, passed, and the hand-off read back within 0.02 ns. ``signoff run --release`` passed at both levels
+with nothing open in a second clone.
 
 Changes against 1.2
 ~~~~~~~~~~~~~~~~~~~
@@ -38,8 +41,10 @@ Figures
 
 The candidate's figures (run X2, ``signoff run --record`` and the own checks) against release 1.2's (runs R4
 and M1, and run X1 for the crosstalk readings). Setup is at the slow corner and hold at the worst corner, both
-modes, in sign-off's plain reading. The top's sign-off run had not ended when these were taken, so its slacks
-come from the run's slack reports, and its power and wire length were not read.
+modes, in sign-off's plain reading. The top's figures were recorded from its figure groups on the candidate's
+layout, and its power from the clean build of run R5, where each partition counts with the power of its own
+run. The own checks' figures are those of run R5, whose partition parasitics come from the final layout; on the
+candidate they came from an earlier stream of the same ECO stage (record R5).
 
 .. list-table::
    :header-rows: 1
@@ -56,25 +61,25 @@ come from the run's slack reports, and its power and wire length were not read.
      - +0.072 ns, +0.068 ns
    * - coupled setup and hold, flat (own check)
      - -0.121 ns, -0.058 ns
-     - +1.749 ns, +0.055 ns
+     - +1.743 ns, +0.055 ns
    * - coupled setup and hold, partition alone
      - -0.121 ns, -0.058 ns
-     - +1.749 ns, +0.075 ns
+     - +1.743 ns, +0.061 ns
    * - nets over a glitch bar, flat, ``func`` and ``shift``
      - 112 and 104
      - none
    * - worst glitch, flat, clock/reset and other
      - 0.358 and 0.534
-     - 0.189 and 0.357
+     - 0.176 and 0.357
    * - largest coupling across a partition outline
      - 21.1 fF
      - 4.2 fF
    * - power, workload's measured frame, typical corner, partition and top with partitions
      - 3.06 mW, 19.06 mW
-     - 3.03 mW, top not read
+     - 3.03 mW, 18.87 mW
    * - wire length, partition and top
      - 1,082,880 um, 911,073 um
-     - 1,013,494 um, top not read
+     - 1,013,494 um, 929,425 um
    * - global-route overflow at the final route, partition and top
      - 32 and 1
      - 0 and 0
@@ -98,6 +103,19 @@ Known limits
   the checks read the wires as built. The global router dropped no rule in release 1.3's builds.
 - The top's ``scan_en``, ``scan_mode`` and ``rst_core_n`` trees are deeper than four levels, since their ports
   sit at the east edge up to 6.2 mm from their loads and no net of a tree may span more than 1.6 mm.
+- The top's bench catches 26 of sign-off's 30 drawn mutants, one above the bar of 85%, only when sign-off
+  proves the row scheduler's comparator mutant equivalent. The four survivors and the one of the control draw
+  change no port of the assembled design (specification, section Verification), so no test at the ports can
+  catch them. The comparator mutant's proof needs about 15 s of CPU time to prepare the whole design for a
+  SAT call of 0.01 s, under a CPU limit of 20 s that does not follow the configuration's time-out factor. On
+  a loaded machine it runs out, the mutant counts as a survivor, and the top reads 25 of 30 (one CI run, and
+  the first top run of record R5). Raising the time-out factor from four to eight did not change that limit.
+  The CI's top-level sign-off step runs two jobs at a time to keep the load down.
+- Sign-off reads a partition inside the top as a black box only when the partition's own run passed DRC and
+  LVS on that same GDS file, and a GDS stream holds the time of its writing. A partition GDS written again after
+  its sign-off makes the top's DRC read the partitions and their SRAMs flat, which ran for hours and beyond this
+  machine's memory (record X2). ``make signoff`` signs off the partition just before the top, so it always
+  reads the matching run.
 - The limits of release 1.1 stand for both levels.
 
 Release 1.2

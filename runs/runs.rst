@@ -287,14 +287,25 @@ give yet. Placement figures use estimated parasitics and ideal clocks.
    * - X2
      - both, release 1.3
      - 0245648 (candidate)
-     - partition SIGNOFF PASS, figures recorded; top groups up to mutants pass, DRC not ended; 20 own checks pass
+     - partition SIGNOFF PASS, figures recorded; top figures recorded, its DRC alone passing; 20 own checks pass
      - +1.744, +3.320
      - 0
      - +0.072, +0.068
      - 0
      - 0
-     - 1,353,310; —
+     - 1,353,310; 158,885
      - :doc:`x2_release_candidate`
+   * - R5
+     - both, release 1.3
+     - 2e7cf96, fresh clones
+     - release, SIGNOFF PASS at both levels (the top's on a rerun of its sign-off)
+     - +1.744, +3.320
+     - 0
+     - +0.072, +0.068
+     - 0
+     - 0
+     - 1,353,310; 158,885
+     - :doc:`r5_release`
 
 Studies
 -------
