@@ -23,12 +23,8 @@ ci:
 # sign-off on the sources
 # Mutants are judged at the top, whose bench drives every unit. The partition's bench is the same testbench
 # seen from one partition. Coverage is judged at both levels since the RTL freeze.
-# The proof that replaces the row scheduler's comparator mutant spends about 15 s of CPU time on the whole
-# design under a fixed 20 s limit, and ran out with six jobs side by side, so the top's run takes two.
-CI_MUTANT_JOBS = 2
-
 ci-signoff:
-	signoff run -j $(CI_MUTANT_JOBS) signoff/pyrenees_tcon.toml --only lock,design,bench,coverage,mutants
+	signoff run -j $(THREADS) signoff/pyrenees_tcon.toml --only lock,design,bench,coverage,mutants
 	signoff run -j $(THREADS) signoff/column_partition.toml --only lock,design,bench,coverage
 
 # partition flow from a clean folder
