@@ -106,11 +106,12 @@ Known limits
 - The top's bench catches 26 of sign-off's 30 drawn mutants, one above the bar of 85%, only when sign-off
   proves the row scheduler's comparator mutant equivalent. The four survivors and the one of the control draw
   change no port of the assembled design (specification, section Verification), so no test at the ports can
-  catch them. The comparator mutant's proof needs about 15 s of CPU time to prepare the whole design for a
-  SAT call of 0.01 s, under a CPU limit of 20 s that does not follow the configuration's time-out factor. On
-  a loaded machine it runs out, the mutant counts as a survivor, and the top reads 25 of 30 (one CI run, and
-  the first top run of record R5). Raising the time-out factor from four to eight did not change that limit.
-  The CI's top-level sign-off step runs two jobs at a time to keep the load down.
+  catch them. The comparator mutant's proof needs 15 to 20 s of CPU time on this machine to prepare the whole
+  design for a SAT call of 0.01 s, under a CPU limit of 20 s that does not follow the configuration's time-out
+  factor. When it runs out, the mutant counts as a survivor and the top reads 25 of 30 (one CI run, the first
+  top run of record R5, and a local CI run with two jobs on an idle machine). Neither a time-out factor of
+  eight nor fewer jobs changed that, so the outcome of that proof, and with it the top's mutants group, can
+  differ between runs of the same commit.
 - Sign-off reads a partition inside the top as a black box only when the partition's own run passed DRC and
   LVS on that same GDS file, and a GDS stream holds the time of its writing. A partition GDS written again after
   its sign-off makes the top's DRC read the partitions and their SRAMs flat, which ran for hours and beyond this

@@ -6,7 +6,7 @@ synthesis through the ECO stage with the thread count pinned at 8. In the first,
 signed off the partition and then the top, and ran the own checks and the reset trees report. The top failed
 one group there, so its sign-off was run again in the same clone and the hand-off made after it (below). In
 the second, ``signoff run --release`` ran on the partition and then on the top, side by side with the first.
-Commits after 2e7cf96 change documents, run records and the CI's job count only.
+Commits after 2e7cf96 change documents and run records, and the CI's job count and back.
 
 The final DEFs of both levels in both clones equal those of the candidate (run X2) byte for byte.
 
@@ -50,9 +50,9 @@ Excerpt of the first clone's run::
 
 Mutant 9 changes no output: with ``ROW_LIMIT`` at 480, inverting bit 3 never moves a row across the limit. The
 candidate's run and the release runs prove it so. Sign-off's proof reads the whole design and spends about
-15 s of CPU time before its SAT call of 0.01 s, under a CPU limit of 20 s. With six copies side by side on
-this machine the same proof took 21 to 26 s, so in a run with many jobs it can run out, and the mutant then
-counts as a survivor. The other four survivors (2, 4, 17 and 28) change no port either (specification,
+15 to 20 s of CPU time before its SAT call of 0.01 s, under a CPU limit of 20 s: 15 s and 19.2 s alone at
+two times on this machine, 21 to 26 s with six copies side by side. When it runs out, the mutant counts as a
+survivor. The other four survivors (2, 4, 17 and 28) change no port either (specification,
 section Verification), so the top's score is 26 of 30 or 25 of 30 by the time that one proof gets.
 
 The top's sign-off was run again in the same clone, alone on the machine and three jobs at a time::
@@ -147,8 +147,9 @@ equal those in ``runs/signoff.csv``.
 CI
 --
 
-``.ci/run`` with an empty HOME on a fresh clone of 4ee9c1c passed in 774 s. On 3e2b6e3, whose CI runs the
-top's sign-off step two jobs at a time, it passed in 1,551 s.
+``.ci/run`` with an empty HOME on a fresh clone of 4ee9c1c passed in 774 s, and on 3e2b6e3, whose CI ran the
+top's sign-off step two jobs at a time, in 1,551 s. On 2eccd27, the same, it failed at the top's mutants with
+25 of 30 on an idle machine, mutant 9's proof again out of CPU time, so the CI's job count went back to six.
 
 Not checked here
 ----------------

@@ -127,7 +127,8 @@ built 1.1 top. Later commits change only the documents and records of their rele
 
 Release 1.3 meets every target of section Targets and results on the candidate (run X2) and from a clean
 checkout (run R5). The top's mutant score depends on one proof of sign-off's: the row scheduler's comparator
-mutant, which changes no output, is proved so only when its proof gets through about 15 s of CPU time under a
-limit of 20 s, and on a loaded machine it counts as a survivor (25 of 30, against the bar of 26). The release
+mutant, which changes no output, is proved so only when its proof gets through 15 to 20 s of CPU time under a
+limit of 20 s, and otherwise counts as a survivor (25 of 30, against the bar of 26), so the top's mutants group
+can differ between runs of the same commit. The release
 notes give the details. Release 1.2 changes no cell and no mask below Metal1 or above Metal3 of release 1.1's
 top, which sign-off's frozen check proves, and its clean run R4 gave the figures of M1. Nothing stands in `signoff/pending`.
