@@ -21,10 +21,13 @@ ci:
 	echo "ci: PASS in $$(( $$(date +%s) - begin )) s; ran and passed:$$passed" | tee $(CI_DIR)/summary.txt
 
 # sign-off on the sources
-# Mutants are judged at the top, whose bench drives every unit. The partition's bench is the same testbench
+# Mutants are judged at the top, whose bench drives every unit. The top's mutants item stands in
+# signoff/pending, since sign-off's proof of the row scheduler's comparator mutant can run out of CPU time;
+# the own proof of that mutant runs here beside it. The partition's bench is the same testbench
 # seen from one partition. Coverage is judged at both levels since the RTL freeze.
 ci-signoff:
 	signoff run -j $(THREADS) signoff/pyrenees_tcon.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory check-comparator-mutant
 	signoff run -j $(THREADS) signoff/column_partition.toml --only lock,design,bench,coverage
 
 # partition flow from a clean folder

@@ -21,6 +21,12 @@ command = "make --no-print-directory check-reset-outputs"
 says = "reset_outputs: FAIL"
 
 [[fault]]
+name = "comparator_limit_moved"
+patch = "tests/cases/comparator_limit_moved.patch"
+command = "make --no-print-directory check-comparator-mutant"
+says = "comparator_mutant: FAIL the mutant's netlist differs from the design's RTL"
+
+[[fault]]
 name = "resistance_thousandfold"
 build = "python3 tests/cases/checks_damage.py resistance build/pyrenees_tcon/results/7_eco.spef build/signoff/pyrenees_tcon/parasitics/*.spef"
 command = "make --no-print-directory check-flat-timing"

@@ -14,7 +14,8 @@ export PYTHONDONTWRITEBYTECODE := 1
 PART_CHECK_NAMES := scan-partition utilization-partition clock-tree-partition clock-slew-partition \
   topmetal2-spacing-partition crosstalk-delay-partition crosstalk-glitch-partition
 TOP_CHECK_NAMES := scan-top reset-outputs flat-timing utilization-top clock-tree-top clock-slew-top analog-supply \
-  phy-keepout topmetal2-spacing antenna-edge crosstalk-delay crosstalk-glitch crosstalk-edges
+  phy-keepout topmetal2-spacing antenna-edge crosstalk-delay crosstalk-glitch crosstalk-edges \
+  comparator-mutant
 CHECK_NAMES = $(PART_CHECK_NAMES) $(TOP_CHECK_NAMES)
 
 .PHONY: signoff signoff-build checks $(addprefix check-,$(PART_CHECK_NAMES) $(TOP_CHECK_NAMES))
@@ -25,17 +26,25 @@ signoff-build:
 	$(MAKE) --no-print-directory partition-eco partition-views top-eco
 
 # The partition is signed off before the top, whose levels check reads the partition's verdict. Every step
-# runs, and the target fails at the end if one of them failed. The hand-off is made only from layouts that
-# passed sign-off.
+# runs, and the target fails at the end if one of them failed. A level whose run ends SIGNOFF OPEN (all that
+# failed stands in signoff/pending) exits 0 but is not signed off: it is named as open, and the target fails
+# too. The hand-off is made only from layouts that passed sign-off.
+signed_off = grep -q '^ *"verdict": "PASS",$$' build/signoff/$(1)/report.json
+
 signoff: signoff-build
-	@failed=""; signed=0; \
-	signoff run -j $(THREADS) signoff/$(PART).toml || { failed="$$failed $(PART)"; signed=1; }; \
+	@failed=""; open=""; signed=0; \
+	if signoff run -j $(THREADS) signoff/$(PART).toml; then \
+	  $(call signed_off,$(PART)) || { open="$$open $(PART)"; signed=1; }; \
+	else failed="$$failed $(PART)"; signed=1; fi; \
 	$(MAKE) --no-print-directory signoff-tables || failed="$$failed tables"; \
-	signoff run -j $(THREADS) signoff/$(TOP).toml || { failed="$$failed $(TOP)"; signed=1; }; \
+	if signoff run -j $(THREADS) signoff/$(TOP).toml; then \
+	  $(call signed_off,$(TOP)) || { open="$$open $(TOP)"; signed=1; }; \
+	else failed="$$failed $(TOP)"; signed=1; fi; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory reset-trees || failed="$$failed reset-trees"; \
 	if [ $$signed = 0 ]; then $(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	else echo "signoff: a level failed sign-off, so no hand-off is made"; failed="$$failed handoff"; fi; \
+	else echo "signoff: a level is not signed off, so no hand-off is made"; failed="$$failed handoff"; fi; \
+	if [ -n "$$open" ]; then echo "signoff: OPEN$$open (items on signoff/pending failed; not signed off)"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
 	echo "signoff: PASS $(PART) and $(TOP), their own checks and the hand-off"
 
