@@ -111,7 +111,12 @@ Known limits
   factor. When it runs out, the mutant counts as a survivor and the top reads 25 of 30 (one CI run, the first
   top run of record R5, and a local CI run with two jobs on an idle machine). Neither a time-out factor of
   eight nor fewer jobs changed that, so the outcome of that proof, and with it the top's mutants group, can
-  differ between runs of the same commit.
+  differ between runs of the same commit. The top's mutants item now stands in ``signoff/pending`` under a
+  reason that names the command's limit, and ``make check-comparator-mutant`` proves that mutant equal to the
+  design in its place (README, section Open items; specification, section Verification). A run whose proof
+  runs out then ends SIGNOFF OPEN rather than FAIL, and ``make signoff`` makes no hand-off from it; a release
+  run still fails it. While the row stands, the loss of any other caught mutant at the top also shows as open
+  in a normal run.
 - Sign-off reads a partition inside the top as a black box only when the partition's own run passed DRC and
   LVS on that same GDS file, and a GDS stream holds the time of its writing. A partition GDS written again after
   its sign-off makes the top's DRC read the partitions and their SRAMs flat, which ran for hours and beyond this

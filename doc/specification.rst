@@ -1999,3 +1999,21 @@ stimulus aimed at its reason, and the runs keep that stimulus.
        first lines have negative plane row differences (``reset_sweep``).
        Not caught, because ``FRAME_LINES`` is 0 in both until
        ``frame_valid`` is set again.
+
+One more mutant of the top changes no output: the row scheduler's
+comparator with bit 3 of ``plane1_row`` inverted in
+``plane1_row[9:0] < ROW_LIMIT``. The limit is 480, 15 times 32, so the
+compare reads only bits 9 to 5, and bit 3 cannot change its result.
+Sign-off proves such mutants equivalent before it simulates them, but its
+proof reads the whole top and needs 15 to 20 s of CPU time on this machine
+under the command's fixed limit of 20 s. Where it runs out, the mutant is
+simulated, survives, and the top reads 25 of 30 against the bar of 26. The
+top's mutants item therefore stands in ``signoff/pending`` with a reason
+that names the command's limit, and ``make check-comparator-mutant``
+stands in for that proof: it writes the mutant's copy of the row
+scheduler, synthesizes it, and proves the netlist equal to the mutant's
+RTL and then to the design's. A planted fault in the top's sign-off
+configuration moves the limit to 488, where bit 3 counts, and the check
+then fails. While the row stands, a normal sign-off run that loses any
+caught mutant of the top ends open rather than failed; ``signoff run
+--release`` accepts nothing open, and fails it.

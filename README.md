@@ -96,14 +96,14 @@ Required tools: the machine's `signoff` command, Verilator, OpenROAD-flow-script
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off on the sources (lock, design, bench, coverage, mutants), the partition flow through placement with its checks, the equivalence proof, early sign-off of both levels, the floorplan and scan check |
+| `make ci` | the test command: sign-off on the sources (lock, design, bench, coverage, mutants) with the comparator mutant's own proof, the partition flow through placement with its checks, the equivalence proof, early sign-off of both levels, the floorplan and scan check |
 | `tests/run_bench.sh` | every testbench run in Verilator |
 | `make partition` | the partition from synthesis to GDS and its views for the top |
 | `make top-gds` | the top from synthesis to GDS |
 | `make signoff` | both levels of release 1.3 from a clean checkout to GDS through the ECO stage, `signoff run` on the partition and then the top, the own checks, the reset trees report, and the hand-off if both levels pass |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of both levels, the receiver's views, the north pin table and the spare cell table (after `make signoff`, whose parasitics it hands over) |
 | `make reset-trees` | insertion delay, depth, recovery and removal of the reset, scan enable and scan mode trees on sign-off's parasitics, with `rst_core_n` against its maximum delay bound |
-| `make checks` | the project's own checks on what is built, the crosstalk checks among them (`make check-crosstalk-delay`, `check-crosstalk-glitch`, `check-crosstalk-edges` and the partition's `-partition` variants) |
+| `make checks` | the project's own checks on what is built and on the RTL (`make check-comparator-mutant`), the crosstalk checks among them (`make check-crosstalk-delay`, `check-crosstalk-glitch`, `check-crosstalk-edges` and the partition's `-partition` variants) |
 | `make doc-images` | the pictures in `doc/images` from the final layouts |
 
 The documents are `doc/specification.rst` (the plan, with its floorplan and clocking), `doc/interface.rst`
@@ -131,4 +131,18 @@ mutant, which changes no output, is proved so only when its proof gets through 1
 limit of 20 s, and otherwise counts as a survivor (25 of 30, against the bar of 26), so the top's mutants group
 can differ between runs of the same commit. The release
 notes give the details. Release 1.2 changes no cell and no mask below Metal1 or above Metal3 of release 1.1's
-top, which sign-off's frozen check proves, and its clean run R4 gave the figures of M1. Nothing stands in `signoff/pending`.
+top, which sign-off's frozen check proves, and its clean run R4 gave the figures of M1.
+
+## Open items
+
+`signoff/pending` holds one row, `pyrenees_tcon:mutants:all`, whose reason starts with 'tool:': the limit of
+sign-off's proof above is the command's, not the design's or the bench's. The project's own
+`make check-comparator-mutant` stands in for that proof: it writes the mutant's copy of the row scheduler,
+synthesizes it, and proves its netlist equal to the mutant's RTL and then to the design's (`tools/README.rst`),
+and a planted fault in the top's sign-off configuration (the row limit moved to 488, where bit 3 counts) makes
+it fail. It runs in `make ci` beside the top's mutants group and in `make checks`. With the row, a run in which
+sign-off proves the mutant passes and notes the row; a run in which the proof runs out ends SIGNOFF OPEN, which
+`make signoff` reports as open and not signed off, and then makes no hand-off. `signoff run --release` accepts
+nothing open, so a release run passes only where the proof gets through. While the row stands, a normal run
+that loses any caught mutant of the top ends open rather than failed; each survivor is named in the run's
+notes.
