@@ -3,6 +3,8 @@
 
 import argparse
 import glob
+import hashlib
+import json
 import os
 import re
 import subprocess
@@ -16,15 +18,36 @@ def fail(message):
     sys.exit(1)
 
 
+def recorded_layout(signoff_dir, final_def):
+    """Whether sign-off's finished run read this very DEF, by the content hash that its report keeps of each
+    input: True or False, or None where no finished run names the file (a run still going has emptied its
+    folder and written no report yet)."""
+    report = os.path.join(signoff_dir, "report.json")
+    if not (os.path.isfile(report) and os.path.isfile(final_def)):
+        return None
+    with open(report) as handle:
+        inputs = json.load(handle).get("inputs", {})
+    recorded = inputs.get(os.path.normpath(final_def))
+    if recorded is None:
+        return None
+    with open(final_def, "rb") as handle:
+        return hashlib.sha256(handle.read()).hexdigest() == recorded
+
+
 def parasitics(name, results, corner, notes, signoff_dir, stage="6_final"):
-    """The parasitics of a corner from the level's sign-off folder where they are newer than the final layout,
-    else the flow's own extraction of it."""
+    """The parasitics of a corner from the level's sign-off folder where sign-off extracted them from the final
+    layout, else the flow's own extraction of it. A finished sign-off run is matched to the DEF by content,
+    since a DEF can be written again unchanged after the run; during a run, by date."""
     final_def = os.path.join(results, f"{stage}.def")
+    same = recorded_layout(signoff_dir, final_def)
     built = os.path.getmtime(final_def) if os.path.isfile(final_def) else 0
     found = sorted(path for path in glob.glob(f"{signoff_dir}/parasitics/*{corner}*.spef")
-                   if os.path.getmtime(path) >= built)
+                   if same or (same is None and os.path.getmtime(path) >= built))
     if found:
         return found[0]
+    if same is False:
+        notes.add(f"{name}: sign-off's report names another {final_def} than the one built, so its parasitics "
+                  f"belong to another layout")
     final = os.path.join(results, f"{stage}.spef")
     if os.path.isfile(final):
         notes.add(f"{name} has no sign-off parasitics of the {corner} corner newer than its layout, so the flow's "
