@@ -12,7 +12,10 @@ were recorded on the candidate in run X2. Fresh clones of commit 2e7cf96 then bu
 DEFs byte for byte (run R5). ``make signoff THREADS=8`` signed off the partition, passed the 20 own checks and
 failed the top at ``mutants`` alone, where one proof ran out of CPU time; the top's sign-off, run again in the
 same clone, passed, and the hand-off read back within 0.02 ns. ``signoff run --release`` passed at both levels
-with nothing open in a second clone.
+with nothing open in a second clone. A fresh clone of commit 288a0d3, which adds the pending row and the
+comparator mutant check described below, then built the same layouts byte for byte and passed ``make signoff
+THREADS=8`` in one run: SIGNOFF PASS at both levels, 21 own checks and the hand-off (run R6). ``signoff run
+--release`` then passed at both levels in that clone with nothing open.
 
 Changes against 1.2
 ~~~~~~~~~~~~~~~~~~~
@@ -43,8 +46,10 @@ The candidate's figures (run X2, ``signoff run --record`` and the own checks) ag
 and M1, and run X1 for the crosstalk readings). Setup is at the slow corner and hold at the worst corner, both
 modes, in sign-off's plain reading. The top's figures were recorded from its figure groups on the candidate's
 layout, and its power from the clean build of run R5, where each partition counts with the power of its own
-run. The own checks' figures are those of run R5, whose partition parasitics come from the final layout; on the
-candidate they came from an earlier stream of the same ECO stage (record R5).
+run. The own checks' figures are those of runs R5 and R6, which read sign-off's parasitics at both levels. On
+the candidate they had read the flow's extraction of the partition, because its final DEF was written again,
+unchanged, after its sign-off run, and the checks then matched parasitics to layouts by date; they match them by
+content since (record R6).
 
 .. list-table::
    :header-rows: 1

@@ -100,7 +100,9 @@ Own checks and reset trees
 The layouts and sign-off's parasitics of both runs are the same (the SPEF files differ in their header only),
 but the partition's check on the candidate read a plain fast hold of 0.076 ns where R5 reads 0.071 ns and
 sign-off 0.072 ns. Run again on the candidate's build, the check still reads 0.076 ns. The cause was not found,
-and R5's figures, which agree with sign-off's, are the ones given in the README.
+and R5's figures, which agree with sign-off's, are the ones given in the README. (Record R6 later found the cause:
+the checks matched sign-off's parasitics to the layout by date, and the candidate's partition DEF had been
+written again after its sign-off run.)
 
 The reset trees report equals the candidate's: at the slow corner ``scan_en`` 1,226 ends at 1.483 to 2.110 ns
 through 6 to 8 buffers, ``rst_core_n`` 11 ends at 1.467 to 1.728 ns through 5 to 6, ``scan_mode`` 13 ends at

@@ -306,6 +306,17 @@ give yet. Placement figures use estimated parasitics and ideal clocks.
      - 0
      - 1,353,310; 158,885
      - :doc:`r5_release`
+   * - R6
+     - both, release 1.3
+     - 288a0d3, fresh clone
+     - release, SIGNOFF PASS at both levels in one ``make signoff``; ``signoff run --release`` PASS at both levels
+     - +1.744, +3.320
+     - 0
+     - +0.072, +0.068
+     - 0
+     - 0
+     - 1,353,310; 158,885
+     - :doc:`r6_clean_signoff`
 
 Studies
 -------

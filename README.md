@@ -19,9 +19,9 @@ the spacing, limits every transition to 0.75 ns, repairs on the coupled reading 
 glitch bar again at twice the spacing in the ECO stage, and drives the top's `scan_en`, `scan_mode` and
 `rst_core_n` through planned buffer trees in place of repair's repeater chains
 (`doc/images/pyrenees_tcon_trees.png`). Every net and path is within its bar. `ID` reads revision 0x03. The
-figures were recorded on the candidate in run X2 and confirmed from a clean checkout in run R5 (`runs/runs.rst`, section
-Releases). The release notes (`doc/release_notes.rst`) list what each release contains and what it leaves
-open.
+figures were recorded on the candidate in run X2 and confirmed from clean checkouts in runs R5 and R6
+(`runs/runs.rst`, section Releases); in R6 one `make signoff` signed off both levels with no step run again.
+The release notes (`doc/release_notes.rst`) list what each release contains and what it leaves open.
 
 Release 1.2 was release 1.1's routed top with a metal-only change for design review W1 (`STATUS.truncated` set
 only for an accepted pixel line cut short, `ID` revision 0x02), recorded in run M1 and confirmed from a clean
@@ -38,11 +38,12 @@ limits, and the layout has it.
 ## Targets and results
 
 Each figure names the run that made it (see `runs/runs.rst`). Runs P14 and T10 are release 1.1, run M1 is
-release 1.2's top on P14's partition, and runs X2 and R5 are release 1.3 (`signoff run --record` on the
-candidate with the own checks on the same layouts, and the clean-checkout run). Release 1.0's figures are in
+release 1.2's top on P14's partition, and runs X2, R5 and R6 are release 1.3 (`signoff run --record` on the
+candidate with the own checks on the same layouts, and the clean-checkout runs, whose layouts equal the
+candidate's byte for byte). Release 1.0's figures are in
 runs P13 and T9.
 
-| target | limit | release 1.1 (P14, T10) | release 1.2 (P14, M1) | release 1.3 (X2, R5) |
+| target | limit | release 1.1 (P14, T10) | release 1.2 (P14, M1) | release 1.3 (X2, R5, R6) |
 |---|---|---|---|---|
 | clk_core setup, slow corner (1.08 V, 125 C), 5% OCV | slack >= 0 at 10 ns | partition +1.624 ns, top +2.382 ns | partition +1.624 ns (1.1's), top +2.382 ns | partition +1.744 ns, top +3.320 ns |
 | hold, slow, typical and fast corners, both modes | slack >= 0; 1.1 keeps +0.05 ns (goal) | partition +0.082 ns, top +0.091 ns | partition +0.082 ns, top +0.091 ns | partition +0.072 ns, top +0.068 ns |
@@ -71,7 +72,7 @@ runs P13 and T9.
 | scan shift, 0011 through every chain | all chains | the same; 18 spare flops a level left out and named | the same on the layout after the ECO | the same |
 | control outputs known after each reset (four states) | none unknown | none in 14,762 cycles | none in 14,762 cycles (patched RTL) | none in 14,762 cycles |
 | line and branch coverage, main bench alone | 90% | partition 100%, 100%; top 98.5%, 95.2% | partition 100%, 100%; top 98.8%, 95.6% | partition 100%, 100%; top 98.8%, 95.6% |
-| mutants caught, main bench alone | 85% of 30, 70% of 20 in control | partition 96.7%, 95%; top 86.7%, 95%, mutant 9 proved | 26 of 30 and 19 of 20 at the top, the same survivors | partition 29 of 30 and 19 of 20; top 26 of 30 and 19 of 20, the same survivors (25 of 30 in R5's first top run, mutant 9's proof out of CPU time) |
+| mutants caught, main bench alone | 85% of 30, 70% of 20 in control | partition 96.7%, 95%; top 86.7%, 95%, mutant 9 proved | 26 of 30 and 19 of 20 at the top, the same survivors | partition 29 of 30 and 19 of 20; top 26 of 30 and 19 of 20, the same survivors (R6; 25 of 30 in R5's first top run, mutant 9's proof out of CPU time) |
 | power over the workload's measured frame, typical corner | none | 3.06 mW and 19.06 mW | 3.06 mW and 19.06 mW | 3.03 mW and 18.87 mW |
 | metal-only change of release 1.2 (frozen check, goals) | no cell added, removed, moved or resized; base layers and Via3 up unchanged | — | none; 12 nets rerouted, 5 masks changed (Metal1, Via1, Metal2, Via2, Metal3) | — (all layers) |
 
@@ -116,17 +117,19 @@ hook-up), `doc/north_pins.csv` (the north pin order, written by `flow/handoff/no
 Each release is built from its own commit with `make signoff THREADS=8` on a clean checkout of that commit, which
 builds, signs off and hands off what the table names. The commit of 1.2 builds both 1.1 and 1.2 (the patches in
 its `eco/` applied to a copy of the sources), and `make top-metal-eco` there builds release 1.2's top alone from a
-built 1.1 top. Later commits change only the documents and records of their release.
+built 1.1 top. Later commits change only the documents and records of their release, and for 1.3 also the CI
+settings and the own checks (the pending row on the top's mutants, the comparator mutant check, and how the checks
+choose sign-off's parasitics), none of which changes a layout: R6 built 1.3's layouts byte for byte from 288a0d3.
 
 | release | commit built | sign-off | clean checkout and release runs |
 |---|---|---|---|
 | 1.0 | e633d0f (records 92e2b44) | P13 and T9, SIGNOFF PASS | R1: fresh clone of b449d99, `make signoff THREADS=8`, `signoff run --release` PASS at both levels |
 | 1.1 | ed46c32 (layouts and hand-off as built from 1fad80b) | P14 and T10 recorded on the candidate | R2: fresh clone of 1fad80b, `make signoff THREADS=8` SIGNOFF PASS at both levels (record 19 of 19 each, 14 own checks, hand-off read back within 1.4 ps), `signoff run --release` PASS at both levels with nothing open; R3: fresh clone of ed46c32, the same, with the flow's final figures within 20 ps of sign-off's |
 | 1.2 | 0d95094 (records after it) | M1 recorded on the candidate: SIGNOFF PASS of the top after the ECO, the partition of P14 | R4: fresh clone of 0d95094, `make signoff THREADS=8` (104 min) SIGNOFF PASS at the partition, the 1.1 top and the 1.2 top (record 19 of 19 each), own checks 15 of release 1.1 and 10 of release 1.2, both hand-offs read back, `signoff run --release` on the 1.2 top PASS with nothing open |
-| 1.3 | 2e7cf96 (records after it) | X2 on the candidate: both levels' figures recorded, the partition SIGNOFF PASS, the top's groups passing, its DRC alone in 862 s; 20 own checks passing | R5: fresh clone of 2e7cf96, `make signoff THREADS=8`: partition SIGNOFF PASS; top SIGNOFF FAIL at `mutants` alone (25 of 30, one proof out of CPU time), PASS on a rerun of its sign-off in the same clone (`signoff run -j 3`, 33 passed); 20 own checks passing, hand-off read back; `signoff run --release` PASS at both levels with nothing open in a second fresh clone |
+| 1.3 | 2e7cf96 (records after it) | X2 on the candidate: both levels' figures recorded, the partition SIGNOFF PASS, the top's groups passing, its DRC alone in 862 s; 20 own checks passing | R5: fresh clone of 2e7cf96, `make signoff THREADS=8`: partition SIGNOFF PASS; top SIGNOFF FAIL at `mutants` alone (25 of 30, one proof out of CPU time), PASS on a rerun of its sign-off in the same clone (`signoff run -j 3`, 33 passed); 20 own checks passing, hand-off read back; `signoff run --release` PASS at both levels with nothing open in a second fresh clone; R6: fresh clone of 288a0d3 (the same layouts), `make signoff THREADS=8` SIGNOFF PASS at both levels in one run (record 19 of 19 each, 21 own checks, hand-off read back), then `signoff run --release` PASS at both levels with nothing open in the same clone |
 
-Release 1.3 meets every target of section Targets and results on the candidate (run X2) and from a clean
-checkout (run R5). The top's mutant score depends on one proof of sign-off's: the row scheduler's comparator
+Release 1.3 meets every target of section Targets and results on the candidate (run X2) and from clean
+checkouts (runs R5 and R6). The top's mutant score depends on one proof of sign-off's: the row scheduler's comparator
 mutant, which changes no output, is proved so only when its proof gets through 15 to 20 s of CPU time under a
 limit of 20 s, and otherwise counts as a survivor (25 of 30, against the bar of 26), so the top's mutants group
 can differ between runs of the same commit. The release
