@@ -106,8 +106,9 @@ sign-off's parasitics (below), and ``make checks`` ran there in 661 s: PASS 21 c
 CI
 --
 
-``.ci/run`` with an empty HOME on a fresh clone of 288a0d3 passed in 656 s. Its top's mutants group passed
-there (sign-off proved mutant 9). Before that commit, the row was tried both ways on the sources: on an idle
+``.ci/run`` with an empty HOME on a fresh clone of 288a0d3 passed in 656 s, and on a fresh clone of 9c821b5,
+which adds this record and the checks' choice of parasitics, in 666 s. The top's mutants group passed in
+both (sign-off proved mutant 9). Before that commit, the row was tried both ways on the sources: on an idle
 machine the proof held and the row gave its note; with nine memory-bound loads beside the run, the proof ran
 out, mutants read 25 of 30 with the item open under the row, and the run ended SIGNOFF PARTIAL with exit 0.
 
