@@ -495,8 +495,8 @@ Every other address is unmapped.
      - 0x5459_4E in every release
    * - 7:0
      - ``revision``
-     - 0x03 in release 1.3. Earlier releases read 0x02 (release 1.2) and
-       0x01 (releases 1.0 and 1.1)
+     - 0x04 in release 1.4. Earlier releases read 0x03 (release 1.3), 0x02
+       (release 1.2) and 0x01 (releases 1.0 and 1.1)
 
 .. list-table:: ``STATUS``
    :header-rows: 1
@@ -539,14 +539,16 @@ Every other address is unmapped.
    * - 11
      - ``length_error``
      - W1C
-     - a pixel-type packet with a word count other than 640 was skipped
+     - a long packet of ``DSI_CONFIG.vc`` and ``DSI_CONFIG.pixel_type`` with
+       a word count other than 640 was skipped, whether cut short or not
    * - 12
      - ``truncated``
      - W1C
      - a pixel line that the core accepted was cut short and completed with
        level 0. Other packets cut short, and pixel lines that arrive while
        the core waits for a VSYNC start, do not set it. Releases 1.0 and 1.1 set it
-       for these too.
+       for these too. Other packets cut short are dropped at the cut, and
+       releases 1.0 to 1.3 padded those with a word count of 640 as well.
    * - 13
      - ``row_overflow``
      - W1C
@@ -587,10 +589,20 @@ A write changes the bytes whose ``PSTRB`` bit is 1. A core-side register write
 updates the master copy and the core together when the transfer ends with
 ``PSLVERR`` = 0. ``LINE_TIMER`` takes effect in the core before the transfer
 completes, ``PLANE_W1`` and ``PLANE_W2`` at the next line time start, and
-``DSI_CONFIG`` at the next packet header. ``LINE_TIMER`` values below 18 give
+``DSI_CONFIG`` at a packet header, as below. ``LINE_TIMER`` values below 18 give
 line times of 18 cycles. A ``LUT`` write writes the whole 16-bit entry and needs ``PSTRB[1:0]``
 = 11. Writes to ``ID`` and ``FRAME_LINES`` complete without error and change
 nothing.
+
+``DSI_CONFIG`` decides which long packets are pixel lines of this display. The
+decision is made once for each packet at its header, on the byte side, from a
+copy of the register that the core sends there after it applies the write. A
+header that completes 12 byte clocks (240 ns) or more after the core has
+applied the write is judged by the new values. One that completes earlier is
+judged by the old or the new values as a whole. The core applies the write
+before it answers, so the new values judge every header that completes 240 ns
+or more before ``apb_pready`` rises. Short packets (VSYNC and HSYNC start) are
+judged by the core's register from the cycle in which it is applied.
 
 .. list-table:: Accesses that end with ``PSLVERR`` = 1 and change nothing
    :header-rows: 1
@@ -741,7 +753,9 @@ in the specification, section Resets.
      - the read side is reset and, for 7 cycles after release, flushes every
        item written so far. The byte side drops packets from when it sees the
        core's ready flag fall until the flag has risen and crossed back, and
-       then passes data from the next complete header. The core discards
+       then passes data from the next complete header. It judges packets by
+       the copy of ``DSI_CONFIG`` that it holds until the core has sent the
+       master copy again after the resend. The core discards
        items until the resend is complete. It then takes line start events,
        which begin line times, but drops pixel lines until the next VSYNC
        start. No slot is issued until a pixel line of the new frame has been
@@ -753,10 +767,15 @@ in the specification, section Resets.
      - the byte side and the write pointer are reset at once, and the core
        flushes the FIFO while it sees the reset, so items not yet read are
        dropped. A pixel line that the core accepted and that is cut short is
-       completed with level 0 pixels and sets ``truncated``. The core then
-       waits for the next VSYNC start.
+       completed with level 0 pixels and sets ``truncated``. A cut packet that
+       is not a pixel line of this display is dropped and costs nothing. The
+       byte side's copy of ``DSI_CONFIG`` is cleared, and it takes no header
+       until the core has sent the register again, about 10 byte clocks after
+       the core sees the reset end. The core then waits for the next VSYNC
+       start.
        Slots of rows already received are still issued while the line timer
        runs.
    * - ``rst_apb_n``
      - the FIFO and the streams are not affected. The reset values of
-       ``DSI_CONFIG`` apply from the next packet header after the reload.
+       ``DSI_CONFIG`` judge from the first header that completes after the
+       reload has sent them to the core and the core to the byte side.

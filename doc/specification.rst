@@ -167,6 +167,103 @@ cycles, two of them added so that the pointer trails the PHY reset
 indication) and the drift of the two clocks within one packet (well under one
 item at 200 ppm). Eight entries cover this with margin.
 
+Packet decision
+~~~~~~~~~~~~~~~
+
+Whether a long packet is a pixel line of this display is decided once, when its
+header has been checked on the byte side. The packet is a pixel line when its
+virtual channel equals ``DSI_CONFIG.vc``, its data type equals
+``DSI_CONFIG.pixel_type`` and its word count is 640. The start item carries the
+decision through the FIFO in two bits of its word: the pixel line, and the
+match of channel and type. Every unit that acts on a long packet reads those
+bits and nothing else: the byte side's padding of a cut line, the read side's
+padding after a PHY reset, the core's acceptance of the line, ``truncated``
+(an accepted line cut short) and ``length_error`` (channel and type match, word
+count not 640). A packet is therefore never padded on one side and treated as
+another kind on the other. Short packets are judged in the core by its own
+``DSI_CONFIG.vc``, since nothing pads them.
+
+The byte side judges by its own copy of ``DSI_CONFIG.vc`` and
+``DSI_CONFIG.pixel_type``. ``dsi_config_send`` on ``clk_core`` sends the core's
+register to ``dsi_config_take`` on the byte clock with a toggle handshake like
+the register requests': an 8-bit bundle, a toggle that crosses through
+``sync_2ff``, and the byte side's toggle back as the acknowledge. The bundle
+changes only when no transfer is open, which an assertion in
+``dsi_config_send`` checks in every simulation. The core sends its values
+after each ``DSI_CONFIG`` request that it applies (an APB write or a resend),
+and again after each PHY reset, but only once it is configured (after the
+resend's last step), so the byte side never receives the core's reset values
+in place of the master copy. The byte side takes no header until it holds a
+copy. The resets then act as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Event
+     - Values that judge the following headers
+   * - ``DSI_CONFIG`` write in ``func``
+     - the new values, from the first header that completes after the copy
+       arrives (bound below)
+   * - ``rst_phy_n`` alone
+     - none until the core's current values arrive, about 10 byte clocks
+       after the PHY reset indication falls in the core; headers before that
+       are dropped, as they are while the core's ready flag is low
+   * - ``rst_core_n`` alone
+     - the values that the byte side holds, until the resend has completed
+       and the core sends its master copy again. A core reset returns the
+       toggle to 0 and the bundle, which has no reset, is taken again
+       unchanged. The core ignores items until the resend is complete anyway.
+   * - ``rst_apb_n`` alone
+     - the reset values (channel 0, type 0x3E), which the reload sends to the
+       core and the core to the byte side
+   * - stay in mode ``shift``
+     - ``clk_scan`` carries the byte side, so a write there reaches the copy
+       as in ``func``, and the written values judge after the return to
+       ``func``
+
+A write reaches the copy in at most 12 byte clocks after the core applies it.
+The send starts two core cycles after the request is applied, or once an
+earlier transfer is acknowledged (its take, at most 4 byte clocks, and its
+acknowledge through ``sync_2ff``, at most 3 core cycles). The toggle then
+takes at most 3 byte clocks to cross and one more to load the copy. A header
+that completes within that time is judged by the old or by the new values as a
+whole, never by a mix, because both bits of the decision come from one copy at
+one edge.
+
+The mechanism stays on the byte side because the byte side must know at the
+burst's end whether to pad. Moving the decision and the padding to the core's
+read side would not do as it stands. The byte side learns that the read side
+is padding only when ``read_ready`` falls, 5 to 7 byte clocks after the cut
+marker is written, and the receiver can present a new header 3 to 5 byte
+clocks after the burst ends, so a header could pass and the rest of its packet
+be dropped without a report.
+
+Padding of a cut line
+~~~~~~~~~~~~~~~~~~~~~
+
+A burst that ends inside a pixel line of this display is completed with level 0
+pixels at the link rate (two items a byte clock, up to 6.4 us for a line cut at
+its header), followed by a status item with ``truncated``. The padding fills
+both item slots of every FIFO write, so nothing else can be written while it
+runs. The parser keeps following the link during that time. A packet whose
+header completes while the padding runs is dropped whole (no item, no status),
+and the first header after the padding's last item is received.
+
+A burst that starts during the padding can carry a line start event of this
+display. The padding ends when the line's pixels would have ended on the link, plus
+the few byte clocks in which the burst's end is seen, so at most 660 core
+cycles after the line's HSYNC start began (648 link bytes at one byte a core
+cycle, and 6 byte clocks). The next line start event of this display comes one
+line pitch after the last, and the host timing accepted at 120 Hz gives a pitch
+of 814 to 1,732.5 core cycles, so it follows the padding's end by at least 154
+cycles. It cannot be the first packet of a burst that starts during the
+padding, but a host that shares the link can put another channel's packets
+ahead of it in that burst. Release 1.3 dropped such a burst whole and with it
+the line start and the line. Since release 1.4 only the packets whose header
+completes during the padding are dropped, and a line start event or pixel line
+of this display is never among them within the accepted host timing.
+
 The lookup SRAM's address, enable, write and write-data pins are driven
 directly by registers, with no logic between register and pin. These registers
 are reset by a synchronizer whose assertion is also synchronous
@@ -640,7 +737,8 @@ Lane skew up to one byte clock is aligned.
        drops the packet and the rest of the burst and sets
        ``STATUS.ecc_error``.
    * - virtual channel other than ``DSI_CONFIG.vc``
-     - ignored (skipped by its length if long)
+     - ignored (skipped by its length if long). ``DSI_CONFIG`` is judged at
+       each header (section Packet decision).
    * - VSYNC start (0x01), HSYNC start (0x21)
      - line start events
    * - other short packets (VSYNC end 0x11, HSYNC end 0x31, EoTp 0x08 and
@@ -660,12 +758,16 @@ Lane skew up to one byte clock is aligned.
    * - burst ending inside a pixel line
      - missing pixels are sent as level 0, so a line always has 640 pixels.
        ``STATUS.truncated`` is set if the core accepted the line, and not
-       while it waits for a VSYNC start. The padding runs at the link rate,
-       and a burst that starts while it runs (up to 6.4 us) is dropped whole.
-       The byte side pads every long packet with a word count of 640 in this
-       way, whatever its channel or type, since it does not see
-       ``DSI_CONFIG``. Other packets cut short are dropped and do not set
-       ``STATUS.truncated``, which releases 1.0 and 1.1 set for them.
+       while it waits for a VSYNC start. The padding runs at the link rate
+       (up to 6.4 us), and packets whose header completes while it runs are
+       dropped (section Padding of a cut line).
+   * - burst ending inside any other long packet (another channel, another
+       type, the pixel type with another word count)
+     - the packet is dropped at the cut. Nothing is padded and
+       ``STATUS.truncated`` is not set, while ``ecc_corrected`` and
+       ``length_error`` are set as for the same packet uncut. The next burst
+       is received from its first header. Releases 1.0 to 1.3 padded every
+       cut packet with a word count of 640.
 
 Clocks and modes
 ----------------
@@ -711,17 +813,40 @@ every chain shifts at 25 MHz, the byte-clock mux selects ``clk_scan``, every
 reset synchronizer passes its port through, the reset ports are held inactive,
 and the PHY's control inputs are held at their reset values.
 
-Crossings use the two-flop synchronizer wrapper ``sync_2ff``, a Gray-pointer
-FIFO for the pixel stream, a toggle request/acknowledge handshake for register
-and lookup accesses between ``clk_apb`` and ``clk_core``, and Gray-coded or
-single-bit state (table state, sticky events, reset indications). The
-partitions are on ``clk_core`` alone.
+Crossings use the two-flop synchronizer wrapper ``sync_2ff``. The partitions
+are on ``clk_core`` alone.
+
+.. list-table:: Clock domain crossings
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Signals
+     - Direction
+     - Scheme
+   * - pixel stream (``u_fifo``)
+     - byte clock to ``clk_core``
+     - Gray-pointer FIFO, the write pointer through ``sync_2ff`` and two more
+       stages
+   * - read side's ready flag
+     - ``clk_core`` to byte clock
+     - single bit through ``sync_2ff``
+   * - register and lookup accesses (``u_reg_request``, ``u_reg_response``)
+     - ``clk_apb`` and ``clk_core``, both ways
+     - toggle request and acknowledge through ``sync_2ff``, bundles held
+       while their toggle crosses
+   * - ``DSI_CONFIG`` copy (``u_config_send``, ``u_config_take``)
+     - ``clk_core`` to byte clock, acknowledge back
+     - toggle request and acknowledge through ``sync_2ff``, the 8-bit bundle
+       held while its toggle crosses (assertion in ``dsi_config_send``)
+   * - table state, sticky events, reset indications
+     - ``clk_core`` to ``clk_apb``, byte clock to ``clk_core``
+     - Gray-coded or single-bit state through ``sync_2ff``
 
 The constraints bound every path between ``clk_byte`` and ``clk_core`` and
 between ``clk_apb`` and ``clk_core`` to 10 ns in ``func`` (40 ns in ``shift``)
 with ``set_max_delay -ignore_clock_latency`` and take hold off them. The
-handshake's request and response bundles stay unchanged while their toggle
-crosses, so one ``clk_core`` period covers them. ``clk_byte`` and ``clk_apb``
+handshakes' bundles stay unchanged while their toggle crosses, so one
+``clk_core`` period covers them. ``clk_byte`` and ``clk_apb``
 share no path. The reset ports are asynchronous and enter only their
 synchronizers, so their wires are bounded to 10 ns with no hold check. In
 ``shift`` the byte domain is timed on ``clk_scan`` as the mux passes it
@@ -795,7 +920,11 @@ needs it to clear.
   core is flushing before the cleared pointer, whose Gray bits change several
   at once, reaches it. A pixel line cut short is completed by the core's read
   side with level 0 pixels, and counted as truncated if the core had accepted
-  it. The core then waits for the next VSYNC start.
+  it. The read side pads only a packet whose start item says it is a pixel
+  line, so a PHY reset inside another channel's packet costs nothing, and the
+  next VSYNC start is received. The byte side's copy of ``DSI_CONFIG`` is
+  cleared and sent again by the core (section Packet decision). The core then
+  waits for the next VSYNC start.
 
 ``rst_apb_n`` alone
   clears the APB registers, including the sticky status bits, and drops any
