@@ -197,3 +197,59 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash
 	fi
 	$(eco_finish)
 	@touch $@
+
+# the ECO stage's final slacks on sign-off's parasitics, against sign-off's own figures on the same layout
+# One corner and one mode a session, as sign-off times them (flow/eco/correlation.tcl). These targets read what
+# is built and build nothing, so they stay out of the stages' stamps. A layout that the stage left unchanged is
+# a copy of 6_final, whose sign-off parasitics the stage extracted first.
+CORRELATION_DIR = build/correlation
+CORRELATION_PART_SIGNOFF = build/signoff/$(PART)
+CORRELATION_TOP_SIGNOFF = build/signoff/$(TOP)
+CORRELATION_BAR := 0.020
+
+correlation_parasitics = $(1)/eco/$(if $(shell grep -sx changed $(1)/eco/status),signoff_after,signoff)
+
+# level, level folder, mode, corner, sign-off corner, libraries, LEFs
+define correlation_run
+	@CORRELATION_LIBS="$(6)" CORRELATION_LEFS="$(7)" CORRELATION_DEF=$(2)/results/7_eco.def \
+	  CORRELATION_SPEF=$(call correlation_parasitics,$(2))/parasitics/$(5).spef CORRELATION_SDC=constraints/$(1).$(3).sdc \
+	  CORRELATION_MODE=$(3) CORRELATION_CORNER=$(4) CORRELATION_FIGURES=$(CORRELATION_DIR)/$(1)/figures_$(3)_$(4).txt \
+	  $(PNR) $(ROOT)/flow/eco/correlation.tcl > $(CORRELATION_DIR)/$(1)/timing_$(3)_$(4).log 2>&1 || \
+	  echo "eco_correlation: $(1) $(3) $(4) stopped, see $(CORRELATION_DIR)/$(1)/timing_$(3)_$(4).log"
+endef
+
+# level, level folder, slow libraries, fast libraries, LEFs
+define correlation_sessions
+	@mkdir -p $(CORRELATION_DIR)/$(1)
+	@rm -f $(CORRELATION_DIR)/$(1)/figures_*.txt
+	$(call correlation_run,$(1),$(2),func,slow,slow_1p08V_125C,$(3),$(5))
+	$(call correlation_run,$(1),$(2),func,fast,fast_1p32V_m40C,$(4),$(5))
+	$(call correlation_run,$(1),$(2),shift,slow,slow_1p08V_125C,$(3),$(5))
+	$(call correlation_run,$(1),$(2),shift,fast,fast_1p32V_m40C,$(4),$(5))
+endef
+
+# level, level folder, sign-off folder, files read besides the layout and parasitics
+correlation_level = --level $(1) --layout $(2)/results/7_eco.def --parasitics $(call correlation_parasitics,$(2)) \
+  --signoff $(3) --figures $(CORRELATION_DIR)/$(1) $(addprefix --input ,$(4) constraints/$(1).func.sdc \
+  constraints/$(1).shift.sdc)
+correlation_part = $(call correlation_level,$(PART),$(PART_DIR),$(CORRELATION_PART_SIGNOFF),\
+  $(PART_LIBS) $(PART_FAST_LIBS) $(PART_LEFS))
+correlation_top = $(call correlation_level,$(TOP),$(TOP_DIR),$(CORRELATION_TOP_SIGNOFF),\
+  $(TOP_LIBS) $(TOP_FAST_LIBS) $(TOP_LEFS))
+
+.PHONY: eco-correlation eco-correlation-partition eco-correlation-top
+eco-correlation:
+	$(call correlation_sessions,$(PART),$(PART_DIR),$(PART_LIBS),$(PART_FAST_LIBS),$(PART_LEFS))
+	$(call correlation_sessions,$(TOP),$(TOP_DIR),$(TOP_LIBS),$(TOP_FAST_LIBS),$(TOP_LEFS))
+	python3 flow/eco/correlation.py $(correlation_part) $(correlation_top) --bar $(CORRELATION_BAR) \
+	  --table $(CORRELATION_DIR)/correlation.txt
+
+eco-correlation-partition:
+	$(call correlation_sessions,$(PART),$(PART_DIR),$(PART_LIBS),$(PART_FAST_LIBS),$(PART_LEFS))
+	python3 flow/eco/correlation.py $(correlation_part) --bar $(CORRELATION_BAR) \
+	  --table $(CORRELATION_DIR)/$(PART)/correlation.txt
+
+eco-correlation-top:
+	$(call correlation_sessions,$(TOP),$(TOP_DIR),$(TOP_LIBS),$(TOP_FAST_LIBS),$(TOP_LEFS))
+	python3 flow/eco/correlation.py $(correlation_top) --bar $(CORRELATION_BAR) \
+	  --table $(CORRELATION_DIR)/$(TOP)/correlation.txt
