@@ -31,7 +31,7 @@ package tcon_model_pkg;
   localparam logic [11:0] ADDR_DSI_CONFIG = 12'h018;
   localparam logic [11:0] ADDR_FRAME_LINES = 12'h01C;
   localparam logic [11:0] ADDR_LUT = 12'h400;
-  localparam logic [31:0] ID_VALUE = 32'h5459_4E03;
+  localparam logic [31:0] ID_VALUE = 32'h5459_4E04;
 
   // status bits
   localparam int STATUS_SWAP_PENDING = 0;
@@ -62,6 +62,7 @@ package tcon_model_pkg;
   localparam logic [5:0] DT_END_OF_TRANSMISSION = 6'h08;
   localparam logic [5:0] DT_NULL = 6'h09;
   localparam logic [5:0] DT_BLANKING = 6'h19;
+  localparam logic [5:0] DT_GENERIC_LONG = 6'h29;
 
   typedef byte unsigned byte_queue_t[$];
 
@@ -199,36 +200,72 @@ package tcon_model_pkg;
   class link_result;
     core_event events[$];
     logic [31:0] status;
+    bit padded;
+    int arrived;
     function new();
       status = 32'd0;
+      padded = 1'b0;
+      arrived = 0;
     endfunction
   endclass
 
-  // link layer rules applied to a burst of packets cut after cut_bytes (negative: not cut)
-  function automatic link_result decode_burst(dsi_packet packets[$], int cut_bytes, logic [1:0] vc, logic [5:0] pixel_type);
+  // what the byte side and the core make of one header: whether it is taken, and the DSI_CONFIG values that judge it
+  typedef struct {
+    bit taken;
+    logic [1:0] vc;
+    logic [5:0] pixel_type;
+  } header_view_t;
+
+  // what a packet does under one view; packets that change nothing give 0 whether taken or not
+  function automatic int packet_outcome(dsi_packet packet, header_view_t view);
+    int outcome;
+    if (packet.flipped_bits() >= 2) return view.taken ? 'h200 : 'h100;
+    if (!view.taken) return 0;
+    outcome = packet.flipped_bits() == 1 ? 'h10 : 0;
+    if (packet.vc == view.vc && !packet.is_long && packet.dt == DT_VSYNC_START) outcome |= 'h4;
+    if (packet.vc == view.vc && !packet.is_long && packet.dt == DT_HSYNC_START) outcome |= 'h8;
+    if (packet.vc == view.vc && packet.is_long && packet.dt == view.pixel_type)
+      outcome |= packet.payload.size() == COLUMNS ? 'h2 : 'h1;
+    return outcome;
+  endfunction
+
+  // link layer rules applied to a burst of packets cut after cut_bytes (negative: not cut), each header judged by
+  // its own view
+  function automatic link_result decode_burst(dsi_packet packets[$], int cut_bytes, header_view_t views[$]);
     link_result result = new();
     int offset = 0;
     foreach (packets[i]) begin
       dsi_packet packet = packets[i];
+      header_view_t view;
       int length = packet.length();
       bit header_whole = cut_bytes < 0 || offset + 4 <= cut_bytes;
       bit packet_whole = cut_bytes < 0 || offset + length <= cut_bytes;
+      bit line;
       if (!header_whole) break;
+      view = views[i];
+
+      // a header that is not taken is still followed by its length
+      if (!view.taken) begin
+        if (packet.flipped_bits() >= 2 || !packet_whole) break;
+        offset += length;
+        continue;
+      end
       if (packet.flipped_bits() == 1) result.status[STATUS_ECC_CORRECTED] = 1'b1;
       if (packet.flipped_bits() >= 2) begin
         result.status[STATUS_ECC_ERROR] = 1'b1;
         break;
       end
-      if (packet.vc == vc) begin
+      line = packet.is_long && packet.vc == view.vc && packet.dt == view.pixel_type && packet.payload.size() == COLUMNS;
+      if (packet.vc == view.vc) begin
         if (!packet.is_long && packet.dt == DT_VSYNC_START || !packet.is_long && packet.dt == DT_HSYNC_START) begin
           core_event line_start = new();
           line_start.kind = packet.dt == DT_VSYNC_START ? EVENT_VSYNC : EVENT_HSYNC;
           line_start.byte_offset = offset;
           result.events.push_back(line_start);
         end
-        if (packet.is_long && packet.dt == pixel_type && packet.payload.size() != COLUMNS)
+        if (packet.is_long && packet.dt == view.pixel_type && packet.payload.size() != COLUMNS)
           result.status[STATUS_LENGTH_ERROR] = 1'b1;
-        if (packet.is_long && packet.dt == pixel_type && packet.payload.size() == COLUMNS) begin
+        if (line) begin
           core_event pixels = new();
           pixels.kind = EVENT_PIXELS;
           pixels.byte_offset = offset;
@@ -241,11 +278,26 @@ package tcon_model_pkg;
           result.events.push_back(pixels);
         end
       end
+
+      // only a line of this display cut inside its pixels is padded
+      if (!packet_whole && line && cut_bytes - offset - 4 < COLUMNS) begin
+        result.padded = 1'b1;
+        result.arrived = cut_bytes - offset - 4;
+      end
       if (!packet_whole) break;
       offset += length;
     end
     return result;
   endfunction
+
+  // DSI_CONFIG values at the byte side: they may judge a header from from_ns and do judge it from sure_ns
+  class config_epoch;
+    bit valid;
+    logic [1:0] vc;
+    logic [5:0] pixel_type;
+    real from_ns;
+    real sure_ns;
+  endclass
 
   // gray lookup: active and shadow tables, swap at vsync, copy after it
   class lookup_model;
@@ -346,6 +398,16 @@ package tcon_model_pkg;
   localparam int MODE_QUIET = 0;
   localparam int MODE_LOOSE = 1;
   localparam int MODE_LOCKED = 2;
+
+  // Byte side timing seen from the lanes, with margin. A written DSI_CONFIG judges headers from 12 byte clocks after
+  // the core takes it, the values sent again after a phy reset from a few hundred ns after the release, and those of
+  // an apb reset once the resend is over. The padding of a cut line ends a few byte clocks after the time its pixels
+  // would have taken at two a byte clock.
+  localparam real CONFIG_SETTLE_NS = 300.0;
+  localparam real PHY_CONFIG_NS = 800.0;
+  localparam real APB_RESEND_NS = 4000.0;
+  localparam real PAD_DELAY_NS = 80.0;
+  localparam real PAD_MARGIN_NS = 160.0;
 
   // one line time as the row port and the column buses showed it
   class observed_line;
@@ -564,6 +626,19 @@ package tcon_model_pkg;
       return real'(prelude_bits() + 8 * (index / 2)) * bit_ns;
     endfunction
 
+    function real byte_end_ns(int index);
+      return byte_time_ns(index) + 8.0 * bit_ns;
+    endfunction
+
+    // The shortest gap between two bursts that the receiver's model takes. It needs 11 bit times of stop, LP-01,
+    // LP-00 and zero states after the trail to end the first burst on both lanes, and with 10 it misses the end.
+    function void shortest_gap();
+      exit_bits = 8;
+      lp01_bits = 1;
+      lp00_bits = 1;
+      hs_zero_bits = 1;
+    endfunction
+
     // lane states {p, n}, one a bit time, byte k on lane k mod 2
     function void lane_states(const ref byte unsigned data[$], input int lane, input int skew_bits, ref logic [1:0] states[$]);
       logic [7:0] sync_byte;
@@ -598,6 +673,11 @@ package tcon_model_pkg;
     logic [1:0] reg_vc;
     logic [5:0] reg_pixel_type;
     logic [31:0] status_expected;
+
+    // byte side: its DSI_CONFIG copy over time, the end of a padding, and the set that judged the last ambiguous header
+    config_epoch epochs[$];
+    real pad_end_ns;
+    int judged_by;
     real last_start_ns;
     real last_line_ns;
     bit timer_line;
@@ -649,21 +729,109 @@ package tcon_model_pkg;
       reg_plane_w2 = PLANE_W2_RESET;
       reg_vc = 2'd0;
       reg_pixel_type = 6'(PIXEL_TYPE_RESET);
+      pad_end_ns = -1.0;
+      judged_by = -1;
+      config_change(1'b1, reg_vc, reg_pixel_type, 0.0, 0.0);
       foreach (latency_max[k, p]) begin
         latency_max[k][p] = -1;
         latency_min[k][p] = 1 << 30;
       end
     endfunction
 
-    // the bytes of a burst; what the core will receive goes to the model, stamped with its time on the lanes
-    function void prepare_burst(dsi_packet packets[$], int cut_bytes, real start_ns, lane_timing timing, ref byte unsigned data[$]);
-      link_result result;
+    // a new set of values at the byte side, or none (valid 0) while it takes no header
+    function void config_change(bit valid, logic [1:0] vc, logic [5:0] pixel_type, real from_ns, real sure_ns);
+      config_epoch epoch = new();
+      epoch.valid = valid;
+      epoch.vc = vc;
+      epoch.pixel_type = pixel_type;
+      epoch.from_ns = from_ns;
+      epoch.sure_ns = sure_ns;
+      epochs.push_back(epoch);
+      while (epochs.size() > 2 && epochs[1].sure_ns < from_ns) void'(epochs.pop_front());
+    endfunction
+
+    // the last change is known to be in force from sure_ns on
+    function void config_settled(real sure_ns);
+      if (epochs[epochs.size() - 1].sure_ns > sure_ns) epochs[epochs.size() - 1].sure_ns = sure_ns;
+    endfunction
+
+    // the views that may judge a header completing on the lanes at time_ns, older first
+    function void header_options(real time_ns, ref header_view_t options[$]);
+      header_view_t view;
+      int last;
+      options.delete();
+      last = 0;
+      foreach (epochs[i]) if (epochs[i].from_ns <= time_ns) last = i;
+      if (last > 0 && time_ns < epochs[last].sure_ns) begin
+        view.taken = epochs[last - 1].valid;
+        view.vc = epochs[last - 1].vc;
+        view.pixel_type = epochs[last - 1].pixel_type;
+        options.push_back(view);
+      end
+      view.taken = epochs[last].valid;
+      view.vc = epochs[last].vc;
+      view.pixel_type = epochs[last].pixel_type;
+      options.push_back(view);
+
+      // a header that completes while a cut line is padded is dropped
+      if (time_ns < pad_end_ns - PAD_MARGIN_NS) begin
+        options.delete();
+        view.taken = 1'b0;
+        options.push_back(view);
+      end else if (time_ns < pad_end_ns + PAD_MARGIN_NS) begin
+        view.taken = 1'b0;
+        options.push_front(view);
+      end
+    endfunction
+
+    // each header judged by the values in force when it completes; where two views would differ, choice picks the
+    // older (0) or the newer (1), and without a choice the bench's timing is at fault
+    function void header_views(dsi_packet packets[$], int cut_bytes, real start_ns, lane_timing timing, int choice,
+                               ref header_view_t views[$]);
+      int offset;
+      offset = 0;
+      views.delete();
+      judged_by = -1;
+      foreach (packets[i]) begin
+        header_view_t options[$];
+        real time_ns;
+        time_ns = start_ns + timing.byte_end_ns(offset + 3);
+        header_options(time_ns, options);
+        if (options.size() > 1 && packet_outcome(packets[i], options[0]) != packet_outcome(packets[i], options[1])) begin
+          if (choice < 0) fail($sformatf("bench timing: packet %0d of a burst has its header %0.0f ns after the start, where the byte side's view changes", i, time_ns - start_ns));
+          views.push_back(options[choice == 0 ? 0 : 1]);
+          judged_by = choice == 0 ? 0 : 1;
+        end else begin
+          views.push_back(options[options.size() - 1]);
+        end
+        offset += packets[i].length();
+        if (cut_bytes >= 0 && offset > cut_bytes) break;
+      end
+    endfunction
+
+    // the bytes of a burst
+    function void burst_bytes(dsi_packet packets[$], int cut_bytes, ref byte unsigned data[$]);
       data.delete();
       foreach (packets[i]) packets[i].append_bytes(data);
       if (cut_bytes >= 0 && cut_bytes < data.size()) data = data[0:cut_bytes - 1];
-      result = decode_burst(packets, cut_bytes, reg_vc, reg_pixel_type);
+    endfunction
+
+    // what the core will receive from a burst goes to the model, stamped with its time on the lanes
+    function void note_burst(dsi_packet packets[$], int cut_bytes, real start_ns, lane_timing timing, int choice = -1);
+      link_result result;
+      header_view_t views[$];
+      header_views(packets, cut_bytes, start_ns, timing, choice, views);
+      result = decode_burst(packets, cut_bytes, views);
       status_expected = status_expected | result.status;
       foreach (result.events[i]) note_event(result.events[i], start_ns + timing.byte_time_ns(result.events[i].byte_offset));
+      if (result.padded)
+        pad_end_ns = start_ns + timing.byte_end_ns(cut_bytes - 1) + PAD_DELAY_NS + real'(COLUMNS - result.arrived) * 4.0 * timing.bit_ns;
+    endfunction
+
+    function void prepare_burst(dsi_packet packets[$], int cut_bytes, real start_ns, lane_timing timing, ref byte unsigned data[$],
+                                input int choice = -1);
+      burst_bytes(packets, cut_bytes, data);
+      note_burst(packets, cut_bytes, start_ns, timing, choice);
     endfunction
 
     function dsi_packet pixel_packet(int frame_seed, int row);
@@ -885,8 +1053,9 @@ package tcon_model_pkg;
       end
     endfunction
 
-    // the master copies follow every accepted write
-    function void note_write(logic [11:0] address, logic [31:0] data);
+    // the master copies follow every accepted write; a DSI_CONFIG write reaches the byte side between its start and
+    // shortly after its end
+    function void note_write(logic [11:0] address, logic [31:0] data, real started_ns, real ended_ns);
       case (address)
         ADDR_LINE_TIMER: begin
           reg_line_timer = int'(data[10:0]);
@@ -903,10 +1072,26 @@ package tcon_model_pkg;
         ADDR_DSI_CONFIG: begin
           reg_vc = data[1:0];
           reg_pixel_type = data[13:8];
+          config_change(1'b1, reg_vc, reg_pixel_type, started_ns, ended_ns + CONFIG_SETTLE_NS);
         end
         ADDR_CONTROL: if (data[0]) lookup.swap_requested = 1'b1;
         default: if (address >= ADDR_LUT) lookup.write_shadow(int'(address[9:2]), data[15:0]);
       endcase
+    endfunction
+
+    // a phy reset clears the byte side's copy and any padding; after it the core sends its values again
+    function void phy_reset_model(real now);
+      config_change(1'b0, reg_vc, reg_pixel_type, now, now);
+      pad_end_ns = -1.0;
+    endfunction
+
+    function void phy_release_model(real now);
+      config_change(1'b1, reg_vc, reg_pixel_type, now, now + PHY_CONFIG_NS);
+    endfunction
+
+    // after an apb reset the resend brings the reset values
+    function void apb_release_model(real now);
+      config_change(1'b1, 2'd0, 6'(PIXEL_TYPE_RESET), now, now + APB_RESEND_NS);
     endfunction
 
     // resets, and what each does to the model
