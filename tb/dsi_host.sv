@@ -44,12 +44,14 @@ module dsi_host (
     end
   end
 
-  // one high-speed burst, lane 1 late by skew_bits
-  task automatic send_burst(input byte_queue_t data, input int skew_bits);
+  // one high-speed burst, lane 1 late by skew_bits; a burst sent as soon as the last one returns follows it with no
+  // more than the two bursts' lane timings between them
+  task automatic send_burst(input byte_queue_t data, input int skew_bits, input lane_timing states = null);
     logic [1:0] lane0[$];
     logic [1:0] lane1[$];
-    timing.lane_states(data, 0, 0, lane0);
-    timing.lane_states(data, 1, skew_bits, lane1);
+    if (states == null) states = timing;
+    states.lane_states(data, 0, 0, lane0);
+    states.lane_states(data, 1, skew_bits, lane1);
     queued0 = lane0;
     queued1 = lane1;
     @(drained);

@@ -170,11 +170,13 @@ module pyrenees_tcon_tb;
 
   // run state
   string test;
+  logic [31:0] id_expected;
   int seed;
   real watchdog_ns;
   bit finished;
 
   // model and checker
+  lane_timing tight;
   lookup_model lookup;
   scheduler_model model;
   bench_checker check;
@@ -273,10 +275,12 @@ module pyrenees_tcon_tb;
   endtask
 
   // host
-  task automatic send_packets(input dsi_packet packets[$], input int cut_bytes, input int skew_bits);
+  task automatic send_packets(input dsi_packet packets[$], input int cut_bytes, input int skew_bits, input lane_timing states = null,
+                              input int choice = -1);
     byte_queue_t data;
-    check.prepare_burst(packets, cut_bytes, $realtime, u_host.timing, data);
-    u_host.send_burst(data, skew_bits);
+    if (states == null) states = u_host.timing;
+    check.prepare_burst(packets, cut_bytes, $realtime, states, data, choice);
+    u_host.send_burst(data, skew_bits, states);
   endtask
 
   function automatic dsi_packet pixel_packet(int frame_seed, int row);
@@ -373,9 +377,11 @@ module pyrenees_tcon_tb;
   task automatic reg_write(logic [11:0] address, logic [31:0] data, bit error_expected = 1'b0);
     bit error;
     int waited;
+    real started;
+    started = $realtime;
     apb_write(address, data, error, waited);
     if (error != error_expected) fail($sformatf("write %h to %h: pslverr %0d, expected %0d", data, address, error, error_expected));
-    if (!error) check.note_write(address, data);
+    if (!error) check.note_write(address, data, started, $realtime);
   endtask
 
   task automatic reg_read(logic [11:0] address, output logic [31:0] data, input bit error_expected = 1'b0);
@@ -391,10 +397,24 @@ module pyrenees_tcon_tb;
     if ((data & mask) !== (expected & mask)) fail($sformatf("read of %h gave %h, expected %h (mask %h)", address, data, expected, mask));
   endtask
 
+  // a handshake access, which waits for the resend after a reset and ends with pslverr while the core is seen in
+  // reset
+  task automatic wait_resend();
+    logic [31:0] data;
+    bit error;
+    int waited;
+    for (int i = 0; i < 20; i++) begin
+      apb_read(ADDR_FRAME_LINES, data, error, waited);
+      if (!error) return;
+    end
+    fail("FRAME_LINES read still ends with pslverr after 20 tries");
+  endtask
+
   // sticky bits against the model, then cleared
   task automatic check_status();
     logic [31:0] data;
     logic [31:0] wanted;
+    wait_until(check.pad_end_ns + 400.0);
     repeat (40) @(negedge clk_apb);
     wanted = (check.status_expected | model.status) & STATUS_STICKY;
     reg_read(ADDR_STATUS, data);
@@ -427,6 +447,7 @@ module pyrenees_tcon_tb;
     if (phy) begin
       rst_phy_n = 1'b0;
       model.waiting_vsync = 1'b1;
+      check.phy_reset_model($realtime);
     end
     if (apb) begin
       rst_apb_n = 1'b0;
@@ -440,6 +461,8 @@ module pyrenees_tcon_tb;
     if (core) rst_core_n = 1'b1;
     if (phy) rst_phy_n = 1'b1;
     if (apb) rst_apb_n = 1'b1;
+    if (apb) check.apb_release_model($realtime);
+    if (phy) check.phy_release_model($realtime);
     if (core) begin
       repeat (2) @(negedge clk_core);
       monitor_enable = 1'b1;
@@ -652,7 +675,7 @@ module pyrenees_tcon_tb;
     real next_ns;
     watchdog_ns = 2.0e6;
     start_up();
-    reg_check(ADDR_ID, ID_VALUE);
+    reg_check(ADDR_ID, id_expected);
     reg_check(ADDR_CONTROL, 32'd0);
     reg_check(ADDR_STATUS, 32'd0, 32'h0000_FF0F);
     reg_check(ADDR_LINE_TIMER, LINE_TIMER_RESET, 32'h7FF);
@@ -720,11 +743,11 @@ module pyrenees_tcon_tb;
         if (!error || waited != 0) fail("lookup write in core reset: not an immediate pslverr");
         apb_read(ADDR_FRAME_LINES, data, error, waited);
         if (!error) fail("FRAME_LINES read in core reset: no pslverr");
-        reg_check(ADDR_ID, ID_VALUE);
+        reg_check(ADDR_ID, id_expected);
       end
     join
     first_access(ADDR_PLANE_W1, 32'd5, 32'h1FF, 1'b1, "core");
-    first_access(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b0, "core");
+    first_access(ADDR_ID, id_expected, 32'hFFFF_FFFF, 1'b0, "core");
     #(3000.0);
     reg_check(ADDR_STATUS, 32'h0, 32'h4);
     reg_check(ADDR_LINE_TIMER, 32'd1736, 32'h7FF);
@@ -755,7 +778,7 @@ module pyrenees_tcon_tb;
           begin
             int waited;
             apb_read(ADDR_ID, data, error, waited);
-            if (error || data !== ID_VALUE) fail($sformatf("read started in apb reset: %h, pslverr %0d", data, error));
+            if (error || data !== id_expected) fail($sformatf("read started in apb reset: %h, pslverr %0d", data, error));
           end
           begin
             while (rst_apb_n === 1'b0) begin
@@ -786,6 +809,7 @@ module pyrenees_tcon_tb;
   task automatic test_core_reset();
     real next_ns;
     longint spacing;
+    dsi_packet packets[$];
     watchdog_ns = 3.0e6;
     start_up();
     set_widths(5, 11);
@@ -887,6 +911,49 @@ module pyrenees_tcon_tb;
     send_frame(720, 2, 8, seed + 9, next_ns);
     close_frames(720, next_ns);
     check_status();
+
+    // DSI_CONFIG away from its reset values and a core reset alone: the byte side keeps its copy, and a cut line and
+    // whole lines sent as soon as the resend is over are judged by the written values
+    reg_write(ADDR_DSI_CONFIG, 32'h0000_2E02);
+    hold_resets(1'b1, 1'b0, 1'b0, 400.0);
+    wait_resend();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    packets = {short_packet(DT_VSYNC_START, 2'd2), pixel_packet(seed + 10, 0)};
+    send_at(next_ns, 1200, packets, 4 + 4 + 200);
+    for (int r = 1; r < 12; r++) begin
+      packets = {short_packet(DT_HSYNC_START, 2'd2), pixel_packet(seed + 10, r)};
+      send_at(next_ns, 720, packets);
+    end
+    close_frames(720, next_ns);
+    check_status();
+
+    // DSI_CONFIG written in scan mode, where the scan clock runs the byte side; back in func a cut line and whole
+    // lines are judged by the written values, and a whole line of the earlier values is not taken
+    scan_mode = 1'b1;
+    scan_clock_run = 1'b1;
+    repeat (4) @(negedge clk_apb);
+    reg_write(ADDR_DSI_CONFIG, 32'h0000_1E03);
+    repeat (10) @(negedge clk_apb);
+    scan_mode = 1'b0;
+    scan_clock_run = 1'b0;
+    #(1000.0);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    packets = {short_packet(DT_VSYNC_START, 2'd3), pixel_packet(seed + 11, 0)};
+    send_at(next_ns, 1200, packets, 4 + 4 + 200);
+    for (int r = 1; r < 12; r++) begin
+      dsi_packet earlier;
+      earlier = pixel_packet(seed + 11, 100 + r);
+      earlier.vc = 2'd2;
+      earlier.dt = 6'h2E;
+      packets = {short_packet(DT_HSYNC_START, 2'd3), pixel_packet(seed + 11, r)};
+      if (r % 2 == 1) packets.push_front(earlier);
+      send_at(next_ns, 1400, packets);
+    end
+    close_frames(720, next_ns);
+    check_status();
     check.report_latency();
     finish_run();
   endtask
@@ -948,6 +1015,7 @@ module pyrenees_tcon_tb;
   // an apb reset alone in mid-frame: the core keeps its table and takes the reset widths at the next line time
   task automatic test_apb_reset();
     real next_ns;
+    dsi_packet packets[$];
     watchdog_ns = 2.0e6;
     start_up();
     set_widths(5, 10);
@@ -967,6 +1035,31 @@ module pyrenees_tcon_tb;
     reg_check(ADDR_STATUS, {30'd0, 1'(lookup.active), 1'b0}, 32'h3);
     reg_check(ADDR_PLANE_W1, PLANE_W1_RESET, 32'h1FF);
     check_status();
+
+    // DSI_CONFIG away from its reset values and an apb reset alone between two lines: the resend brings the reset
+    // values, and a cut line and whole lines of those values sent as soon as it is over are taken
+    set_widths(5, 10);
+    reg_write(ADDR_DSI_CONFIG, 32'h0000_2E02);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    packets = {short_packet(DT_VSYNC_START, 2'd2)};
+    send_at(next_ns, 720, packets);
+    packets = {short_packet(DT_HSYNC_START, 2'd2), pixel_packet(seed + 3, 0)};
+    send_at(next_ns, 720, packets);
+    hold_resets(1'b0, 1'b0, 1'b1, 400.0);
+    wait_resend();
+    set_widths(5, 10);
+    check.config_settled($realtime + CONFIG_SETTLE_NS);
+    next_ns = $realtime + CONFIG_SETTLE_NS;
+    packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 3, 1)};
+    send_at(next_ns, 1200, packets, 4 + 4 + 200);
+    for (int r = 2; r < 12; r++) begin
+      packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 3, r)};
+      send_at(next_ns, 720, packets);
+    end
+    close_frames(720, next_ns);
+    check_status();
     check.report_latency();
     finish_run();
   endtask
@@ -975,6 +1068,7 @@ module pyrenees_tcon_tb;
   task automatic test_phy_reset();
     real next_ns;
     real start;
+    real released;
     dsi_packet packets[$];
     dsi_packet pixels;
     watchdog_ns = 3.0e6;
@@ -1012,25 +1106,45 @@ module pyrenees_tcon_tb;
     #(8000.0);
     check_status();
 
-    // a phy reset inside another channel's 640-byte packet: the read side completes it, and truncated stays 0
+    // A phy reset inside another channel's 640-byte packet pads nothing, so this display's vsync start within 1 us
+    // of the release is received and opens the frame that follows.
     wait_line_gap();
+    check.lock_next_line($realtime);
     start = $realtime;
     pixels = pixel_packet(seed + 6, 1);
     pixels.vc = 2'd1;
     packets = {short_packet(DT_HSYNC_START), pixels};
     fork
-      send_packets(packets, -1, 0);
+      send_packets(packets, 4 + 4 + 300, 0);
       begin
-        wait_until(start + 3000.0);
+        wait_until(start + 2500.0);
         hold_resets(1'b0, 1'b1, 1'b0, 400.0);
+        released = $realtime;
       end
     join
-    #(8000.0);
+    next_ns = released + 760.0;
+    packets = {short_packet(DT_VSYNC_START)};
+    send_at(next_ns, 720, packets);
+    for (int r = 0; r < 12; r++) begin
+      packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 7, r)};
+      send_at(next_ns, 720, packets);
+    end
+    close_frames(720, next_ns);
     check_status();
+
+    // DSI_CONFIG away from its reset values and a phy reset alone: the core sends the values again after the
+    // release, and a cut line and whole lines right after it are judged by them
+    reg_write(ADDR_DSI_CONFIG, 32'h0000_2E02);
     wait_line_gap();
     check.lock_next_line($realtime);
-    next_ns = $realtime;
-    send_frame(720, 2, 16, seed + 5, next_ns);
+    hold_resets(1'b0, 1'b1, 1'b0, 400.0);
+    next_ns = $realtime + 760.0;
+    packets = {short_packet(DT_VSYNC_START, 2'd2), pixel_packet(seed + 8, 0)};
+    send_at(next_ns, 1200, packets, 4 + 4 + 200);
+    for (int r = 1; r < 12; r++) begin
+      packets = {short_packet(DT_HSYNC_START, 2'd2), pixel_packet(seed + 8, r)};
+      send_at(next_ns, 720, packets);
+    end
     close_frames(720, next_ns);
     check_status();
     check.report_latency();
@@ -1181,8 +1295,117 @@ module pyrenees_tcon_tb;
     check.status_expected[STATUS_TRUNCATED] = 1'b0;
     reg_write(ADDR_STATUS, STATUS_STICKY);
     check_status();
+    config_sweep();
     check.report_latency();
     finish_run();
+  endtask
+
+  // A DSI_CONFIG write whose arrival at the byte side is swept across the header of a cut 640-byte packet, one byte
+  // clock a step. Either set may judge the packet. A second burst at the shortest gap carries a line start that a
+  // padding of the packet would drop, which shows the byte side's decision, and the core must have made the same.
+  // The packet is a line under the new set alone, or under one of the two mixes of the sets, which must never judge.
+  localparam real SWEEP_CENTER_NS = 0.0;
+  localparam real SWEEP_SETTLE_NS = 1500.0;
+
+  task automatic config_sweep();
+    logic [31:0] set_a;
+    logic [31:0] set_b;
+    real next_ns;
+    string seen;
+    int judged[2];
+    set_a = 32'h0000_2E01;
+    set_b = 32'h0000_3E02;
+    seen = "";
+    judged = '{0, 0};
+    reg_write(ADDR_LINE_TIMER, LINE_TIMER_RESET);
+    reg_write(ADDR_DSI_CONFIG, set_a);
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    begin
+      dsi_packet packets[$];
+      packets = {short_packet(DT_VSYNC_START, 2'd1)};
+      send_at(next_ns, 800, packets);
+    end
+    for (int step = 0; step < 63; step++) begin
+      int offset;
+      int variant;
+      dsi_packet first[$];
+      dsi_packet second[$];
+      dsi_packet packets[$];
+      byte_queue_t first_bytes;
+      byte_queue_t second_bytes;
+      real write_ns;
+      real written_ns;
+      real first_ns;
+      real second_ns;
+      longint lines_before;
+      longint pulses;
+      bit error;
+      offset = step % 21 - 10;
+      variant = step / 21;
+      wait_until(next_ns);
+      lines_before = check.row_lines;
+      packets = {short_packet(DT_HSYNC_START, 2'd1)};
+      send_at(next_ns, variant == 0 ? 1100 : 800, packets);
+
+      // the write's setup phase at an apb falling edge, the first burst at the step's offset from it
+      @(negedge clk_apb);
+      write_ns = $realtime + 400.2;
+      first = {pixel_packet(seed + 60, step)};
+      first[0].vc = variant == 1 ? 2'd1 : 2'd2;
+      first[0].dt = variant == 2 ? 6'h2E : 6'h3E;
+      second = {short_packet(DT_HSYNC_START, 2'd2)};
+      check.burst_bytes(first, 4 + 200, first_bytes);
+      check.burst_bytes(second, -1, second_bytes);
+      check.config_change(1'b1, set_b[1:0], set_b[13:8], write_ns, write_ns + SWEEP_SETTLE_NS);
+      fork
+        begin
+          int waited;
+          wait_until(write_ns - 1.0);
+          apb_write(ADDR_DSI_CONFIG, set_b, error, waited);
+          written_ns = $realtime;
+        end
+        begin
+          wait_until(write_ns + SWEEP_CENTER_NS + 20.0 * real'(offset));
+          first_ns = $realtime;
+          u_host.send_burst(first_bytes, 0, tight);
+          second_ns = $realtime;
+          u_host.send_burst(second_bytes, 0, tight);
+        end
+      join
+      if (error) fail($sformatf("sweep step %0d: DSI_CONFIG write ended with pslverr", step));
+      if (written_ns + CONFIG_SETTLE_NS > write_ns + SWEEP_SETTLE_NS) fail($sformatf("bench: sweep step %0d write took %0.0f ns", step, written_ns - write_ns));
+      check.reg_vc = set_b[1:0];
+      check.reg_pixel_type = set_b[13:8];
+
+      // two line starts: the second burst was taken and the packet was not a line; one: the packet was padded
+      repeat (100) @(negedge clk_core);
+      pulses = check.row_lines - lines_before;
+      if (pulses != 1 && pulses != 2) fail($sformatf("sweep step %0d: %0d line starts", step, pulses));
+      check.note_burst(first, 4 + 200, first_ns, tight, pulses == 1 ? 1 : 0);
+      if (variant == 0) begin
+        seen = {seen, check.judged_by < 0 ? (pulses == 1 ? "b" : "a") : (pulses == 1 ? "B" : "A")};
+        judged[pulses == 1 ? 1 : 0]++;
+      end
+      check.note_burst(second, -1, second_ns, tight);
+
+      // the packet under a mix of the sets would be a line, so STATUS stays 0 and is read once at the end
+      if (variant == 0) check_status();
+      reg_write(ADDR_DSI_CONFIG, set_a);
+      wait_until($realtime + CONFIG_SETTLE_NS);
+    end
+    $display("config sweep, packet judged by the old (a) or new (b) set, capitals where either may: %s", seen);
+    if (judged[0] == 0 || judged[1] == 0) fail("bench: the config sweep never saw one of the two sets judge");
+    wait_until(next_ns);
+    begin
+      dsi_packet packets[$];
+      packets = {short_packet(DT_VSYNC_START, 2'd1)};
+      send_packets(packets, -1, 0);
+    end
+    repeat (300) @(negedge clk_core);
+    close_locked();
+    check_status();
   endtask
 
   // every reset together at the minimum length from a random start state, then a checked frame
@@ -1193,7 +1416,7 @@ module pyrenees_tcon_tb;
     #(1000.0);
     hold_resets(1'b1, 1'b1, 1'b1, 400.0);
     #(3000.0);
-    reg_check(ADDR_ID, ID_VALUE);
+    reg_check(ADDR_ID, id_expected);
     reg_check(ADDR_STATUS, 32'd0, 32'h0000_FF0F);
     reg_check(ADDR_PLANE_W2, PLANE_W2_RESET, 32'h1FF);
     set_widths(5, 11);
@@ -1218,12 +1441,22 @@ module pyrenees_tcon_tb;
     next_ns += real'(pitch) * core_period;
   endtask
 
+  // a cut burst, and the next one at the shortest gap after it
+  task automatic send_pair(inout real next_ns, input int pitch, input dsi_packet packets[$], input int cut_bytes,
+                           input dsi_packet next_packets[$]);
+    wait_until(next_ns);
+    send_packets(packets, cut_bytes, 0, tight);
+    send_packets(next_packets, -1, 0, tight);
+    next_ns += real'(pitch) * core_period;
+  endtask
+
   // link layer errors and packet placement, all in a checked stretch
   task automatic test_link_errors();
     real next_ns;
     int pitch;
     byte unsigned filler[$];
     dsi_packet packets[$];
+    dsi_packet more[$];
     dsi_packet pixels;
     watchdog_ns = 3.0e6;
     pitch = 800;
@@ -1306,23 +1539,55 @@ module pyrenees_tcon_tb;
     send_at(next_ns, pitch, packets);
     check_status();
 
-    // Bursts cut inside a blanking packet, another channel's pixel line and a pixel-type packet of 600 bytes carry
-    // no accepted line, so none sets truncated. The other channel's line is cut near its end, because the byte
-    // side pads it at the link rate and the padding must be over before STATUS is read.
+    // A burst cut inside a blanking packet carries no accepted line and does not set truncated.
     filler.delete();
     for (int i = 0; i < 100; i++) filler.push_back(pattern_level(seed, 7, i));
     packets = {short_packet(DT_HSYNC_START), long_packet(DT_BLANKING, filler)};
     send_at(next_ns, pitch, packets, 4 + 4 + 20);
     check_status();
+
+    // Packets of 640 bytes that are not this display's lines, cut short: dropped at the cut with nothing padded, so
+    // a burst at the shortest gap delivers its line start and line. The corrected header still counts.
     pixels = pixel_packet(seed + 2, 98);
     pixels.vc = 2'd1;
-    packets = {short_packet(DT_HSYNC_START), pixels};
-    send_at(next_ns, pitch, packets, 4 + 4 + 560);
+    packets = {pixels};
+    send_pair(next_ns, pitch, packets, 4 + 100, {short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 16)});
     check_status();
+    pixels = pixel_packet(seed + 2, 97);
+    pixels.vc = 2'd3;
+    pixels.header_flip = 32'h0000_0800;
+    packets = {short_packet(DT_HSYNC_START, 2'd3), pixels};
+    send_pair(next_ns, pitch, packets, 4 + 4 + 30, {short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 17)});
+    check_status();
+    for (int kind = 0; kind < 2; kind++) begin
+      pixels = pixel_packet(seed + 2, 96 - kind);
+      pixels.dt = kind == 0 ? DT_GENERIC_LONG : DT_BLANKING;
+      packets = {pixels};
+      send_pair(next_ns, pitch, packets, 4 + 60 + 140 * kind, {short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 18 + kind)});
+      check_status();
+    end
+
+    // a packet of the pixel type and 600 bytes, cut short: length error as uncut, no padding
     filler.delete();
     for (int i = 0; i < 600; i++) filler.push_back(pattern_level(seed, 8, i));
     packets = {short_packet(DT_HSYNC_START), long_packet(check.reg_pixel_type, filler)};
-    send_at(next_ns, pitch, packets, 4 + 4 + 100);
+    send_pair(next_ns, pitch, packets, 4 + 4 + 100, {short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 20)});
+    check_status();
+
+    // This display's line cut short is padded. A burst that starts during the padding loses the packets whose
+    // headers complete before its end, a corrected line start among them, and delivers the line start and line
+    // placed after it.
+    packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 21)};
+    filler.delete();
+    for (int i = 0; i < 400; i++) filler.push_back(pattern_level(seed, 9, i));
+    more = {short_packet(DT_HSYNC_START), long_packet(DT_GENERIC_LONG, filler, 2'd1)};
+    more[0].header_flip = 32'h0000_0002;
+    filler.delete();
+    for (int i = 0; i < 260; i++) filler.push_back(pattern_level(seed, 10, i));
+    more.push_back(long_packet(DT_BLANKING, filler));
+    more.push_back(short_packet(DT_HSYNC_START));
+    more.push_back(pixel_packet(seed + 2, 22));
+    send_pair(next_ns, 1500, packets, 4 + 4 + 40, more);
     check_status();
 
     // a second pixel line with no line start between
@@ -1417,7 +1682,7 @@ module pyrenees_tcon_tb;
     longint cycles;
     watchdog_ns = 20.0e6;
     start_up();
-    reg_check(ADDR_ID, ID_VALUE);
+    reg_check(ADDR_ID, id_expected);
     load_lut(seed);
     reg_write(ADDR_CONTROL, 32'd1);
     check.watch_row = 450;
@@ -1478,6 +1743,8 @@ module pyrenees_tcon_tb;
     period = 10.0;
     if ($value$plusargs("period_ns=%f", period)) begin
     end
+    tight = new();
+    tight.shortest_gap();
     lookup = new();
     model = new(lookup);
     check = new(model, lookup, period);
@@ -1487,6 +1754,13 @@ module pyrenees_tcon_tb;
     scan_mode = 1'b0;
     scan_in = '0;
     if (!$value$plusargs("test=%s", test)) test = "workload";
+
+    // the revision of the design under test, 4 unless given
+    id_expected = ID_VALUE;
+    begin
+      int revision;
+      if ($value$plusargs("revision=%d", revision)) id_expected[7:0] = 8'(revision);
+    end
     rst_core_n = test == "random_start";
     rst_phy_n = test == "random_start";
     rst_apb_n = test == "random_start";

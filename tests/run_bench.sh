@@ -4,7 +4,7 @@
 set -eu
 
 cd "$(dirname "$0")/.."
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 jobs=2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -30,7 +30,7 @@ $sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $cells/sg13g2_stdcell.v $cells/sg13g2_u
 bench="tb/tcon_model_pkg.sv tb/dsi_host.sv tb/apb_master.sv tb/column_monitor.sv tb/pyrenees_tcon_tb.sv"
 
 mkdir -p $build
-verilator --cc --main --exe --timing --timescale 1ns/1ps --top-module pyrenees_tcon_tb --prefix Vbench -o bench \
+verilator --cc --main --exe --timing --assert --timescale 1ns/1ps --top-module pyrenees_tcon_tb --prefix Vbench -o bench \
   --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
   -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= --Mdir $build/obj $rtl $models $bench >$build/build.log 2>&1 || {
   grep -m 5 '%Error' $build/build.log
