@@ -37,6 +37,8 @@
       "rtl/top/apb_regs.sv",
       "rtl/top/core_regs.sv",
       "rtl/top/dsi_checksum.sv",
+      "rtl/top/dsi_config_send.sv",
+      "rtl/top/dsi_config_take.sv",
       "rtl/top/dsi_header_ecc.sv",
       "rtl/top/dsi_lane_align.sv",
       "rtl/top/dsi_packet.sv",

@@ -20,6 +20,8 @@
     "rtl/top/core_regs.sv",
     "rtl/top/dphy_rx.sv",
     "rtl/top/dsi_checksum.sv",
+    "rtl/top/dsi_config_send.sv",
+    "rtl/top/dsi_config_take.sv",
     "rtl/top/dsi_header_ecc.sv",
     "rtl/top/dsi_lane_align.sv",
     "rtl/top/dsi_packet.sv",

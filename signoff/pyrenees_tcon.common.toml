@@ -76,8 +76,8 @@ load_ff = 10
 # crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_receiver.u_fifo.write_gray", "u_receiver.u_stream.read_ready", "u_reg_request.request_toggle", "u_reg_response.response_toggle", "u_lookup.table_state", "u_status.flag", "u_apb_regs.event_ack"]
-reason = "Gray write pointer of the pixel FIFO, the FIFO read side's ready flag, the toggles of the register handshake, the lookup's Gray-coded table state and the four-phase event flags each cross through a two-flop synchronizer"
+from = ["u_receiver.u_fifo.write_gray", "u_receiver.u_stream.read_ready", "u_reg_request.request_toggle", "u_reg_response.response_toggle", "u_receiver.u_config_send.send_toggle", "u_receiver.u_config_take.take_toggle", "u_lookup.table_state", "u_status.flag", "u_apb_regs.event_ack"]
+reason = "Gray write pointer of the pixel FIFO, the FIFO read side's ready flag, the toggles of the register handshake and of the DSI_CONFIG copy, the lookup's Gray-coded table state and the four-phase event flags each cross through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -87,8 +87,8 @@ reason = "the core reset is taken as data into clk_apb for the PSLVERR rule, and
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_request.request_bundle", "u_reg_response.response_bundle", "u_receiver.u_fifo.memory"]
-reason = "handshake bundles are held from the request toggle until its acknowledge, and a FIFO word is read only once the synchronized write pointer shows it"
+from = ["u_reg_request.request_bundle", "u_reg_response.response_bundle", "u_receiver.u_config_send.send_bundle", "u_receiver.u_fifo.memory"]
+reason = "handshake bundles, the DSI_CONFIG copy's among them, are held from the request toggle until its acknowledge, and a FIFO word is read only once the synchronized write pointer shows it"
 
 [[crossing]]
 scheme = "other"

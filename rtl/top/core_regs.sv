@@ -17,6 +17,7 @@ module core_regs
   output logic [8:0]  plane_w2,
   output logic [1:0]  dsi_vc,
   output logic [5:0]  pixel_type,
+  output logic        config_written,
   output logic        config_ready,
   input  logic [9:0]  frame_lines,
 
@@ -41,6 +42,7 @@ module core_regs
       plane_w2       <= 9'(PLANE_W2_RESET);
       dsi_vc         <= DSI_VC_RESET;
       pixel_type     <= DSI_PIXEL_TYPE_RESET;
+      config_written <= 1'b0;
       config_ready   <= 1'b0;
       resume_step    <= 1'b0;
       swap_request   <= 1'b0;
@@ -58,6 +60,7 @@ module core_regs
       access_start   <= 1'b0;
       resume_step    <= 1'b0;
       response_valid <= 1'b0;
+      config_written <= 1'b0;
 
       // the table state is taken only by a core that has just left reset,
       // because a running core holds the newer copy
@@ -78,6 +81,7 @@ module core_regs
           OP_DSI_CONFIG: begin
             dsi_vc         <= request_data[1:0];
             pixel_type     <= request_data[13:8];
+            config_written <= 1'b1;
             response_valid <= 1'b1;
           end
           OP_RESUME: begin

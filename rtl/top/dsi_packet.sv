@@ -2,6 +2,9 @@ module dsi_packet (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        pass_enable,
+  input  logic        config_valid,
+  input  logic [1:0]  config_vc,
+  input  logic [5:0]  config_type,
   input  logic        pair_valid,
   input  logic        pair_full,
   input  logic [15:0] pair_data,
@@ -13,7 +16,6 @@ module dsi_packet (
   localparam logic [1:0] MODE_HEADER = 2'd0;
   localparam logic [1:0] MODE_BODY = 2'd1;
   localparam logic [1:0] MODE_SKIP = 2'd2;
-  localparam logic [1:0] MODE_PAD = 2'd3;
 
   localparam logic [3:0] ACT_NONE = 4'd0;
   localparam logic [3:0] ACT_PIXEL = 4'd1;
@@ -40,17 +42,26 @@ module dsi_packet (
     logic [23:0] header_bytes;
     logic [16:0] body_left;
     logic        packet_pass;
-    logic        packet_pixels;
+    logic        packet_line;
     logic        packet_corrected;
   } parse_t;
 
   parse_t      state;
   parse_t      middle;
   parse_t      next;
-  logic        pad_burst;
-  logic        pad_burst_next;
+  logic        header_take;
   logic [3:0]  act0;
   logic [3:0]  act1;
+
+  logic [3:0]  parse_act0;
+  logic [3:0]  parse_act1;
+
+  logic        padding;
+  logic        pad_start;
+  logic        pad_corrected;
+  logic [9:0]  pad_left;
+  logic [3:0]  pad_act0;
+  logic [3:0]  pad_act1;
 
   logic [23:0] header_in;
   logic [5:0]  ecc_in;
@@ -58,6 +69,8 @@ module dsi_packet (
   logic        header_corrected;
   logic        header_uncorrectable;
   logic        header_long;
+  logic        header_match;
+  logic        header_line;
   logic        header_done;
 
   logic [3:0]  act0_q;
@@ -66,6 +79,8 @@ module dsi_packet (
   logic [7:0]  byte1_q;
   logic [7:0]  header_id_q;
   logic [15:0] header_word_q;
+  logic        header_match_q;
+  logic        header_line_q;
   logic        status_corrected_q;
 
   // header check, shared by both byte slots
@@ -83,6 +98,13 @@ module dsi_packet (
   // long packets have data types x9 to xE
   assign header_long = header_fixed[3] && (header_fixed[2:0] != 3'd0) && (header_fixed[2:0] != 3'd7);
 
+  // one decision a packet, from the byte side's copy of DSI_CONFIG, carried in its start item
+  assign header_match = (header_fixed[7:6] == config_vc) && (header_fixed[5:0] == config_type);
+  assign header_line = header_long && header_match && (header_fixed[23:8] == LINE_BYTES);
+
+  // A header that completes while a cut line is padded is not taken, since the padding fills both item slots.
+  assign header_take = pass_enable && config_valid && !padding;
+
   // one byte slot of the parser
   function automatic parse_t step(input parse_t current, input logic [7:0] data, output logic [3:0] act);
     parse_t result;
@@ -94,15 +116,15 @@ module dsi_packet (
           result.header_count = 2'd0;
           if (header_uncorrectable) begin
             result.mode = MODE_SKIP;
-            act = pass_enable ? ACT_HEADER_ERROR : ACT_NONE;
+            act = header_take ? ACT_HEADER_ERROR : ACT_NONE;
           end else if (header_long) begin
             result.mode = MODE_BODY;
             result.body_left = {1'b0, header_fixed[23:8]} + 17'd2;
-            result.packet_pass = pass_enable;
-            result.packet_pixels = (header_fixed[23:8] == LINE_BYTES);
+            result.packet_pass = header_take;
+            result.packet_line = header_line;
             result.packet_corrected = header_corrected;
-            act = pass_enable ? ACT_START : ACT_NONE;
-          end else if (pass_enable) begin
+            act = header_take ? ACT_START : ACT_NONE;
+          end else if (header_take) begin
             act = header_corrected ? ACT_SHORT_FIXED : ACT_SHORT;
           end
         end else begin
@@ -119,7 +141,7 @@ module dsi_packet (
       MODE_BODY: begin
         if (current.body_left > 17'd2) begin
           if (current.packet_pass) begin
-            act = current.packet_pixels ? ACT_PIXEL : ACT_PAYLOAD;
+            act = current.packet_line ? ACT_PIXEL : ACT_PAYLOAD;
           end
         end else if (current.body_left == 17'd2) begin
           act = current.packet_pass ? ACT_CHECK_LO : ACT_NONE;
@@ -136,46 +158,37 @@ module dsi_packet (
     return result;
   endfunction
 
+  // padding of a cut pixel line, two items a cycle
+  always_comb begin
+    pad_act0 = ACT_NONE;
+    pad_act1 = ACT_NONE;
+    if (pad_left > 10'd1) begin
+      pad_act0 = ACT_PAD;
+      pad_act1 = ACT_PAD;
+    end else if (pad_left == 10'd1) begin
+      pad_act0 = ACT_PAD;
+      pad_act1 = ACT_TRUNC;
+    end else begin
+      pad_act0 = ACT_TRUNC;
+    end
+  end
+
   // parser
   always_comb begin
     middle = state;
     next = state;
-    pad_burst_next = pad_burst;
-    act0 = ACT_NONE;
-    act1 = ACT_NONE;
+    parse_act0 = ACT_NONE;
+    parse_act1 = ACT_NONE;
     if (burst_end) begin
       next.header_count = 2'd0;
-      pad_burst_next = 1'b0;
-      if (state.mode == MODE_BODY) begin
-        if (state.packet_pass && state.packet_pixels && (state.body_left > 17'd2)) begin
-          next.mode = MODE_PAD;
-        end else begin
-          act0 = state.packet_pass ? ACT_TRUNC : ACT_NONE;
-          next.mode = MODE_HEADER;
-        end
-      end else if (state.mode == MODE_SKIP) begin
-        next.mode = MODE_HEADER;
-      end
-    end else if (state.mode == MODE_PAD) begin
-      pad_burst_next = pad_burst || pair_valid;
-      if (state.body_left > 17'd3) begin
-        act0 = state.packet_pass ? ACT_PAD : ACT_NONE;
-        act1 = state.packet_pass ? ACT_PAD : ACT_NONE;
-        next.body_left = state.body_left - 17'd2;
-      end else begin
-        if (state.body_left == 17'd3) begin
-          act0 = state.packet_pass ? ACT_PAD : ACT_NONE;
-          act1 = state.packet_pass ? ACT_TRUNC : ACT_NONE;
-        end else begin
-          act0 = state.packet_pass ? ACT_TRUNC : ACT_NONE;
-        end
-        next.mode = pad_burst_next ? MODE_SKIP : MODE_HEADER;
-        next.header_count = 2'd0;
+      next.mode = MODE_HEADER;
+      if ((state.mode == MODE_BODY) && state.packet_pass && !(state.packet_line && (state.body_left > 17'd2))) begin
+        parse_act0 = ACT_TRUNC;
       end
     end else if (pair_valid) begin
-      middle = step(state, pair_data[7:0], act0);
+      middle = step(state, pair_data[7:0], parse_act0);
       if (pair_full) begin
-        next = step(middle, pair_data[15:8], act1);
+        next = step(middle, pair_data[15:8], parse_act1);
       end else begin
         next = middle;
       end
@@ -183,22 +196,36 @@ module dsi_packet (
     next.packet_pass = next.packet_pass && pass_enable;
   end
 
+  assign pad_start = burst_end && (state.mode == MODE_BODY) && state.packet_pass && state.packet_line
+                  && (state.body_left > 17'd2);
+  assign act0 = padding ? pad_act0 : parse_act0;
+  assign act1 = padding ? pad_act1 : parse_act1;
+
   assign header_done = pair_valid && !burst_end && (state.mode == MODE_HEADER)
                     && ((state.header_count == 2'd3) || ((state.header_count == 2'd2) && pair_full));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= '0;
-      pad_burst <= 1'b0;
+      padding <= 1'b0;
+      pad_corrected <= 1'b0;
+      pad_left <= '0;
       act0_q <= ACT_NONE;
       act1_q <= ACT_NONE;
       status_corrected_q <= 1'b0;
     end else begin
       state <= next;
-      pad_burst <= pad_burst_next;
+      if (pad_start) begin
+        padding <= 1'b1;
+        pad_corrected <= state.packet_corrected;
+        pad_left <= 10'(state.body_left - 17'd2);
+      end else if (padding) begin
+        padding <= pad_left > 10'd1;
+        pad_left <= pad_left - 10'd2;
+      end
       act0_q <= act0;
       act1_q <= act1;
-      status_corrected_q <= state.packet_corrected;
+      status_corrected_q <= padding ? pad_corrected : state.packet_corrected;
     end
   end
 
@@ -208,6 +235,8 @@ module dsi_packet (
     if (header_done) begin
       header_id_q <= header_fixed[7:0];
       header_word_q <= header_fixed[23:8];
+      header_match_q <= header_match;
+      header_line_q <= header_line;
     end
   end
 
@@ -287,8 +316,8 @@ module dsi_packet (
     end
   end
 
-  // a start item carries the length check, a short item its two data bytes
-  assign extra = ((act0_q == ACT_START) || (act1_q == ACT_START)) ? {15'd0, header_word_q == LINE_BYTES} : header_word_q;
+  // a start item carries the packet's decision, a short item its two data bytes
+  assign extra = ((act0_q == ACT_START) || (act1_q == ACT_START)) ? {14'd0, header_match_q, header_line_q} : header_word_q;
 
   // at most two items a cycle, so count0 + count1 never exceeds 2
   assign word_valid = (count0 != 2'd0) || (count1 != 2'd0);

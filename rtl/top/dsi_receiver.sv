@@ -9,10 +9,15 @@ module dsi_receiver (
   output logic [1:0]  rx_enable,
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic [1:0]  dsi_vc,
+  input  logic [5:0]  pixel_type,
+  input  logic        config_written,
+  input  logic        config_ready,
   output logic        stream_valid,
   output logic [1:0]  stream_kind,
   output logic [7:0]  stream_data,
-  output logic        stream_length_ok,
+  output logic        stream_line,
+  output logic        stream_match,
   output logic [15:0] stream_word,
   output logic        phy_in_reset
 );
@@ -33,6 +38,13 @@ module dsi_receiver (
 
   logic        word_valid;
   logic [36:0] word;
+
+  logic        send_toggle;
+  logic [7:0]  send_bundle;
+  logic        take_toggle;
+  logic        config_valid;
+  logic [1:0]  config_vc;
+  logic [5:0]  config_type;
 
   logic        read_flush;
   logic        read_enable;
@@ -59,6 +71,31 @@ module dsi_receiver (
     .rst_n (core_rst_n),
     .d     (!byte_rst_n),
     .q     (phy_in_reset)
+  );
+
+  // DSI_CONFIG copy for the byte side
+  dsi_config_send u_config_send (
+    .clk          (clk_core),
+    .rst_n        (core_rst_n),
+    .dsi_vc       (dsi_vc),
+    .pixel_type   (pixel_type),
+    .written      (config_written),
+    .config_ready (config_ready),
+    .phy_reset    (phy_in_reset),
+    .take_toggle  (take_toggle),
+    .send_toggle  (send_toggle),
+    .send_bundle  (send_bundle)
+  );
+
+  dsi_config_take u_config_take (
+    .clk          (byte_clk),
+    .rst_n        (byte_rst_n),
+    .send_toggle  (send_toggle),
+    .send_bundle  (send_bundle),
+    .take_toggle  (take_toggle),
+    .config_valid (config_valid),
+    .config_vc    (config_vc),
+    .config_type  (config_type)
   );
 
   // byte side
@@ -91,15 +128,18 @@ module dsi_receiver (
   );
 
   dsi_packet u_packet (
-    .clk         (byte_clk),
-    .rst_n       (byte_rst_n),
-    .pass_enable (pass_enable),
-    .pair_valid  (pair_valid),
-    .pair_full   (pair_full),
-    .pair_data   (pair_data),
-    .burst_end   (burst_end),
-    .word_valid  (word_valid),
-    .word        (word)
+    .clk          (byte_clk),
+    .rst_n        (byte_rst_n),
+    .pass_enable  (pass_enable),
+    .config_valid (config_valid),
+    .config_vc    (config_vc),
+    .config_type  (config_type),
+    .pair_valid   (pair_valid),
+    .pair_full    (pair_full),
+    .pair_data    (pair_data),
+    .burst_end    (burst_end),
+    .word_valid   (word_valid),
+    .word         (word)
   );
 
   // clock crossing
@@ -129,7 +169,8 @@ module dsi_receiver (
     .stream_valid     (stream_valid),
     .stream_kind      (stream_kind),
     .stream_data      (stream_data),
-    .stream_length_ok (stream_length_ok),
+    .stream_line      (stream_line),
+    .stream_match     (stream_match),
     .stream_word      (stream_word)
   );
 

@@ -10,7 +10,8 @@ module dsi_stream (
   output logic        stream_valid,
   output logic [1:0]  stream_kind,
   output logic [7:0]  stream_data,
-  output logic        stream_length_ok,
+  output logic        stream_line,
+  output logic        stream_match,
   output logic [15:0] stream_word
 );
 
@@ -93,12 +94,15 @@ module dsi_stream (
     end
   end
 
+  // a start item's decision: bit 21 a pixel line, bit 22 this display's channel and type
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stream_length_ok <= 1'b0;
+      stream_line <= 1'b0;
+      stream_match <= 1'b0;
       stream_word <= '0;
     end else if (take) begin
-      stream_length_ok <= read_data[21];
+      stream_line <= read_data[21];
+      stream_match <= read_data[22];
       stream_word <= read_data[36:21];
     end
   end

@@ -4,12 +4,12 @@ module pixel_broadcast (
 
   input  logic       config_ready,
   input  logic [1:0] dsi_vc,
-  input  logic [5:0] pixel_type,
 
   input  logic       stream_valid,
   input  logic [1:0] stream_kind,
   input  logic [7:0] stream_data,
-  input  logic       stream_length_ok,
+  input  logic       stream_line,
+  input  logic       stream_match,
   input  logic       phy_in_reset,
 
   output logic       lookup_valid,
@@ -46,7 +46,8 @@ module pixel_broadcast (
   logic       item_valid;
   logic [1:0] item_kind;
   logic [7:0] item_data;
-  logic       item_length_ok;
+  logic       item_line;
+  logic       item_match;
 
   logic armed;
   logic in_line;
@@ -57,7 +58,6 @@ module pixel_broadcast (
   logic is_long;
   logic is_vsync;
   logic is_hsync;
-  logic type_match;
   logic line_accept;
   logic is_pixel;
   logic is_status;
@@ -74,23 +74,26 @@ module pixel_broadcast (
       item_valid     <= 1'b0;
       item_kind      <= ITEM_PIXEL;
       item_data      <= '0;
-      item_length_ok <= 1'b0;
+      item_line      <= 1'b0;
+      item_match     <= 1'b0;
     end else begin
       item_valid     <= stream_valid;
       item_kind      <= stream_kind;
       item_data      <= stream_data;
-      item_length_ok <= stream_length_ok;
+      item_line      <= stream_line;
+      item_match     <= stream_match;
     end
   end
 
   // packet decode
+  // A long packet is judged by the decision that its start item carries, which the byte side made at its
+  // header and also used for its padding. Short packets are judged by the live register.
   assign vc_match    = item_data[7:6] == dsi_vc;
   assign is_short    = item_valid & (item_kind == ITEM_SHORT) & config_ready & vc_match;
   assign is_vsync    = is_short & (item_data[5:0] == TYPE_VSYNC_START);
   assign is_hsync    = is_short & (item_data[5:0] == TYPE_HSYNC_START);
   assign is_long     = item_valid & (item_kind == ITEM_LONG) & config_ready;
-  assign type_match  = vc_match & (item_data[5:0] == pixel_type);
-  assign line_accept = is_long & type_match & item_length_ok & armed;
+  assign line_accept = is_long & item_line & armed;
   assign is_pixel    = item_valid & (item_kind == ITEM_PIXEL) & in_line;
   assign is_status   = item_valid & (item_kind == ITEM_STATUS) & config_ready;
 
@@ -126,7 +129,7 @@ module pixel_broadcast (
       event_truncated     <= is_status & item_data[1] & in_line;
       event_ecc_corrected <= is_status & item_data[2];
       event_ecc_error     <= is_status & item_data[3];
-      event_length        <= is_long & type_match & ~item_length_ok;
+      event_length        <= is_long & item_match & ~item_line;
     end
   end
 

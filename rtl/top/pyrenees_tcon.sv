@@ -141,10 +141,15 @@ module pyrenees_tcon
   );
 
   // dsi receiver and pixel fifo
+  logic [1:0]  dsi_vc;
+  logic [5:0]  pixel_type;
+  logic        config_written;
+  logic        config_ready;
   logic        stream_valid;
   logic [1:0]  stream_kind;
   logic [7:0]  stream_data;
-  logic        stream_length_ok;
+  logic        stream_line;
+  logic        stream_match;
   logic        phy_in_reset;
 
   // short packet data bytes are not used by the core
@@ -160,10 +165,15 @@ module pyrenees_tcon
     .rx_enable        (rx_enable),
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
+    .dsi_vc           (dsi_vc),
+    .pixel_type       (pixel_type),
+    .config_written   (config_written),
+    .config_ready     (config_ready),
     .stream_valid     (stream_valid),
     .stream_kind      (stream_kind),
     .stream_data      (stream_data),
-    .stream_length_ok (stream_length_ok),
+    .stream_line      (stream_line),
+    .stream_match     (stream_match),
     .stream_word      (),
     .phy_in_reset     (phy_in_reset)
   );
@@ -173,9 +183,6 @@ module pyrenees_tcon
   logic [10:0] line_timer;
   logic [8:0]  plane_w1;
   logic [8:0]  plane_w2;
-  logic [1:0]  dsi_vc;
-  logic [5:0]  pixel_type;
-  logic        config_ready;
   logic [9:0]  frame_lines;
   logic        swap_request;
   logic        state_load;
@@ -229,6 +236,7 @@ module pyrenees_tcon
     .plane_w2       (plane_w2),
     .dsi_vc         (dsi_vc),
     .pixel_type     (pixel_type),
+    .config_written (config_written),
     .config_ready   (config_ready),
     .frame_lines    (frame_lines),
     .swap_request   (swap_request),
@@ -271,11 +279,11 @@ module pyrenees_tcon
     .rst_n               (core_rst_n),
     .config_ready        (config_ready),
     .dsi_vc              (dsi_vc),
-    .pixel_type          (pixel_type),
     .stream_valid        (stream_valid),
     .stream_kind         (stream_kind),
     .stream_data         (stream_data),
-    .stream_length_ok    (stream_length_ok),
+    .stream_line         (stream_line),
+    .stream_match        (stream_match),
     .phy_in_reset        (phy_in_reset),
     .lookup_valid        (lookup_valid),
     .lookup_level        (lookup_level),
