@@ -144,3 +144,21 @@ needs = ["build/pyrenees_tcon/results/7_eco.v", "build/pyrenees_tcon/results/7_e
 name = "truncated_without_in_line"
 patch = "tests/cases/truncated_without_in_line.patch"
 fails = "bench:run/test=link_errors"
+
+# every cut long packet with a word count of 640 padded on the byte side again, caught by the link stimulus
+[[fault]]
+name = "cut_packets_padded"
+patch = "tests/cases/cut_packets_padded.patch"
+fails = "bench:run/test=link_errors"
+
+# the read side's PHY-reset padding judged by the word count alone, caught by the PHY reset stimulus
+[[fault]]
+name = "phy_reset_padding_by_length"
+patch = "tests/cases/phy_reset_padding_by_length.patch"
+fails = "bench:run/test=phy_reset"
+
+# the core's line acceptance judged by its live DSI_CONFIG, caught by the DSI_CONFIG write swept across a header
+[[fault]]
+name = "line_accept_by_live_config"
+patch = "tests/cases/line_accept_by_live_config.patch"
+fails = "bench:run/test=reset_sweep"
