@@ -42,6 +42,7 @@ signoff: signoff-build
 	else failed="$$failed $(TOP)"; signed=1; fi; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory reset-trees || failed="$$failed reset-trees"; \
+	$(MAKE) --no-print-directory eco-correlation || failed="$$failed eco-correlation"; \
 	if [ $$signed = 0 ]; then $(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	else echo "signoff: a level is not signed off, so no hand-off is made"; failed="$$failed handoff"; fi; \
 	if [ -n "$$open" ]; then echo "signoff: OPEN$$open (items on signoff/pending failed; not signed off)"; fi; \
