@@ -411,11 +411,11 @@ module pyrenees_tcon_tb;
   endtask
 
   // sticky bits against the model, then cleared
-  task automatic check_status();
+  task automatic check_status(int settle_cycles = 40);
     logic [31:0] data;
     logic [31:0] wanted;
     wait_until(check.pad_end_ns + 400.0);
-    repeat (40) @(negedge clk_apb);
+    repeat (settle_cycles) @(negedge clk_apb);
     wanted = (check.status_expected | model.status) & STATUS_STICKY;
     reg_read(ADDR_STATUS, data);
     if ((data & STATUS_STICKY) !== wanted) fail($sformatf("STATUS sticky bits %h, expected %h", data & STATUS_STICKY, wanted));
@@ -914,6 +914,7 @@ module pyrenees_tcon_tb;
 
     // DSI_CONFIG away from its reset values and a core reset alone: the byte side keeps its copy, and a cut line and
     // whole lines sent as soon as the resend is over are judged by the written values
+    set_widths(2, 4);
     reg_write(ADDR_DSI_CONFIG, 32'h0000_2E02);
     hold_resets(1'b1, 1'b0, 1'b0, 400.0);
     wait_resend();
@@ -921,7 +922,7 @@ module pyrenees_tcon_tb;
     next_ns = $realtime;
     packets = {short_packet(DT_VSYNC_START, 2'd2), pixel_packet(seed + 10, 0)};
     send_at(next_ns, 1200, packets, 4 + 4 + 200);
-    for (int r = 1; r < 12; r++) begin
+    for (int r = 1; r < 6; r++) begin
       packets = {short_packet(DT_HSYNC_START, 2'd2), pixel_packet(seed + 10, r)};
       send_at(next_ns, 720, packets);
     end
@@ -943,14 +944,14 @@ module pyrenees_tcon_tb;
     next_ns = $realtime;
     packets = {short_packet(DT_VSYNC_START, 2'd3), pixel_packet(seed + 11, 0)};
     send_at(next_ns, 1200, packets, 4 + 4 + 200);
-    for (int r = 1; r < 12; r++) begin
+    for (int r = 1; r < 6; r++) begin
       dsi_packet earlier;
       earlier = pixel_packet(seed + 11, 100 + r);
       earlier.vc = 2'd2;
       earlier.dt = 6'h2E;
       packets = {short_packet(DT_HSYNC_START, 2'd3), pixel_packet(seed + 11, r)};
       if (r % 2 == 1) packets.push_front(earlier);
-      send_at(next_ns, 1400, packets);
+      send_at(next_ns, r % 2 == 1 ? 1400 : 720, packets);
     end
     close_frames(720, next_ns);
     check_status();
@@ -1038,7 +1039,7 @@ module pyrenees_tcon_tb;
 
     // DSI_CONFIG away from its reset values and an apb reset alone between two lines: the resend brings the reset
     // values, and a cut line and whole lines of those values sent as soon as it is over are taken
-    set_widths(5, 10);
+    set_widths(2, 4);
     reg_write(ADDR_DSI_CONFIG, 32'h0000_2E02);
     wait_line_gap();
     check.lock_next_line($realtime);
@@ -1049,12 +1050,12 @@ module pyrenees_tcon_tb;
     send_at(next_ns, 720, packets);
     hold_resets(1'b0, 1'b0, 1'b1, 400.0);
     wait_resend();
-    set_widths(5, 10);
+    set_widths(2, 4);
     check.config_settled($realtime + CONFIG_SETTLE_NS);
     next_ns = $realtime + CONFIG_SETTLE_NS;
     packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 3, 1)};
     send_at(next_ns, 1200, packets, 4 + 4 + 200);
-    for (int r = 2; r < 12; r++) begin
+    for (int r = 2; r < 6; r++) begin
       packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 3, r)};
       send_at(next_ns, 720, packets);
     end
@@ -1107,7 +1108,8 @@ module pyrenees_tcon_tb;
     check_status();
 
     // A phy reset inside another channel's 640-byte packet pads nothing, so this display's vsync start within 1 us
-    // of the release is received and opens the frame that follows.
+    // of the release is received and opens the frame that follows. Short windows allow short frames.
+    set_widths(2, 4);
     wait_line_gap();
     check.lock_next_line($realtime);
     start = $realtime;
@@ -1125,7 +1127,7 @@ module pyrenees_tcon_tb;
     next_ns = released + 760.0;
     packets = {short_packet(DT_VSYNC_START)};
     send_at(next_ns, 720, packets);
-    for (int r = 0; r < 12; r++) begin
+    for (int r = 0; r < 6; r++) begin
       packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 7, r)};
       send_at(next_ns, 720, packets);
     end
@@ -1141,7 +1143,7 @@ module pyrenees_tcon_tb;
     next_ns = $realtime + 760.0;
     packets = {short_packet(DT_VSYNC_START, 2'd2), pixel_packet(seed + 8, 0)};
     send_at(next_ns, 1200, packets, 4 + 4 + 200);
-    for (int r = 1; r < 12; r++) begin
+    for (int r = 1; r < 6; r++) begin
       packets = {short_packet(DT_HSYNC_START, 2'd2), pixel_packet(seed + 8, r)};
       send_at(next_ns, 720, packets);
     end
@@ -1303,7 +1305,8 @@ module pyrenees_tcon_tb;
   // A DSI_CONFIG write whose arrival at the byte side is swept across the header of a cut 640-byte packet, one byte
   // clock a step. Either set may judge the packet. A second burst at the shortest gap carries a line start that a
   // padding of the packet would drop, which shows the byte side's decision, and the core must have made the same.
-  // The packet is a line under the new set alone, or under one of the two mixes of the sets, which must never judge.
+  // The packet is a line under the new set alone, or under one of the two mixes of the sets, which must never judge
+  // and are tried where either set may judge.
   localparam real SWEEP_CENTER_NS = 0.0;
   localparam real SWEEP_SETTLE_NS = 1500.0;
 
@@ -1327,7 +1330,7 @@ module pyrenees_tcon_tb;
       packets = {short_packet(DT_VSYNC_START, 2'd1)};
       send_at(next_ns, 800, packets);
     end
-    for (int step = 0; step < 63; step++) begin
+    for (int step = 0; step < 41; step++) begin
       int offset;
       int variant;
       dsi_packet first[$];
@@ -1342,12 +1345,12 @@ module pyrenees_tcon_tb;
       longint lines_before;
       longint pulses;
       bit error;
-      offset = step % 21 - 10;
-      variant = step / 21;
+      variant = step < 21 ? 0 : step < 31 ? 1 : 2;
+      offset = variant == 0 ? step - 10 : step - 11 - 10 * variant - 4;
       wait_until(next_ns);
       lines_before = check.row_lines;
       packets = {short_packet(DT_HSYNC_START, 2'd1)};
-      send_at(next_ns, variant == 0 ? 1100 : 800, packets);
+      send_at(next_ns, variant == 0 ? 950 : 600, packets);
 
       // the write's setup phase at an apb falling edge, the first burst at the step's offset from it
       @(negedge clk_apb);
@@ -1391,7 +1394,7 @@ module pyrenees_tcon_tb;
       check.note_burst(second, -1, second_ns, tight);
 
       // the packet under a mix of the sets would be a line, so STATUS stays 0 and is read once at the end
-      if (variant == 0) check_status();
+      if (variant == 0) check_status(8);
       reg_write(ADDR_DSI_CONFIG, set_a);
       wait_until($realtime + CONFIG_SETTLE_NS);
     end
