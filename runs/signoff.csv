@@ -20,16 +20,16 @@ pyrenees_tcon,bench_frame_end_ns,1.1992e+07
 pyrenees_tcon,bench_frame_start_ns,3.65915e+06
 pyrenees_tcon,bench_row_writes_per_line,4
 pyrenees_tcon,bench_slot_to_beat_cycles,5
-pyrenees_tcon,cell_area_um2,158885
-pyrenees_tcon,core_area_um2,1.02007e+07
+pyrenees_tcon,cell_area_um2,161937
+pyrenees_tcon,core_area_um2,1.03936e+07
 pyrenees_tcon,die_area_um2,1.05088e+07
-pyrenees_tcon,excepted_endpoints,496
+pyrenees_tcon,excepted_endpoints,540
 pyrenees_tcon,exceptions,26
-pyrenees_tcon,hold_slack_ns,0.068091
+pyrenees_tcon,hold_slack_ns,0.100504
 pyrenees_tcon,max_delays_ns,50
 pyrenees_tcon,period_ns,10
-pyrenees_tcon,power_mw,18.8668
-pyrenees_tcon,setup_slack_ns,3.32036
-pyrenees_tcon,synth_cells,5176
-pyrenees_tcon,timed_endpoints,7441
-pyrenees_tcon,wire_length_um,929425
+pyrenees_tcon,power_mw,18.9022
+pyrenees_tcon,setup_slack_ns,3.04563
+pyrenees_tcon,synth_cells,5179
+pyrenees_tcon,timed_endpoints,7599
+pyrenees_tcon,wire_length_um,939414
