@@ -9,7 +9,8 @@ concrete cases through the plan and recomputing its area, pin and timing
 budgets. The cases L1 to L4 came from the first synthesis and placements,
 N1 to N10 from release 1.0 and the work on release 1.1, W1 and W2 from a
 review of the RTL at release 1.1, X1 to X5 from the review of the plan for
-release 1.2, and Z1 from the review of signal integrity at release 1.2.
+release 1.2, Z1 from the review of signal integrity at release 1.2, and Y1 to
+Y6 from the review of the plan for release 1.4.
 Testbench runs are named by their plusargs, and runs of the flow by their
 names in the run records.
 
@@ -642,3 +643,80 @@ at global routing.
        alone, in ``make checks`` and ``make signoff``, and their planted
        faults ``worst_path_coupling_raised`` and
        ``reset_net_coupling_tenfold``
+
+Review of the release 1.4 plan
+------------------------------
+
+Release 1.4 fixes the one functional defect that releases 1.0 to 1.3 carried
+(Y1). Its plan was read against the RTL and bench of release 1.3 and the
+sign-off command's documentation, which gave Y2 to Y6. The cases (a) to (i)
+are those of the specification, section Verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The byte side padded every long packet with a word count of 640 that a
+       burst's end cut short, whatever its channel and type, and dropped
+       whole any burst that started while the padding ran (up to 6.4 us). On
+       a shared link, one cut packet of another channel cost the display its
+       next HSYNC start and line. Case (a) fails on release 1.3.
+     - serious
+     - The byte side judges each long packet at its header from its own
+       copy of ``DSI_CONFIG`` and pads only a pixel line of this display.
+       The decision travels in the start item (specification, section
+       Packet decision).
+     - cases (a), (b) and (i) in ``+test=link_errors``, and the fault
+       ``cut_packets_padded``
+   * - Y2
+     - The read side padded after a PHY reset by the start item's word count
+       alone and held its ready flag low meanwhile, so a PHY reset inside
+       another channel's 640-byte packet cost the VSYNC start that followed.
+       A fix on the byte side alone leaves this. Case (e) fails on release
+       1.3.
+     - serious
+     - The read side takes the decision bit of the start item in place of
+       the word count.
+     - case (e) in ``+test=phy_reset``, and the fault
+       ``phy_reset_padding_by_length``
+   * - Y3
+     - Two decisions for one packet. If the byte side judged by its copy and
+       the core by its live register, a ``DSI_CONFIG`` write arriving between
+       the two would pad a packet that the core rejects, or leave an accepted
+       line short.
+     - serious
+     - One decision a packet, made at its header and carried to every unit
+       that acts on it. The core no longer compares channel and type of a
+       long packet.
+     - case (g) in ``+test=reset_sweep``, and the fault
+       ``line_accept_by_live_config``
+   * - Y4
+     - A case that writes ``DSI_CONFIG`` in mode ``shift`` and then checks
+       only that a pixel line arrives cannot fail, because the old and the
+       new values would both accept it.
+     - moderate
+     - Case (h) writes values under which the old and the new settings judge
+       its cut packet differently, and sends the line at the shortest gap
+       behind it, so it fails where the written values do not reach the byte
+       side.
+     - case (h) in ``+test=core_reset``
+   * - Y5
+     - The bench had 11 of the 12 runs that sign-off allows, close to 40 s
+       together, and the partition's sign-off runs the same bench. Eight new
+       runs would break both limits.
+     - moderate
+     - The cases go into the existing runs.
+     - sign-off's ``bench`` check at both levels
+   * - Y6
+     - The status bits of a cut packet were not stated: whether a cut
+       packet of this display's type with another word count sets
+       ``length_error``, and whether a cut packet keeps ``ecc_corrected``.
+     - minor
+     - Both are set as for the same packet uncut, and ``truncated`` is not.
+     - case (d) in ``+test=link_errors``

@@ -9,6 +9,37 @@ macro ``dphy_rx`` and the lookup SRAMs. It is built in the IHP SG13G2 PDK for a
 100 MHz core clock. The ports and registers are specified in the interface
 document, and the floorplan, clocks and resets in the specification.
 
+Release 1.4
+-----------
+
+Release 1.4 changes what a host sees of cut packets. A burst that ends inside
+a long packet that is not a pixel line of this display (another virtual
+channel, another data type, or this display's type with a word count other
+than 640) drops that packet at the cut and pads nothing, so the next burst is
+received from its first header however soon it starts. Releases 1.0 to 1.3
+padded every cut packet with a word count of 640 at the link rate and dropped
+any burst that started within those 6.4 us, which on a link shared with a
+second display or a metadata stream cost this display a line start and a line.
+A PHY reset inside such a packet no longer holds off the next VSYNC start. A
+cut pixel line of this display is padded as before, and only the packets whose
+header completes during that padding are dropped.
+
+``DSI_CONFIG`` is judged at each packet header on the byte side, from a copy
+that the core sends there. A header that completes 12 byte clocks (240 ns) or
+more after the core applies a write is judged by the new values, and an
+earlier one by the old or the new values as a whole (interface document,
+section Transfers). After ``rst_phy_n`` the receiver takes no header until the
+core has sent the register again, about 10 byte clocks after the core sees the
+reset end. ``ID`` reads 0x5459_4E04.
+
+The partition's layout is release 1.3's (its final DEF has the same content),
+and the top is laid out again from synthesis on release 1.3's floorplan,
+trees and ECO rounds. The outline, the pins, the north pin order and the power
+hook-up are unchanged. The top's spare cells are placed again and
+``doc/spare_cells.csv`` lists them. ``make signoff`` builds and signs off
+release 1.4, and ``make handoff`` writes its views into ``build/handoff``.
+Earlier releases are built from their own commits (README, section Releases).
+
 Release 1.3
 -----------
 

@@ -1,6 +1,123 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 fixes the one functional defect that releases 1.0 to 1.3 carried (design review Y1). The byte side
+padded every long packet with a word count of 640 that a burst's end cut short, whatever its channel and type,
+and dropped any burst that started while that padding ran, so on a shared link one cut packet of another
+channel cost the display its next line start and line. The read side's padding after a PHY reset judged by the
+word count alone in the same way (Y2). In release 1.4 a long packet is judged a pixel line of this display once,
+at its header, on the byte side, from a copy of ``DSI_CONFIG`` that the core sends there, and that decision
+travels in the start item to every unit that acts on the packet. ``ID`` reads 0x5459_4E04. The partition's
+layout is release 1.3's, since none of its flow inputs changed (its final DEF has the same content hash,
+434691d4), and the top is laid out again from synthesis on 1.3's floorplan, trees, ECO rounds and spare cells.
+The figures were recorded on the candidate in run V1, and a fresh clone of the release commit signed off both
+levels and passed the release runs (run R7).
+
+Changes against 1.3
+~~~~~~~~~~~~~~~~~~~
+
+- Cut packets. A burst that ends inside a long packet that is not a pixel line of this display drops that
+  packet at the cut, with nothing padded and ``truncated`` not set, while ``ecc_corrected`` and
+  ``length_error`` are set as for the same packet uncut. The next burst is received from its first header. A
+  cut pixel line of this display is padded as before, and the parser follows the link during the padding, so
+  only packets whose header completes while it runs are dropped (specification, sections Packet decision and
+  Padding of a cut line).
+- PHY reset. The read side pads after a PHY reset only a packet whose start item says that it is a pixel line,
+  so a PHY reset inside another channel's packet no longer costs the next VSYNC start.
+- ``DSI_CONFIG``. The byte side holds its own copy, carried from the core by a toggle handshake
+  (``dsi_config_send`` and ``dsi_config_take``), and judges each header by it. A header that completes 12 byte
+  clocks or more after the core applies a write is judged by the new values. After ``rst_phy_n`` the byte side
+  takes no header until the core has sent the register again; after ``rst_core_n`` alone it keeps its copy
+  until the resend; after ``rst_apb_n`` alone the reload's reset values judge. The core accepts a line by the
+  carried decision, not by its own register. The crossing joins the specification's crossings table, and an
+  assertion holds the bundle stable while its toggle crosses.
+- Verification. The cases (a) to (i) of the specification, section Verification, are in the existing runs
+  ``link_errors``, ``phy_reset``, ``core_reset``, ``apb_reset`` and ``reset_sweep``. Cases (a), (b) and (e)
+  fail on release 1.3's RTL, as do (g) and (i) (record F1). Three planted faults in the top's configuration
+  restore the old padding, the read side's padding by word count, and the core's acceptance by its live
+  register, and each fails the run that carries its case. The bench checks the revision that it is given.
+- Correlation. ``make eco-correlation`` compares the ECO stage's final timing, on sign-off's parasitics of the
+  final layout, with sign-off's figures at both levels, in both modes at the slow and fast corners, against
+  20 ps, and ``make signoff`` runs it.
+
+Figures
+~~~~~~~
+
+The candidate's figures (run V1: ``signoff run --record`` at both levels, the own checks and
+``make eco-correlation`` on the same layouts) against release 1.3's (runs X2, R5 and R6). Setup is at the slow
+corner and hold at the worst corner, both modes, in sign-off's plain reading. The partition's figures are
+release 1.3's, since its layout is the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - synthesized cells, partition and top
+     - 6,668 and 5,176
+     - 6,668 and 5,179
+   * - setup slack, partition and top
+     - +1.744 ns, +3.320 ns
+     - +1.744 ns, +3.046 ns
+   * - hold slack, partition and top (goal +0.05 ns)
+     - +0.072 ns, +0.068 ns
+     - +0.072 ns, +0.101 ns
+   * - coupled setup and hold, flat (own check)
+     - +1.743 ns, +0.055 ns
+     - +1.743 ns, +0.061 ns
+   * - coupled setup and hold, partition alone
+     - +1.743 ns, +0.061 ns
+     - +1.743 ns, +0.061 ns
+   * - flat plain setup and hold (own check)
+     - +1.745 ns, +0.068 ns
+     - +1.745 ns, +0.072 ns
+   * - worst glitch, flat, clock/reset and other (none over a bar)
+     - 0.176 and 0.357
+     - 0.176 and 0.347
+   * - largest coupling across a partition outline
+     - 4.2 fF
+     - 5.2 fF
+   * - power, workload's measured frame, typical corner, partition and top with partitions
+     - 3.03 mW, 18.87 mW
+     - 3.03 mW, 18.90 mW
+   * - wire length, partition and top
+     - 1,013,494 um, 929,425 um
+     - 1,013,494 um, 939,414 um
+   * - ECO stage's final timing against sign-off's, 16 figures
+     - not compared
+     - all within 1.4 ps (bar 20 ps)
+   * - mutants caught, top, all and control
+     - 26 of 30 (25 where mutant 9's proof ran out), 19 of 20
+     - 25 of 30 with mutant 9's proof out of CPU time, 19 of 20
+
+Known limits
+~~~~~~~~~~~~
+
+- The bench checks the ``DSI_CONFIG`` bound loosely: the model lets either set of values judge a header up to
+  300 ns after a write has completed (1.5 us after its start in the sweep of case (g)), and the end of a
+  line's padding is checked with about 700 ns of slack in case (i). That the byte side takes no header before
+  the core's copy arrives after a PHY reset, and that it keeps its copy through a core reset rather than
+  receiving the same values again, are not visible at the ports and are not checked by the bench.
+- Inside the ``DSI_CONFIG`` window a short packet is judged by the core's register and a long one by the byte
+  side's copy, so a line start and a line in that window can be judged by different values. The sweep keeps
+  line starts out of the window, and this is not tested.
+- When a pixel line arrives within 18 cycles of a line start that the scheduler absorbs into a line time, the
+  RTL puts the line in the earlier line time. The specification does not say which line time it belongs to,
+  and the bench sends no VSYNC start, HSYNC start and line in one burst.
+- The assertion on the copy's bundle fires only where two transfers would overlap. No run of the top-level
+  bench makes them overlap, so it was seen failing in a directed simulation of ``dsi_config_send`` alone
+  (record F1).
+- Limits of release 1.3 that stand: the top's mutant score depends on sign-off's proof of the row scheduler's
+  comparator mutant (below), the glitch figure is a bound of the check's own model at the fast corner only, the
+  holding resistances are stated rather than characterised, the coupling across a partition's outline is
+  reported and not added, and the top's ``scan_en``, ``scan_mode`` and ``rst_core_n`` trees are deeper than four
+  levels.
+
 Release 1.3
 -----------
 
@@ -94,8 +211,7 @@ Known limits
 
 - The byte side still completes every long packet with a word count of 640 that a burst's end cuts short,
   whatever its channel and type, with level 0 pixels at the link rate, since it does not see ``DSI_CONFIG``. A
-  burst that starts while that padding runs (up to 6.4 us) is dropped whole. Release 1.3 does not change this
-  (release 1.2's notes give the fix that a later revision would make).
+  burst that starts while that padding runs (up to 6.4 us) is dropped whole. Release 1.4 fixes this.
 - The glitch figure is a bound of the check's own model, not a noise analysis: every aggressor switches at once
   in one direction, without timing windows, and the victim is one lumped RC. The kit ships no noise library, so
   the bars are fixed fractions of the supply. Only the fast corner is judged.

@@ -1999,39 +1999,69 @@ sticky ``STATUS`` bits with the model and by reporting ``slot_to_beat_cycles``.
      - a core reset alone in mid-frame, all three resets together, all
        three in mode ``shift`` (``scan_mode`` = 1) with the clocks stopped,
        and a core reset in mid-slot with ``scan_mode`` = 1, every clock
-       running and ``clk_scan`` at 40 ns
+       running and ``clk_scan`` at 40 ns. With ``DSI_CONFIG`` away from its
+       reset values, a core reset alone followed by a cut line and lines (f),
+       and a ``DSI_CONFIG`` write in mode ``shift`` on ``clk_scan`` followed in
+       ``func`` by a cut line, lines and a line of the earlier values (h)
      - tables and windows kept, every output at its reset value with no
        clock edge, no slot while ``scan_mode`` stays 1, ``row_strobe`` and
        the column buses 0 from the mid-frame reset to row 0 of the next
        frame, ``row_line`` ``LINE_TIMER`` cycles apart with no host traffic
    * - ``+test=phy_reset``
      - PHY resets inside a pixel line, at rest and inside a 640-byte packet
-       of another virtual channel, and a pixel line cut short before the
-       VSYNC start
-     - ``truncated`` only for the accepted line
+       of another virtual channel with this display's VSYNC start within
+       1 us of the release (e), a pixel line cut short before the VSYNC
+       start, and with ``DSI_CONFIG`` away from its reset values a PHY reset
+       alone followed by a cut line and lines (f)
+     - ``truncated`` only for the accepted line, the frame after (e)
    * - ``+test=apb_reset``
-     - an APB reset alone in mid-frame
+     - an APB reset alone in mid-frame, and with ``DSI_CONFIG`` away from its
+       reset values an APB reset alone between two lines followed by a cut
+       line and lines of the reset values (f)
      - the core keeps its table
    * - ``+test=reset_sweep``
      - core and APB resets stepped one core cycle at a time across a
        ``LINE_TIMER`` write, core and PHY resets across a VSYNC start, core
-       resets released at two points of a pixel burst
-     - line times after each reset
+       resets released at two points of a pixel burst, and a ``DSI_CONFIG``
+       write swept one byte clock at a time from 10 before to 10 after the
+       header of a cut 640-byte packet, with a second burst at the shortest
+       gap (g)
+     - line times after each reset, the byte side and the core agreeing on
+       each packet (g)
    * - ``+test=random_start``
      - all resets together from a random start state
      - register reset values
    * - ``+test=link_errors``
      - header errors at every bit, checksum errors, pixel-type packets of
        600 and 1,664 bytes, odd packet lengths, lane skew, other channels
-       and types, bursts cut inside a pixel line, a blanking packet, another
-       channel's pixel line and a 600-byte pixel-type packet, two pixel
-       lines in one line time
+       and types, bursts cut inside a pixel line (c), a blanking packet,
+       another channel's pixel line (a), 640-byte generic long and blanking
+       packets of this channel (b) and a 600-byte pixel-type packet (d), each
+       followed at the shortest gap by a line start and a line, a burst that
+       starts during a line's padding with other packets ahead of the line
+       start (i), two pixel lines in one line time
      - the error bits of ``STATUS``
    * - ``+test=tall_frame``
      - a frame of 520 pixel lines with blanking lines, from a host whose
        clock is 400 ppm slow, so the FIFO leaves idle cycles inside lines
      - no slot and no ``row_strobe`` above row 479, ``row_overflow``,
        ``FRAME_LINES``, the next frame
+
+The letters (a) to (i) name the cases of release 1.4 for cut packets and the
+byte side's copy of ``DSI_CONFIG``. The shortest gap is the shortest
+LP-to-HS sequence after a cut burst that the receiver's model takes (11 bit
+times of exit, LP-01, LP-00 and HS-0 after the trail bits). Cases (a), (b) and
+(e) fail on release 1.3, whose byte side padded every cut packet of 640 bytes,
+and so do (g) and (i), which rest on the same fix (record F1). The bench is built with assertions on, and the stability of the
+copy's bundle is asserted in ``dsi_config_send``. Sign-off's bench check
+measured the runs at 34.9 s of CPU together, within its 40 s (record V1).
+
+Three planted faults in the top's sign-off configuration must each fail the
+run that carries their case: every cut 640-byte packet padded on the byte side
+again (``cut_packets_padded``, ``link_errors``), the read side's PHY-reset
+padding by the word count alone (``phy_reset_padding_by_length``,
+``phy_reset``), and the core's acceptance by its live ``DSI_CONFIG``
+(``line_accept_by_live_config``, ``reset_sweep``).
 
 The partition's testbench ``column_partition_tb`` drives the partition's pins
 with what the top cannot send, and checks every beat, ``entry_overrun`` and
@@ -2057,7 +2087,12 @@ with what the top cannot send, and checks every beat, ``entry_overrun`` and
 The partition's sign-off takes the top-level testbench as its main bench,
 with ``u_partition0`` as the design, and the partition's testbench as an
 extra bench. The mutants below change no port of the assembled design, so no
-run of the top-level testbench can catch them. Each was taken up again with
+run of the top-level testbench can catch them. The table was worked again on
+release 1.4's RTL, whose draw differs from release 1.3's in one mutant of the
+byte side's copy (``take_toggle`` stuck at 0 in ``send_seen != take_toggle``,
+so that every second transfer is never taken). The bench of release 1.3
+missed it and the new cases catch it in ``core_reset``, ``apb_reset`` and
+``reset_sweep``. The survivors are those of release 1.3 (record V1). Each was taken up again with
 stimulus aimed at its reason, and the runs keep that stimulus.
 
 .. list-table:: Mutants of the top that no input sequence tells apart

@@ -8,20 +8,27 @@ with sixteen frame-buffer SRAMs. The block is built in IHP SG13G2 at 100 MHz.
 
 ![Routed top level: four column partitions along the north edge, the receiver macro at the southwest corner](doc/images/pyrenees_tcon.png)
 
-This is release 1.3: both levels laid out again from synthesis, with release 1.2's fix folded into the RTL and
-the layout changed against crosstalk. Sign-off judges no crosstalk, so the project's own checks measure it at
-both levels and flat (the top with its four partition copies): setup and hold with the coupling read early as
-grounded and late doubled, the peak glitch on every quiet net against 0.25 of the supply on clock and reset nets
-and 0.45 on the others, and a bound on the coupling across the partitions' outlines (specification, section
-Signal integrity). On release 1.2 they found a coupled setup slack of -0.121 ns, a coupled hold slack of
--0.058 ns and 112 nets over a glitch bar (run X1, design review Z1). Release 1.3 routes the clock nets at twice
-the spacing, limits every transition to 0.75 ns, repairs on the coupled reading and routes the nets near their
-glitch bar again at twice the spacing in the ECO stage, and drives the top's `scan_en`, `scan_mode` and
-`rst_core_n` through planned buffer trees in place of repair's repeater chains
-(`doc/images/pyrenees_tcon_trees.png`). Every net and path is within its bar. `ID` reads revision 0x03. The
-figures were recorded on the candidate in run X2 and confirmed from clean checkouts in runs R5 and R6
-(`runs/runs.rst`, section Releases); in R6 one `make signoff` signed off both levels with no step run again.
-The release notes (`doc/release_notes.rst`) list what each release contains and what it leaves open.
+This is release 1.4, which fixes the one functional defect that every release since 1.0 carried. The byte side
+padded every long packet with a word count of 640 that a burst's end cut short, whatever its virtual channel and
+data type, and dropped any burst that started during that padding (up to 6.4 us), and the read side's padding
+after a PHY reset judged by the word count alone in the same way. On a link shared with another channel, one cut
+packet that was not this display's cost it a line start and a line, or a VSYNC start (design review Y1 and Y2).
+Release 1.4 judges each long packet once, at its header, on the byte side, from a copy of `DSI_CONFIG` that the
+core sends there by a toggle handshake, and carries that decision in the FIFO's start item to the padding, the
+read side, the core's acceptance, `truncated` and `length_error` (specification, section Packet decision). A
+cut packet that is not a pixel line of this display is dropped at the cut and costs nothing. `ID` reads revision
+0x04. The partition's layout is release 1.3's, byte for byte in its final DEF, and the top is laid out again
+from synthesis on release 1.3's floorplan, trees and ECO rounds. The figures were recorded on the candidate in
+run V1 and confirmed from a clean checkout in run R7; the cut-packet cases that fail on release 1.3 are in
+record F1. The release notes (`doc/release_notes.rst`) list what each release contains and what it leaves open.
+
+Release 1.3 laid both levels out again from synthesis and changed the layout against crosstalk, which sign-off
+does not judge: the project's own checks measure setup and hold with the coupling read early as grounded and
+late doubled, the peak glitch on every quiet net, and a bound on the coupling across the partitions' outlines,
+at both levels and flat (specification, section Signal integrity; runs X1, X2, R5 and R6). Clock nets are routed
+at twice the spacing, every transition is limited to 0.75 ns, the ECO stage repairs on the coupled reading and
+spaces the nets near their glitch bar, and the top's `scan_en`, `scan_mode` and `rst_core_n` are planned buffer
+trees (`doc/images/pyrenees_tcon_trees.png`). Release 1.4 keeps all of it.
 
 Release 1.2 was release 1.1's routed top with a metal-only change for design review W1 (`STATUS.truncated` set
 only for an accepted pixel line cut short, `ID` revision 0x02), recorded in run M1 and confirmed from a clean
@@ -31,7 +38,7 @@ Release 1.0 was signed off in runs P13 and T9 and confirmed in run R1. Section R
 which each is built.
 
 The RTL was frozen at commit 3ca8576, which set `ANALOG_ROWS` to 2 for design review L4. Since then it has changed
-only for design review W1 and the `ID` revision. The die outline set at the freeze is 6,400 x 1,642 um
+only for design review W1, the fix of release 1.4 (design review Y1 to Y3) and the `ID` revision. The die outline set at the freeze is 6,400 x 1,642 um
 (10,508,800 um2, 54% utilization of every level's cells and macros over the full width), a goal of the locked
 limits, and the layout has it.
 
@@ -101,7 +108,7 @@ Required tools: the machine's `signoff` command, Verilator, OpenROAD-flow-script
 | `tests/run_bench.sh` | every testbench run in Verilator |
 | `make partition` | the partition from synthesis to GDS and its views for the top |
 | `make top-gds` | the top from synthesis to GDS |
-| `make signoff` | both levels of release 1.3 from a clean checkout to GDS through the ECO stage, `signoff run` on the partition and then the top, the own checks, the reset trees report, and the hand-off if both levels pass |
+| `make signoff` | both levels of release 1.4 from a clean checkout to GDS through the ECO stage, `signoff run` on the partition and then the top, the own checks, the reset trees report, the correlation of the ECO stage's timing with sign-off's (`make eco-correlation`), and the hand-off if both levels pass |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of both levels, the receiver's views, the north pin table and the spare cell table (after `make signoff`, whose parasitics it hands over) |
 | `make reset-trees` | insertion delay, depth, recovery and removal of the reset, scan enable and scan mode trees on sign-off's parasitics, with `rst_core_n` against its maximum delay bound |
 | `make checks` | the project's own checks on what is built and on the RTL (`make check-comparator-mutant`), the crosstalk checks among them (`make check-crosstalk-delay`, `check-crosstalk-glitch`, `check-crosstalk-edges` and the partition's `-partition` variants) |
@@ -120,6 +127,8 @@ its `eco/` applied to a copy of the sources), and `make top-metal-eco` there bui
 built 1.1 top. Later commits change only the documents and records of their release, and for 1.3 also the CI
 settings and the own checks (the pending row on the top's mutants, the comparator mutant check, and how the checks
 choose sign-off's parasitics), none of which changes a layout: R6 built 1.3's layouts byte for byte from 288a0d3.
+Release 1.3 is therefore built from 288a0d3 (or 2e7cf96), and release 1.4 from the commit that its row names; the
+commits of 1.4 keep every file that builds 1.3 at its own commit, and none of them changes an earlier release.
 
 | release | commit built | sign-off | clean checkout and release runs |
 |---|---|---|---|
@@ -127,6 +136,7 @@ choose sign-off's parasitics), none of which changes a layout: R6 built 1.3's la
 | 1.1 | ed46c32 (layouts and hand-off as built from 1fad80b) | P14 and T10 recorded on the candidate | R2: fresh clone of 1fad80b, `make signoff THREADS=8` SIGNOFF PASS at both levels (record 19 of 19 each, 14 own checks, hand-off read back within 1.4 ps), `signoff run --release` PASS at both levels with nothing open; R3: fresh clone of ed46c32, the same, with the flow's final figures within 20 ps of sign-off's |
 | 1.2 | 0d95094 (records after it) | M1 recorded on the candidate: SIGNOFF PASS of the top after the ECO, the partition of P14 | R4: fresh clone of 0d95094, `make signoff THREADS=8` (104 min) SIGNOFF PASS at the partition, the 1.1 top and the 1.2 top (record 19 of 19 each), own checks 15 of release 1.1 and 10 of release 1.2, both hand-offs read back, `signoff run --release` on the 1.2 top PASS with nothing open |
 | 1.3 | 2e7cf96 (records after it) | X2 on the candidate: both levels' figures recorded, the partition SIGNOFF PASS, the top's groups passing, its DRC alone in 862 s; 20 own checks passing | R5: fresh clone of 2e7cf96, `make signoff THREADS=8`: partition SIGNOFF PASS; top SIGNOFF FAIL at `mutants` alone (25 of 30, one proof out of CPU time), PASS on a rerun of its sign-off in the same clone (`signoff run -j 3`, 33 passed); 20 own checks passing, hand-off read back; `signoff run --release` PASS at both levels with nothing open in a second fresh clone; R6: fresh clone of 288a0d3 (the same layouts), `make signoff THREADS=8` SIGNOFF PASS at both levels in one run (record 19 of 19 each, 21 own checks, hand-off read back), then `signoff run --release` PASS at both levels with nothing open in the same clone |
+| 1.4 | the commit of run R7 (records after it) | V1 on the candidate: both levels `signoff run --record`, partition SIGNOFF PASS, top SIGNOFF OPEN under the pending row alone (25 of 30, mutant 9's proof out of CPU time, faults 18 of 18); 21 own checks passing; correlation within 1.4 ps | R7: fresh clone, `make signoff THREADS=8`, then `signoff run --release` at both levels (record R7) |
 
 Release 1.3 meets every target of section Targets and results on the candidate (run X2) and from clean
 checkouts (runs R5 and R6). The top's mutant score depends on one proof of sign-off's: the row scheduler's comparator
