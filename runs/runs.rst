@@ -317,6 +317,29 @@ give yet. Placement figures use estimated parasitics and ideal clocks.
      - 0
      - 1,353,310; 158,885
      - :doc:`r6_clean_signoff`
+   * - F1
+     - top RTL, release 1.3
+     - 6cae731 with the bench of 08674a7
+     - bench, FAIL as intended: cases (a), (b), (e), (g) and (i) in ``link_errors``, ``phy_reset``, ``reset_sweep``
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - :doc:`f1_cut_packets_on_1_3`
+   * - V1
+     - both, release 1.4
+     - c684449 to 08674a7 (candidate)
+     - partition SIGNOFF PASS, top SIGNOFF OPEN under the pending row alone, figures recorded; 21 own checks pass;
+       correlation within 1.4 ps
+     - +1.744, +3.046
+     - 0
+     - +0.072, +0.101
+     - 0
+     - 0
+     - 1,353,310; 161,937
+     - :doc:`v1_release_candidate`
 
 Studies
 -------
