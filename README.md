@@ -45,43 +45,43 @@ limits, and the layout has it.
 ## Targets and results
 
 Each figure names the run that made it (see `runs/runs.rst`). Runs P14 and T10 are release 1.1, run M1 is
-release 1.2's top on P14's partition, and runs X2, R5 and R6 are release 1.3 (`signoff run --record` on the
+release 1.2's top on P14's partition, runs X2, R5 and R6 are release 1.3, and runs V1 and R7 are release 1.4 (`signoff run --record` on the
 candidate with the own checks on the same layouts, and the clean-checkout runs, whose layouts equal the
 candidate's byte for byte). Release 1.0's figures are in
 runs P13 and T9.
 
-| target | limit | release 1.1 (P14, T10) | release 1.2 (P14, M1) | release 1.3 (X2, R5, R6) |
-|---|---|---|---|---|
-| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV | slack >= 0 at 10 ns | partition +1.624 ns, top +2.382 ns | partition +1.624 ns (1.1's), top +2.382 ns | partition +1.744 ns, top +3.320 ns |
-| hold, slow, typical and fast corners, both modes | slack >= 0; 1.1 keeps +0.05 ns (goal) | partition +0.082 ns, top +0.091 ns | partition +0.082 ns, top +0.091 ns | partition +0.072 ns, top +0.068 ns |
-| row writes per 1,736-cycle line time (120 Hz host) | at least 4 | 4.00 | 4.00 | 4.00 |
-| slot command to first column beat | at most 6 cycles | 5 | 5 | 5 |
-| receiver capture at both corners | view's 0.6 to 2.0 ns | met (slack check) | met (slack check) | met (slack check) |
-| static IR drop, partition and top | 1% and 2% | 0.031% and 0.068% | 0.031% and 0.068% | 0.055% and 0.053% |
-| VDDA and VSSA drop, current density | 2%, technology LEF | 0.084% together, 4% of the DC limit | 0.084% together, 4% of the DC limit | 0.084% together, 4% of the DC limit |
-| receiver keep-out, no signal over it | nothing inside | none | none | none |
-| TopMetal2 lines over 5 um wide | 5 um apart beside 50 um | nearest pair 30 um | nearest pair 30 um | nearest pair 30 um |
-| channels between partitions | under 30 um | 20 um | 20 um | 20 um |
-| DRC (main and extra rules), LVS | clean | clean at both levels | clean at both levels | clean at both levels |
-| antennas across the partition edges, strict reading (own check) | ratio at most 220 | no marker on 723 nets | no marker on 723 nets | no marker on 724 nets |
-| synthesized cells, partition and top | 14,000 and 11,000 planned (locked ceiling 21,000 and 16,500) | 6,668 and 5,176 | 6,668 and 5,150 (patched RTL) | 6,668 and 5,176 |
-| cells, all levels (requirements' estimate about 69,000) | no figure to reach | 31,848 synthesized | 31,822 synthesized | 31,848 synthesized |
-| spare cells, partition and top | 1 to 2% of the cells | 90 and 90 (1.3% and 1.7%), with 36 tie cells each | 90 in each partition; 87 left at the top, 3 taken up | 90 and 90, placed again, with 36 tie cells each |
-| utilization, all levels over the top's core | 54% at RTL freeze | 54.8% (fill not counted) | 54.8% (fill not counted) | 55.1% (fill not counted) |
-| die area | 10,508,800 um2 (locked goal) | 10,508,800 um2 | 10,508,800 um2 | 10,508,800 um2 |
-| flat timing across both levels, both modes, slow and fast | setup >= 0; 1.1 hold >= +0.05 ns | setup +1.623 ns, hold +0.082 ns | setup +1.623 ns, hold +0.082 ns | setup +1.745 ns, hold +0.068 ns (R5) |
-| crosstalk delay, flat and partition alone, slow, typical and fast (own check) | coupled setup and hold >= 0 | not checked (X1 reads as 1.2) | setup -0.121 ns, hold -0.058 ns (X1) | setup +1.743 ns, hold +0.055 ns flat; +1.743 and +0.061 ns partition (R5) |
-| crosstalk glitch on quiet nets, flat, both modes (own check) | 0.25 (clock/reset), 0.45 (other) | not checked | 112 and 104 nets over; worst 0.358 and 0.534 (X1) | none over; worst 0.176 and 0.357 (R5) |
-| coupling across a partition outline (own check, bound) | reported | not checked | 21.1 fF (X1) | 4.2 fF |
-| top's scan_en, scan_mode, rst_core_n | planned trees | repair's chains | 7 to 22, 2 to 10 and 9 to 51 cells deep (X1) | trees 6 to 8, 4 to 7 and 5 to 6 buffers deep |
-| clock slew and port skew, partition and top | 150 ps, 0.5 ns | within (sign-off) | within (sign-off) | 55.3 ps and 0.087 ns at the partition, 49.7 ps and 0.050 ns at the top |
-| flow's 6_final slacks against sign-off's, slow and fast | within 20 ps (release 1.1) | both modes at both levels: 15 of 16 figures within 3 ps, the top's slow hold 14 ps (H2, R3) | the top's 8_metal_eco figures: 7 of 8 within 3 ps, the slow hold 14 ps | not compared: the ECO stage changes both layouts after the flow's final report, and sign-off reads the ECO's |
-| scan shift, 0011 through every chain | all chains | the same; 18 spare flops a level left out and named | the same on the layout after the ECO | the same |
-| control outputs known after each reset (four states) | none unknown | none in 14,762 cycles | none in 14,762 cycles (patched RTL) | none in 14,762 cycles |
-| line and branch coverage, main bench alone | 90% | partition 100%, 100%; top 98.5%, 95.2% | partition 100%, 100%; top 98.8%, 95.6% | partition 100%, 100%; top 98.8%, 95.6% |
-| mutants caught, main bench alone | 85% of 30, 70% of 20 in control | partition 96.7%, 95%; top 86.7%, 95%, mutant 9 proved | 26 of 30 and 19 of 20 at the top, the same survivors | partition 29 of 30 and 19 of 20; top 26 of 30 and 19 of 20, the same survivors (R6; 25 of 30 in R5's first top run, mutant 9's proof out of CPU time) |
-| power over the workload's measured frame, typical corner | none | 3.06 mW and 19.06 mW | 3.06 mW and 19.06 mW | 3.03 mW and 18.87 mW |
-| metal-only change of release 1.2 (frozen check, goals) | no cell added, removed, moved or resized; base layers and Via3 up unchanged | — | none; 12 nets rerouted, 5 masks changed (Metal1, Via1, Metal2, Via2, Metal3) | — (all layers) |
+| target | limit | release 1.1 (P14, T10) | release 1.2 (P14, M1) | release 1.3 (X2, R5, R6) | release 1.4 (V1, R7) |
+|---|---|---|---|---|---|
+| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV | slack >= 0 at 10 ns | partition +1.624 ns, top +2.382 ns | partition +1.624 ns (1.1's), top +2.382 ns | partition +1.744 ns, top +3.320 ns | partition +1.744 ns, top +3.046 ns |
+| hold, slow, typical and fast corners, both modes | slack >= 0; 1.1 keeps +0.05 ns (goal) | partition +0.082 ns, top +0.091 ns | partition +0.082 ns, top +0.091 ns | partition +0.072 ns, top +0.068 ns | partition +0.072 ns, top +0.101 ns |
+| row writes per 1,736-cycle line time (120 Hz host) | at least 4 | 4.00 | 4.00 | 4.00 | 4.00 |
+| slot command to first column beat | at most 6 cycles | 5 | 5 | 5 | 5 |
+| receiver capture at both corners | view's 0.6 to 2.0 ns | met (slack check) | met (slack check) | met (slack check) | met (slack check) |
+| static IR drop, partition and top | 1% and 2% | 0.031% and 0.068% | 0.031% and 0.068% | 0.055% and 0.053% | 0.055% and 0.084% |
+| VDDA and VSSA drop, current density | 2%, technology LEF | 0.084% together, 4% of the DC limit | 0.084% together, 4% of the DC limit | 0.084% together, 4% of the DC limit | 0.084% together, 4% of the DC limit |
+| receiver keep-out, no signal over it | nothing inside | none | none | none | none |
+| TopMetal2 lines over 5 um wide | 5 um apart beside 50 um | nearest pair 30 um | nearest pair 30 um | nearest pair 30 um | nearest pair 30 um |
+| channels between partitions | under 30 um | 20 um | 20 um | 20 um | 20 um |
+| DRC (main and extra rules), LVS | clean | clean at both levels | clean at both levels | clean at both levels | clean at both levels |
+| antennas across the partition edges, strict reading (own check) | ratio at most 220 | no marker on 723 nets | no marker on 723 nets | no marker on 724 nets | no marker on 724 nets |
+| synthesized cells, partition and top | 14,000 and 11,000 planned (locked ceiling 21,000 and 16,500) | 6,668 and 5,176 | 6,668 and 5,150 (patched RTL) | 6,668 and 5,176 | 6,668 and 5,179 |
+| cells, all levels (requirements' estimate about 69,000) | no figure to reach | 31,848 synthesized | 31,822 synthesized | 31,848 synthesized | 31,851 synthesized |
+| spare cells, partition and top | 1 to 2% of the cells | 90 and 90 (1.3% and 1.7%), with 36 tie cells each | 90 in each partition; 87 left at the top, 3 taken up | 90 and 90, placed again, with 36 tie cells each | 90 and 90, the top's placed again, with 36 tie cells each |
+| utilization, all levels over the top's core | 54% at RTL freeze | 54.8% (fill not counted) | 54.8% (fill not counted) | 55.1% (fill not counted) | 55.1% (fill not counted) |
+| die area | 10,508,800 um2 (locked goal) | 10,508,800 um2 | 10,508,800 um2 | 10,508,800 um2 | 10,508,800 um2 |
+| flat timing across both levels, both modes, slow and fast | setup >= 0; 1.1 hold >= +0.05 ns | setup +1.623 ns, hold +0.082 ns | setup +1.623 ns, hold +0.082 ns | setup +1.745 ns, hold +0.068 ns (R5) | setup +1.745 ns, hold +0.072 ns (V1) |
+| crosstalk delay, flat and partition alone, slow, typical and fast (own check) | coupled setup and hold >= 0 | not checked (X1 reads as 1.2) | setup -0.121 ns, hold -0.058 ns (X1) | setup +1.743 ns, hold +0.055 ns flat; +1.743 and +0.061 ns partition (R5) | setup +1.743 ns, hold +0.061 ns flat; +1.743 and +0.061 ns partition (V1) |
+| crosstalk glitch on quiet nets, flat, both modes (own check) | 0.25 (clock/reset), 0.45 (other) | not checked | 112 and 104 nets over; worst 0.358 and 0.534 (X1) | none over; worst 0.176 and 0.357 (R5) | none over; worst 0.176 and 0.347 (V1) |
+| coupling across a partition outline (own check, bound) | reported | not checked | 21.1 fF (X1) | 4.2 fF | 5.2 fF |
+| top's scan_en, scan_mode, rst_core_n | planned trees | repair's chains | 7 to 22, 2 to 10 and 9 to 51 cells deep (X1) | trees 6 to 8, 4 to 7 and 5 to 6 buffers deep | trees 6 to 8, 5 to 6 and 5 to 6 buffers deep |
+| clock slew and port skew, partition and top | 150 ps, 0.5 ns | within (sign-off) | within (sign-off) | 55.3 ps and 0.087 ns at the partition, 49.7 ps and 0.050 ns at the top | 55.3 ps and 0.087 ns at the partition, 51.4 ps and 0.024 ns at the top |
+| flow's 6_final slacks against sign-off's, slow and fast | within 20 ps (release 1.1) | both modes at both levels: 15 of 16 figures within 3 ps, the top's slow hold 14 ps (H2, R3) | the top's 8_metal_eco figures: 7 of 8 within 3 ps, the slow hold 14 ps | not compared: the ECO stage changes both layouts after the flow's final report, and sign-off reads the ECO's | the ECO stage's final timing on sign-off's parasitics: 16 of 16 figures within 1.4 ps (V1) |
+| scan shift, 0011 through every chain | all chains | the same; 18 spare flops a level left out and named | the same on the layout after the ECO | the same | the same |
+| control outputs known after each reset (four states) | none unknown | none in 14,762 cycles | none in 14,762 cycles (patched RTL) | none in 14,762 cycles | none in 14,762 cycles |
+| line and branch coverage, main bench alone | 90% | partition 100%, 100%; top 98.5%, 95.2% | partition 100%, 100%; top 98.8%, 95.6% | partition 100%, 100%; top 98.8%, 95.6% | partition 100%, 100%; top 98.8%, 97.7% |
+| mutants caught, main bench alone | 85% of 30, 70% of 20 in control | partition 96.7%, 95%; top 86.7%, 95%, mutant 9 proved | 26 of 30 and 19 of 20 at the top, the same survivors | partition 29 of 30 and 19 of 20; top 26 of 30 and 19 of 20, the same survivors (R6; 25 of 30 in R5's first top run, mutant 9's proof out of CPU time) | partition 29 of 30 and 19 of 20; top 25 of 30 with mutant 9's proof out of CPU time (pending row) and 19 of 20 (V1) |
+| power over the workload's measured frame, typical corner | none | 3.06 mW and 19.06 mW | 3.06 mW and 19.06 mW | 3.03 mW and 18.87 mW | 3.03 mW and 18.90 mW |
+| metal-only change of release 1.2 (frozen check, goals) | no cell added, removed, moved or resized; base layers and Via3 up unchanged | — | none; 12 nets rerouted, 5 masks changed (Metal1, Via1, Metal2, Via2, Metal3) | — (all layers) | — |
 
 The flow's final figures come from an extraction with the extractor and rules that sign-off uses, timed one corner
 and one mode a session, with the parasitics read before the constraints and the port budgets read as sign-off
