@@ -2168,10 +2168,14 @@ One more mutant of the top changes no output: the row scheduler's
 comparator with bit 3 of ``plane1_row`` inverted in
 ``plane1_row[9:0] < ROW_LIMIT``. The limit is 480, 15 times 32, so the
 compare reads only bits 9 to 5, and bit 3 cannot change its result.
-Sign-off proves such mutants equivalent before it simulates them, but its
-proof reads the whole top and needs 15 to 20 s of CPU time on this machine
-under the command's fixed limit of 20 s. Where it runs out, the mutant is
-simulated, survives, and the top reads 25 of 30 against the bar of 26. The
+Sign-off proves such mutants equivalent before it simulates them, under a
+fixed limit of 20 s of CPU time a proof. On release 1.3's RTL its first,
+combinational proof reported the mutant unsatisfiable in 0.01 s, after 15
+to 20 s of preparing the whole top, and the preparation alone could run
+out. On release 1.4's RTL the combinational proof reports it satisfiable
+(0.03 s), so sign-off goes on to a sequential proof, which ran out of the
+limit in every run (records V1 and R7). The mutant is then simulated,
+survives, and the top reads 25 of 30 against the bar of 26. The
 top's mutants item therefore stands in ``signoff/pending`` with a reason
 that names the command's limit, and ``make check-comparator-mutant``
 stands in for that proof: it writes the mutant's copy of the row
