@@ -340,6 +340,18 @@ give yet. Placement figures use estimated parasitics and ideal clocks.
      - 0
      - 1,353,310; 161,937
      - :doc:`v1_release_candidate`
+   * - R7
+     - both, release 1.4
+     - 76137a3, two fresh clones
+     - ``make signoff``: partition SIGNOFF PASS, top SIGNOFF OPEN under the pending row alone, 21 own checks,
+       no hand-off; ``signoff run --release``: partition PASS, top FAIL at ``mutants`` alone
+     - +1.744, +3.046
+     - 0
+     - +0.072, +0.101
+     - 0
+     - 0
+     - 1,353,310; 161,937
+     - :doc:`r7_release`
 
 Studies
 -------
