@@ -36,9 +36,11 @@ The partition's layout is release 1.3's (its final DEF has the same content),
 and the top is laid out again from synthesis on release 1.3's floorplan,
 trees and ECO rounds. The outline, the pins, the north pin order and the power
 hook-up are unchanged. The top's spare cells are placed again and
-``doc/spare_cells.csv`` lists them. ``make signoff`` builds and signs off
-release 1.4, and ``make handoff`` writes its views into ``build/handoff``.
-Earlier releases are built from their own commits (README, section Releases).
+``doc/spare_cells.csv`` lists them. ``make signoff`` builds and checks release
+1.4. The partition is signed off, but the top's sign-off ends open on one item,
+its mutant score, which the sign-off command's proof limit decides (section
+Sign-off state), so ``make signoff`` writes no hand-off. Earlier releases are
+built from their own commits (README, section Releases).
 
 Release 1.3
 -----------
@@ -606,6 +608,14 @@ sign-off's antenna check.
 
 Sign-off state
 --------------
+
+Release 1.4 was recorded in run V1 and built from clean checkouts in run R7.
+The partition passed sign-off and its release run. The top passed every check
+of sign-off but its mutants item, which reads 25 of 30 against 26 because the
+command's proof of one mutant that changes no output runs out of its CPU
+limit, and which stands in ``signoff/pending`` under a 'tool:' reason. The top
+is therefore not signed off, and its release run fails on that item. The
+project's own check proves that mutant equal to the design.
 
 Release 1.1 was recorded in runs P14 and T10 and built from a clean
 checkout in run R2, which gives both levels' verdicts and the release runs.

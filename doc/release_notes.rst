@@ -13,8 +13,11 @@ at its header, on the byte side, from a copy of ``DSI_CONFIG`` that the core sen
 travels in the start item to every unit that acts on the packet. ``ID`` reads 0x5459_4E04. The partition's
 layout is release 1.3's, since none of its flow inputs changed (its final DEF has the same content hash,
 434691d4), and the top is laid out again from synthesis on 1.3's floorplan, trees, ECO rounds and spare cells.
-The figures were recorded on the candidate in run V1, and a fresh clone of the release commit signed off both
-levels and passed the release runs (run R7).
+The figures were recorded on the candidate in run V1 and repeated from two fresh clones of commit 76137a3 with
+the same layouts byte for byte (run R7). The partition is signed off and passed its release run. The top is not
+signed off: its sign-off ends SIGNOFF OPEN on its mutants item alone, which stands in ``signoff/pending`` (Known
+limits), ``make signoff`` makes no hand-off from it, and its release run fails on that item. Every other check
+of the top, the 21 own checks and the correlation passed.
 
 Changes against 1.3
 ~~~~~~~~~~~~~~~~~~~
@@ -112,8 +115,15 @@ Known limits
 - The assertion on the copy's bundle fires only where two transfers would overlap. No run of the top-level
   bench makes them overlap, so it was seen failing in a directed simulation of ``dsi_config_send`` alone
   (record F1).
-- Limits of release 1.3 that stand: the top's mutant score depends on sign-off's proof of the row scheduler's
-  comparator mutant (below), the glitch figure is a bound of the check's own model at the fast corner only, the
+- The top's mutants group reads 25 of 30 against the bar of 26. Mutant 9, the row scheduler's comparator with
+  bit 3 of ``plane1_row`` inverted against the limit 480, changes no output. On release 1.3's RTL sign-off's
+  combinational proof closed it in 0.01 s; on release 1.4's RTL that proof reports it satisfiable, and the
+  sequential proof that follows ran out of the command's fixed 20 s of CPU time in every run (V1, R7 and the
+  local CI runs), so the mutant counts as a survivor. The cause in the proof was not found; the row scheduler is
+  unchanged. The item stands in ``signoff/pending`` under a 'tool:' reason, and ``make check-comparator-mutant``
+  proves the mutant equal to the design in its place. So the top's sign-off ends open, ``make signoff`` makes no
+  hand-off, and ``signoff run --release`` fails the top (record R7). The other survivors are release 1.3's.
+- Limits of release 1.3 that stand: the glitch figure is a bound of the check's own model at the fast corner only, the
   holding resistances are stated rather than characterised, the coupling across a partition's outline is
   reported and not added, and the top's ``scan_en``, ``scan_mode`` and ``rst_core_n`` trees are deeper than four
   levels.

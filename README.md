@@ -19,8 +19,9 @@ read side, the core's acceptance, `truncated` and `length_error` (specification,
 cut packet that is not a pixel line of this display is dropped at the cut and costs nothing. `ID` reads revision
 0x04. The partition's layout is release 1.3's, byte for byte in its final DEF, and the top is laid out again
 from synthesis on release 1.3's floorplan, trees and ECO rounds. The figures were recorded on the candidate in
-run V1 and confirmed from a clean checkout in run R7; the cut-packet cases that fail on release 1.3 are in
-record F1. The release notes (`doc/release_notes.rst`) list what each release contains and what it leaves open.
+run V1 and confirmed from clean checkouts in run R7; the cut-packet cases that fail on release 1.3 are in
+record F1. The top is not signed off: its sign-off ends open on one mutant proof of the sign-off command's
+(section Open items), every other check passing. The release notes (`doc/release_notes.rst`) list what each release contains and what it leaves open.
 
 Release 1.3 laid both levels out again from synthesis and changed the layout against crosstalk, which sign-off
 does not judge: the project's own checks measure setup and hold with the coupling read early as grounded and
@@ -136,26 +137,32 @@ commits of 1.4 keep every file that builds 1.3 at its own commit, and none of th
 | 1.1 | ed46c32 (layouts and hand-off as built from 1fad80b) | P14 and T10 recorded on the candidate | R2: fresh clone of 1fad80b, `make signoff THREADS=8` SIGNOFF PASS at both levels (record 19 of 19 each, 14 own checks, hand-off read back within 1.4 ps), `signoff run --release` PASS at both levels with nothing open; R3: fresh clone of ed46c32, the same, with the flow's final figures within 20 ps of sign-off's |
 | 1.2 | 0d95094 (records after it) | M1 recorded on the candidate: SIGNOFF PASS of the top after the ECO, the partition of P14 | R4: fresh clone of 0d95094, `make signoff THREADS=8` (104 min) SIGNOFF PASS at the partition, the 1.1 top and the 1.2 top (record 19 of 19 each), own checks 15 of release 1.1 and 10 of release 1.2, both hand-offs read back, `signoff run --release` on the 1.2 top PASS with nothing open |
 | 1.3 | 2e7cf96 (records after it) | X2 on the candidate: both levels' figures recorded, the partition SIGNOFF PASS, the top's groups passing, its DRC alone in 862 s; 20 own checks passing | R5: fresh clone of 2e7cf96, `make signoff THREADS=8`: partition SIGNOFF PASS; top SIGNOFF FAIL at `mutants` alone (25 of 30, one proof out of CPU time), PASS on a rerun of its sign-off in the same clone (`signoff run -j 3`, 33 passed); 20 own checks passing, hand-off read back; `signoff run --release` PASS at both levels with nothing open in a second fresh clone; R6: fresh clone of 288a0d3 (the same layouts), `make signoff THREADS=8` SIGNOFF PASS at both levels in one run (record 19 of 19 each, 21 own checks, hand-off read back), then `signoff run --release` PASS at both levels with nothing open in the same clone |
-| 1.4 | the commit of run R7 (records after it) | V1 on the candidate: both levels `signoff run --record`, partition SIGNOFF PASS, top SIGNOFF OPEN under the pending row alone (25 of 30, mutant 9's proof out of CPU time, faults 18 of 18); 21 own checks passing; correlation within 1.4 ps | R7: fresh clone, `make signoff THREADS=8`, then `signoff run --release` at both levels (record R7) |
+| 1.4 | 76137a3 (records after it) | V1 on the candidate: both levels `signoff run --record`, partition SIGNOFF PASS, top SIGNOFF OPEN under the pending row alone (25 of 30, mutant 9's proof out of CPU time; faults 18 of 18); 21 own checks passing; correlation within 1.4 ps | R7: two fresh clones of 76137a3 with the same layouts byte for byte; `make signoff THREADS=8`: partition SIGNOFF PASS (record 19 of 19), top SIGNOFF OPEN under the pending row alone (32 passed, record 19 of 19), 21 own checks passing, correlation within 1.4 ps, no hand-off; `signoff run --release`: partition PASS, top FAIL at `mutants` alone |
 
-Release 1.3 meets every target of section Targets and results on the candidate (run X2) and from clean
-checkouts (runs R5 and R6). The top's mutant score depends on one proof of sign-off's: the row scheduler's comparator
-mutant, which changes no output, is proved so only when its proof gets through 15 to 20 s of CPU time under a
-limit of 20 s, and otherwise counts as a survivor (25 of 30, against the bar of 26), so the top's mutants group
-can differ between runs of the same commit. The release
-notes give the details. Release 1.2 changes no cell and no mask below Metal1 or above Metal3 of release 1.1's
+Release 1.4 meets every target of section Targets and results on the candidate (run V1) and from clean
+checkouts (run R7) but one: the top's mutants item, 25 of 30 against the bar of 26, which stands open under the
+pending row (section Open items). So the partition is signed off and passes its release run, while the top's
+sign-off ends SIGNOFF OPEN, `make signoff` makes no hand-off from it, and the top's release run fails on that item
+alone. Release 1.3 met every target on the candidate (run X2) and from clean checkouts (runs R5 and R6); there
+the same mutant's proof got through whenever its preparation fit the command's CPU limit. The release notes give
+the details. Release 1.2 changes no cell and no mask below Metal1 or above Metal3 of release 1.1's
 top, which sign-off's frozen check proves, and its clean run R4 gave the figures of M1.
 
 ## Open items
 
-`signoff/pending` holds one row, `pyrenees_tcon:mutants:all`, whose reason starts with 'tool:': the limit of
-sign-off's proof above is the command's, not the design's or the bench's. The project's own
-`make check-comparator-mutant` stands in for that proof: it writes the mutant's copy of the row scheduler,
+`signoff/pending` holds one row, `pyrenees_tcon:mutants:all`, whose reason starts with 'tool:'. Sign-off
+proves a mutant that changes no output equivalent before it simulates it, under a fixed limit of 20 s of CPU time
+that the configuration's time-out factor does not raise. Mutant 9 of the top, the row scheduler's comparator with
+bit 3 of `plane1_row` inverted against the limit 480, changes no output, since the compare reads only bits 9 to
+5. On release 1.3's RTL sign-off's combinational proof closed it in 0.01 s after 15 to 20 s of preparation. On
+release 1.4's RTL that proof reports it satisfiable and the sequential proof that follows ran out of the limit
+in every run (records V1 and R7, and the local CI runs), so the mutant counts as a survivor and the top reads 25
+of 30. Why the combinational proof no longer closes was not found; the row scheduler is unchanged. The project's
+own `make check-comparator-mutant` stands in for that proof: it writes the mutant's copy of the row scheduler,
 synthesizes it, and proves its netlist equal to the mutant's RTL and then to the design's (`tools/README.rst`),
 and a planted fault in the top's sign-off configuration (the row limit moved to 488, where bit 3 counts) makes
-it fail. It runs in `make ci` beside the top's mutants group and in `make checks`. With the row, a run in which
-sign-off proves the mutant passes and notes the row; a run in which the proof runs out ends SIGNOFF OPEN, which
-`make signoff` reports as open and not signed off, and then makes no hand-off. `signoff run --release` accepts
-nothing open, so a release run passes only where the proof gets through. While the row stands, a normal run
-that loses any caught mutant of the top ends open rather than failed; each survivor is named in the run's
-notes.
+it fail. It runs in `make ci` beside the top's mutants group and in `make checks`, and passed in V1 and R7. With
+the row, the top's normal sign-off ends SIGNOFF OPEN, which `make signoff` reports as open and not signed off,
+and then makes no hand-off. `signoff run --release` accepts nothing open and fails the top. While the row stands,
+a normal run that loses any other caught mutant of the top also ends open rather than failed; each survivor is
+named in the run's notes.
