@@ -13,8 +13,8 @@ SIMULATE := $(ROOT)/tools/simulate.sh
 export PYTHONDONTWRITEBYTECODE := 1
 PART_CHECK_NAMES := scan-partition utilization-partition clock-tree-partition clock-slew-partition \
   topmetal2-spacing-partition crosstalk-delay-partition crosstalk-glitch-partition
-TOP_CHECK_NAMES := scan-top reset-outputs flat-timing utilization-top clock-tree-top clock-slew-top analog-supply \
-  phy-keepout topmetal2-spacing antenna-edge crosstalk-delay crosstalk-glitch crosstalk-edges \
+TOP_CHECK_NAMES := scan-top reset-outputs reset-domains flat-timing utilization-top clock-tree-top clock-slew-top \
+  analog-supply phy-keepout topmetal2-spacing antenna-edge crosstalk-delay crosstalk-glitch crosstalk-edges \
   comparator-mutant
 CHECK_NAMES = $(PART_CHECK_NAMES) $(TOP_CHECK_NAMES)
 
@@ -96,6 +96,13 @@ check-scan-top:
 check-reset-outputs:
 	THREADS=$(THREADS) python3 $(CHECKS)/reset_outputs.py --design $(CHECK_DESIGN) \
 	  --work $(CHECKS_DIR)/reset_outputs --simulate $(SIMULATE)
+
+# registers that load from a flop which another domain's reset clears at once, on the top RTL
+# The partition has the core reset alone, so only the top is checked.
+check-reset-domains:
+	python3 $(CHECKS)/reset_domains.py --design $(CHECK_DESIGN) --domain clk_core=rst_core_n \
+	  --domain clk_apb=rst_apb_n --domain u_dphy.byte_clk=rst_phy_n --hold scan_mode=0 --hold scan_en=0 \
+	  --macro 'RM_IHPSG13_*=A_CLK' --macro dphy_rx=byte_clk --work $(CHECKS_DIR)/reset_domains
 
 # flat timing of both levels with their parasitics, with the hold margin that a metal-only fix needs
 check-flat-timing:
