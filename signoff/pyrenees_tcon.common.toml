@@ -82,8 +82,14 @@ reason = "Gray write pointer of the pixel FIFO, the FIFO read side's ready flag,
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n"]
-to = ["u_apb_regs.u_core_reset_sync.stage1", "u_lookup_reset.stage1"]
-reason = "the core reset is taken as data into clk_apb for the PSLVERR rule, and into the lookup's reset synchronizer whose assertion is also synchronous"
+to = ["u_apb_regs.u_core_reset_sync.stage1", "u_lookup_reset.stage1", "u_apb_link_core.stage1"]
+reason = "the core reset is taken as data into clk_apb for the PSLVERR rule and for the APB side of the register handshake, and into the lookup's reset synchronizer, whose assertions are synchronous"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_apb_n"]
+to = ["u_core_link_apb.stage1"]
+reason = "the APB reset is taken as data into clk_core for the core side of the register handshake, whose assertion is synchronous"
 
 [[crossing]]
 scheme = "qualified"

@@ -20,6 +20,13 @@ patch = "tests/cases/checks_strobe_without_reset.patch"
 command = "make --no-print-directory check-reset-outputs"
 says = "reset_outputs: FAIL"
 
+# the request bundle cleared by the APB side's link reset again, caught by the reset-domain check
+[[fault]]
+name = "request_bundle_reset"
+patch = "tests/cases/reset_domains_bundle_reset.patch"
+command = "make --no-print-directory check-reset-domains"
+says = "reset_domains: FAIL"
+
 [[fault]]
 name = "comparator_limit_moved"
 patch = "tests/cases/comparator_limit_moved.patch"

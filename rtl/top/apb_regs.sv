@@ -71,8 +71,8 @@ module apb_regs
 
   assign core_in_reset = ~core_running;
 
-  // a core reset too short for the synchronizer still clears the handshake,
-  // which is then idle without an answer, and counts as a core reset
+  // a short core reset that clears the handshake but escapes the synchronizer
+  // leaves it idle without an answer, and counts as a core reset
   logic handshake_lost;
   logic core_lost;
 

@@ -58,6 +58,8 @@ module dsi_packet (
 
   logic        padding;
   logic        pad_start;
+  logic        pad_now;
+  logic [9:0]  pad_count;
   logic        pad_corrected;
   logic [9:0]  pad_left;
   logic [3:0]  pad_act0;
@@ -158,14 +160,16 @@ module dsi_packet (
     return result;
   endfunction
 
-  // padding of a cut pixel line, two items a cycle
+  // padding of a cut pixel line, two items a cycle from the burst's end on
+  assign pad_count = padding ? pad_left : 10'(state.body_left - 17'd2);
+
   always_comb begin
     pad_act0 = ACT_NONE;
     pad_act1 = ACT_NONE;
-    if (pad_left > 10'd1) begin
+    if (pad_count > 10'd1) begin
       pad_act0 = ACT_PAD;
       pad_act1 = ACT_PAD;
-    end else if (pad_left == 10'd1) begin
+    end else if (pad_count == 10'd1) begin
       pad_act0 = ACT_PAD;
       pad_act1 = ACT_TRUNC;
     end else begin
@@ -198,8 +202,11 @@ module dsi_packet (
 
   assign pad_start = burst_end && (state.mode == MODE_BODY) && state.packet_pass && state.packet_line
                   && (state.body_left > 17'd2);
-  assign act0 = padding ? pad_act0 : parse_act0;
-  assign act1 = padding ? pad_act1 : parse_act1;
+  // The padding starts in the cycle of the burst's end, where the cut line's next pair would have been parsed,
+  // so that it ends in time for a line start at the shortest line pitch.
+  assign pad_now = padding || pad_start;
+  assign act0 = pad_now ? pad_act0 : parse_act0;
+  assign act1 = pad_now ? pad_act1 : parse_act1;
 
   assign header_done = pair_valid && !burst_end && (state.mode == MODE_HEADER)
                     && ((state.header_count == 2'd3) || ((state.header_count == 2'd2) && pair_full));
@@ -216,9 +223,9 @@ module dsi_packet (
     end else begin
       state <= next;
       if (pad_start) begin
-        padding <= 1'b1;
+        padding <= pad_count > 10'd1;
         pad_corrected <= state.packet_corrected;
-        pad_left <= 10'(state.body_left - 17'd2);
+        pad_left <= pad_count - 10'd2;
       end else if (padding) begin
         padding <= pad_left > 10'd1;
         pad_left <= pad_left - 10'd2;

@@ -20,6 +20,7 @@ module pixel_broadcast (
   output logic       sched_sync,
   output logic       sched_vsync,
   output logic       sched_line,
+  output logic       sched_first,
   input  logic [8:0] line_row,
   input  logic       line_broadcast,
 
@@ -153,6 +154,7 @@ module pixel_broadcast (
   assign sched_sync  = sync_stage[2];
   assign sched_vsync = vsync_stage[2];
   assign sched_line  = line_stage[2];
+  assign sched_first = first_stage[2];
 
   // broadcast register
   always_ff @(posedge clk or negedge rst_n) begin

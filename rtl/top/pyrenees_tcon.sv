@@ -67,8 +67,10 @@ module pyrenees_tcon
   // resets
   logic core_rst_n;
   logic lookup_rst_n;
+  logic core_link_apb_n;
   logic core_link_rst_n;
   logic apb_rst_n;
+  logic apb_link_core_n;
   logic apb_link_rst_n;
 
   reset_sync u_core_reset (
@@ -87,10 +89,18 @@ module pyrenees_tcon
     .rst_out_n (lookup_rst_n)
   );
 
-  // either reset drops the register handshake on both sides
+  // Either reset drops the register handshake on both sides. A side's registers are read by logic on its own
+  // domain's reset alone, so the other domain's reset reaches them only just after the side's clock edge.
+  reset_sync_assert u_core_link_apb (
+    .clk       (clk_core),
+    .rst_in_n  (rst_apb_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (core_link_apb_n)
+  );
+
   reset_sync u_core_link_reset (
     .clk       (clk_core),
-    .rst_in_n  (rst_core_n & rst_apb_n),
+    .rst_in_n  (rst_core_n & core_link_apb_n),
     .scan_mode (scan_mode),
     .rst_out_n (core_link_rst_n)
   );
@@ -102,9 +112,16 @@ module pyrenees_tcon
     .rst_out_n (apb_rst_n)
   );
 
+  reset_sync_assert u_apb_link_core (
+    .clk       (clk_apb),
+    .rst_in_n  (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (apb_link_core_n)
+  );
+
   reset_sync u_apb_link_reset (
     .clk       (clk_apb),
-    .rst_in_n  (rst_apb_n & rst_core_n),
+    .rst_in_n  (rst_apb_n & apb_link_core_n),
     .scan_mode (scan_mode),
     .rst_out_n (apb_link_rst_n)
   );
@@ -258,6 +275,7 @@ module pyrenees_tcon
   logic       sched_sync;
   logic       sched_vsync;
   logic       sched_line;
+  logic       sched_first;
   logic [8:0] line_row;
   logic       line_broadcast;
   logic       row_overflow;
@@ -292,6 +310,7 @@ module pyrenees_tcon
     .sched_sync          (sched_sync),
     .sched_vsync         (sched_vsync),
     .sched_line          (sched_line),
+    .sched_first         (sched_first),
     .line_row            (line_row),
     .line_broadcast      (line_broadcast),
     .pix_valid           (pix_valid),
@@ -339,6 +358,7 @@ module pyrenees_tcon
     .sync_event     (sched_sync),
     .vsync_event    (sched_vsync),
     .line_event     (sched_line),
+    .first_pixel    (sched_first),
     .line_row       (line_row),
     .line_broadcast (line_broadcast),
     .row_overflow   (row_overflow),

@@ -39,18 +39,23 @@ module reg_request
       done           <= 1'b0;
       done_data      <= '0;
       request_toggle <= 1'b0;
-      request_bundle <= '0;
     end else begin
       alive <= 1'b1;
       done  <= answered;
       if (start && idle) begin
         busy           <= 1'b1;
         request_toggle <= ~request_toggle;
-        request_bundle <= bundle;
       end else if (answered) begin
         busy      <= 1'b0;
         done_data <= response_bundle;
       end
+    end
+  end
+
+  // the core may be loading the bundle when the APB reset asserts, so the bundle has no reset
+  always_ff @(posedge clk) begin
+    if (start && idle) begin
+      request_bundle <= bundle;
     end
   end
 

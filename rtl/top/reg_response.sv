@@ -40,7 +40,6 @@ module reg_response
       request_index   <= '0;
       request_data    <= '0;
       response_toggle <= 1'b0;
-      response_bundle <= '0;
     end else begin
       request_valid <= request_new;
       if (request_new) begin
@@ -51,8 +50,14 @@ module reg_response
       end else if (response_valid && busy) begin
         busy            <= 1'b0;
         response_toggle <= ~response_toggle;
-        response_bundle <= response_data;
       end
+    end
+  end
+
+  // the APB side may be loading the bundle when the core reset asserts, so the bundle has no reset
+  always_ff @(posedge clk) begin
+    if (response_valid && busy) begin
+      response_bundle <= response_data;
     end
   end
 

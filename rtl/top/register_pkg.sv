@@ -11,7 +11,7 @@ package register_pkg;
   localparam logic [9:0] WORD_FRAME_LINES = 10'h007;
 
   // fixed code in bits 31:8, release revision in bits 7:0
-  localparam logic [31:0] ID_VALUE = 32'h5459_4E04;
+  localparam logic [31:0] ID_VALUE = 32'h5459_4E05;
 
   localparam logic [1:0] DSI_VC_RESET         = 2'd0;
   localparam logic [5:0] DSI_PIXEL_TYPE_RESET = 6'h3E;

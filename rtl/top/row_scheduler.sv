@@ -11,6 +11,7 @@ module row_scheduler
   input  logic        sync_event,
   input  logic        vsync_event,
   input  logic        line_event,
+  input  logic        first_pixel,
   output logic [8:0]  line_row,
   output logic        line_broadcast,
   output logic        row_overflow,
@@ -31,6 +32,12 @@ module row_scheduler
   localparam logic [4:0]  LOAD_PLANE2 = 5'(SLOT_OFFSET_PLANE2 - 1);
   localparam logic [9:0]  ROW_LIMIT = 10'(ROWS);
 
+  // Every partition takes a line's analog entry at the fourth edge after the line's first pixel passes this
+  // stage, and looks an analog slot up at the third edge after its line start. A line start in the cycle after
+  // that first pixel would look the line up before its entry exists and leave the entry taken for good, so
+  // line starts wait until the fourth cycle after it.
+  localparam logic [1:0]  FIRST_SETTLE = 2'd3;
+
   logic [10:0] timer;
   logic [4:0]  sequence_count;
   logic        timer_started;
@@ -46,6 +53,10 @@ module row_scheduler
   logic        sequence_busy;
   logic        timer_expired;
   logic        absorb;
+  logic        first_due;
+  logic [1:0]  first_settle;
+  logic        first_wait;
+  logic        start_event;
   logic        start_wanted;
   logic        line_start;
   logic        line_in_new;
@@ -82,8 +93,30 @@ module row_scheduler
   // same line: it only restarts the timer, so a host at a pitch near LINE_TIMER does
   // not get two line times for one line.
   assign absorb        = sync_event & sequence_busy & timer_started;
-  assign start_wanted  = (sync_event & ~absorb) | held | timer_expired | (line_event & line_full);
-  assign line_start    = start_wanted & ~sequence_busy;
+  assign start_event   = (sync_event & ~absorb) | held | (line_event & line_full);
+  assign start_wanted  = start_event | timer_expired;
+  assign line_start    = start_wanted & ~sequence_busy & ~first_wait;
+
+  // no line time begins between a pixel line's arrival and a few cycles after its first pixel
+  assign first_wait = first_due | (first_settle != 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_due    <= 1'b0;
+      first_settle <= '0;
+    end else begin
+      if (line_event) begin
+        first_due <= 1'b1;
+      end else if (first_pixel) begin
+        first_due <= 1'b0;
+      end
+      if (first_pixel) begin
+        first_settle <= FIRST_SETTLE;
+      end else if (first_settle != 2'd0) begin
+        first_settle <= first_settle - 2'd1;
+      end
+    end
+  end
 
   // line time of an arriving pixel line
   assign line_in_new     = line_event & line_start;
@@ -154,7 +187,9 @@ module row_scheduler
       if (line_in_current) begin
         line_full <= 1'b1;
       end
-      if (start_wanted) begin
+      // a timer expiry that only the first pixel's wait delays stays pending without a held start, so that
+      // its line time still counts as begun by the timer
+      if (start_event || (timer_expired && sequence_busy)) begin
         held <= 1'b1;
       end
       if (line_in_held) begin
