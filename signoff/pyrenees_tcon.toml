@@ -169,3 +169,15 @@ fails = "bench:run/test=phy_reset"
 name = "line_accept_by_live_config"
 patch = "tests/cases/line_accept_by_live_config.patch"
 fails = "bench:run/test=reset_sweep"
+
+# the lanes' trail bytes passed to the packet layer again, caught by the trail cases of the link stimulus
+[[fault]]
+name = "trail_bytes_passed"
+patch = "tests/cases/trail_bytes_passed.patch"
+fails = "bench:run/test=link_errors"
+
+# a line time allowed to begin in the cycle after a pixel line's first pixel, caught by the overtaking cases
+[[fault]]
+name = "line_start_before_first_pixel"
+patch = "tests/cases/line_start_before_first_pixel.patch"
+fails = "bench:run/test=porch"

@@ -12,6 +12,8 @@ module dsi_host (
   lane_timing timing = new();
   bit clock_on;
   longint bursts_sent;
+  int trail_least;
+  int trail_most;
   logic [1:0] queued0[$];
   logic [1:0] queued1[$];
   event drained;
@@ -19,6 +21,8 @@ module dsi_host (
   initial begin
     clock_on = 1'b1;
     bursts_sent = 0;
+    trail_least = 1 << 30;
+    trail_most = 0;
     d0_p = 1'b1;
     d0_n = 1'b1;
     d1_p = 1'b1;
@@ -50,6 +54,8 @@ module dsi_host (
     logic [1:0] lane0[$];
     logic [1:0] lane1[$];
     if (states == null) states = timing;
+    if (states.trail_bits < trail_least) trail_least = states.trail_bits;
+    if (states.trail_bits > trail_most) trail_most = states.trail_bits;
     states.lane_states(data, 0, 0, lane0);
     states.lane_states(data, 1, skew_bits, lane1);
     queued0 = lane0;

@@ -269,16 +269,21 @@ module pyrenees_tcon_tb;
     while (u_monitor3.done.size() > 0) check.take_slot(u_monitor3.done.pop_front());
   endfunction
 
+  // A line time is compared 80 cycles after its row_line, which follows the send of its line start by up to about
+  // 50 cycles, so the lines of every burst sent up to the call are compared.
   task automatic close_locked();
-    repeat (120) @(negedge clk_core);
+    repeat (160) @(negedge clk_core);
     check.close_locked();
   endtask
 
   // host
+  // a trail of trail_bits, or else the next of the host's sequence
   task automatic send_packets(input dsi_packet packets[$], input int cut_bytes, input int skew_bits, input lane_timing states = null,
-                              input int choice = -1);
+                              input int choice = -1, input int trail_bits = -1);
     byte_queue_t data;
     if (states == null) states = u_host.timing;
+    if (trail_bits < 0) states.next_trail();
+    else states.trail_bits = trail_bits;
     check.prepare_burst(packets, cut_bytes, $realtime, states, data, choice);
     u_host.send_burst(data, skew_bits, states);
   endtask
@@ -490,6 +495,8 @@ module pyrenees_tcon_tb;
     if (framing > 0) fail($sformatf("%0d framing errors on the column buses", framing));
     if (u_apb.hangs > 0) fail($sformatf("%0d apb transfers never ended", u_apb.hangs));
     if (model.outside_timing > 0) fail($sformatf("bench: %0d plane slots outside the accepted host timing", model.outside_timing));
+    if (u_host.trail_least != u_host.timing.trail_shortest || u_host.trail_most != u_host.timing.trail_longest)
+      fail($sformatf("bench: trails of %0d to %0d UI, not the whole D-PHY range", u_host.trail_least, u_host.trail_most));
     if (model.entries_peak > ANALOG_ROWS)
       fail($sformatf("the host timing of this run needs %0d analog entries, the partitions have %0d", model.entries_peak, ANALOG_ROWS));
     $display("analog entries: at most %0d of %0d full", model.entries_peak, ANALOG_ROWS);
@@ -497,8 +504,9 @@ module pyrenees_tcon_tb;
       longint writes;
       writes = 0;
       foreach (check.writes_of_line[i]) writes += check.writes_of_line[i];
-      $display("checked %0d line times with %0d slots, %0d slot contents, %0d beats, %0d apb transfers, %0d bursts",
-               check.lines_matched, writes, check.slots_checked, check.beats_checked, u_apb.accesses, u_host.bursts_sent);
+      $display("checked %0d line times with %0d slots, %0d slot contents, %0d beats, %0d apb transfers, %0d bursts with trails of %0d to %0d UI",
+               check.lines_matched, writes, check.slots_checked, check.beats_checked, u_apb.accesses, u_host.bursts_sent,
+               u_host.trail_least, u_host.trail_most);
     end
     finished = 1'b1;
     if (check.errors == 0) $display("BENCH PASS");
@@ -542,8 +550,90 @@ module pyrenees_tcon_tb;
     close_frames(720, next_ns);
     reg_check(ADDR_FRAME_LINES, 32'(model.frame_lines), 32'h3FF);
     check_status();
+    overtaking_lines();
     check.report_latency();
     finish_run();
+  endtask
+
+  localparam int LINE_TIMER_SWEEP = 1000;
+
+  // a burst that the model does not follow, for input whose outcome is not specified
+  task automatic send_unnoted(input dsi_packet packets[$]);
+    byte_queue_t data;
+    u_host.timing.next_trail();
+    check.burst_bytes(packets, -1, data);
+    u_host.send_burst(data, 0);
+  endtask
+
+  // Lines that join a line time just before it ends, outside the host timing: a second line start 11 to 18 bytes
+  // behind the first, and a pixel line without a line start just before the timer expires. What those lines show is
+  // not specified, but no analog entry may stay taken, so neither entry_overrun nor slot_miss is set and the next
+  // frames are whole, analog codes included. The first frame after them is checked slot by slot against its rows,
+  // the second line time by line time.
+  task automatic overtaking_lines();
+    real next_ns;
+    dsi_packet packets[$];
+    byte unsigned filler[$];
+    reg_write(ADDR_LINE_TIMER, 32'(LINE_TIMER_SWEEP));
+    set_widths(2, 4);
+    check.set_mode(MODE_LOOSE);
+    for (int r = 0; r < ROWS; r++) model.forget_row(r);
+
+    // a frame start, so that the lines take entries
+    wait_line_gap();
+    next_ns = $realtime;
+    send_unnoted({short_packet(DT_VSYNC_START)});
+    next_ns += 720.0 * core_period;
+    wait_until(next_ns);
+    send_unnoted({short_packet(DT_HSYNC_START), pixel_packet(seed + 20, 0)});
+    next_ns += 720.0 * core_period;
+
+    // burst-mode lines whose line start is followed by a second one, with a blanking packet of 1 to 8 bytes between
+    for (int size = 1; size <= 8; size++) begin
+      filler.delete();
+      for (int i = 0; i < size; i++) filler.push_back(pattern_level(seed, 30, i));
+      packets = {short_packet(DT_HSYNC_START), long_packet(DT_BLANKING, filler), short_packet(DT_HSYNC_START),
+                 pixel_packet(seed + 20, size)};
+      wait_until(next_ns);
+      send_unnoted(packets);
+      next_ns += 900.0 * core_period;
+    end
+    wait_until(next_ns);
+    check_status();
+
+    // A line start, then a pixel line alone whose header ends 987 to 1,000 cycles later on the lanes, one cycle a
+    // step. The line start is sent on the byte clock's grid, so the pixel line reaches the scheduler 13 to 0 cycles
+    // before the timer expires.
+    wait_line_gap();
+    next_ns = $realtime;
+    for (int step = 0; step < 14; step++) begin
+      real start_ns;
+      longint seen;
+      wait_until(next_ns);
+      start_ns = 20.0 * $ceil($realtime / 20.0) + 1.0;
+      wait_until(start_ns);
+      seen = check.row_lines;
+      send_unnoted({short_packet(DT_HSYNC_START)});
+      for (int i = 0; i < 100 && check.row_lines == seen; i++) @(negedge clk_core);
+      if (check.row_lines == seen) fail("bench: the line start of a timer sweep step began no line time");
+      wait_until(start_ns + real'(LINE_TIMER_SWEEP - 13 + step) * core_period);
+      send_unnoted({pixel_packet(seed + 21, step)});
+      next_ns = start_ns + real'(LINE_TIMER_SWEEP + 700) * core_period;
+    end
+    wait_until(next_ns);
+    check_status();
+
+    // the next frame checked by its rows, then one line time by line time
+    check.last_start_ns = -1.0;
+    check.timer_line = 1'b0;
+    wait_line_gap();
+    next_ns = $realtime;
+    send_frame(720, 1, 6, seed + 22, next_ns);
+    check.lock_next_line($realtime);
+    send_frame(720, 1, 6, seed + 23, next_ns);
+    close_frames(720, next_ns);
+    reg_check(ADDR_FRAME_LINES, 32'(model.frame_lines), 32'h3FF);
+    check_status();
   endtask
 
   // lookup: swap, partial update, second swap, write while pending, an apb reset during a
@@ -1307,7 +1397,7 @@ module pyrenees_tcon_tb;
   // padding of the packet would drop, which shows the byte side's decision, and the core must have made the same.
   // The packet is a line under the new set alone, or under one of the two mixes of the sets, which must never judge
   // and are tried where either set may judge.
-  localparam real SWEEP_CENTER_NS = 0.0;
+  localparam real SWEEP_CENTER_NS = -100.0;
   localparam real SWEEP_SETTLE_NS = 1500.0;
 
   task automatic config_sweep();
@@ -1342,6 +1432,8 @@ module pyrenees_tcon_tb;
       real written_ns;
       real first_ns;
       real second_ns;
+      int first_trail;
+      int second_trail;
       longint lines_before;
       longint pulses;
       bit error;
@@ -1361,7 +1453,7 @@ module pyrenees_tcon_tb;
       second = {short_packet(DT_HSYNC_START, 2'd2)};
       check.burst_bytes(first, 4 + 200, first_bytes);
       check.burst_bytes(second, -1, second_bytes);
-      check.config_change(1'b1, set_b[1:0], set_b[13:8], write_ns, write_ns + SWEEP_SETTLE_NS);
+      check.config_change(1'b1, set_b[1:0], set_b[13:8], write_ns - CONFIG_EARLY_NS, write_ns + SWEEP_SETTLE_NS);
       fork
         begin
           int waited;
@@ -1372,8 +1464,11 @@ module pyrenees_tcon_tb;
         begin
           wait_until(write_ns + SWEEP_CENTER_NS + 20.0 * real'(offset));
           first_ns = $realtime;
+          tight.next_trail();
+          first_trail = tight.trail_bits;
           u_host.send_burst(first_bytes, 0, tight);
           second_ns = $realtime;
+          tight.next_trail();
           u_host.send_burst(second_bytes, 0, tight);
         end
       join
@@ -1386,7 +1481,10 @@ module pyrenees_tcon_tb;
       repeat (100) @(negedge clk_core);
       pulses = check.row_lines - lines_before;
       if (pulses != 1 && pulses != 2) fail($sformatf("sweep step %0d: %0d line starts", step, pulses));
+      second_trail = tight.trail_bits;
+      tight.trail_bits = first_trail;
       check.note_burst(first, 4 + 200, first_ns, tight, pulses == 1 ? 1 : 0);
+      tight.trail_bits = second_trail;
       if (variant == 0) begin
         seen = {seen, check.judged_by < 0 ? (pulses == 1 ? "b" : "a") : (pulses == 1 ? "B" : "A")};
         judged[pulses == 1 ? 1 : 0]++;
@@ -1438,9 +1536,9 @@ module pyrenees_tcon_tb;
 
   // one line's burst at its slot of the line grid
   task automatic send_at(inout real next_ns, input int pitch, input dsi_packet packets[$], input int cut_bytes = -1,
-                         input int skew_bits = 0);
+                         input int skew_bits = 0, input int trail_bits = -1);
     wait_until(next_ns);
-    send_packets(packets, cut_bytes, skew_bits);
+    send_packets(packets, cut_bytes, skew_bits, null, -1, trail_bits);
     next_ns += real'(pitch) * core_period;
   endtask
 
@@ -1542,6 +1640,22 @@ module pyrenees_tcon_tb;
     send_at(next_ns, pitch, packets);
     check_status();
 
+    // A line that began on lane 1 behind a packet of odd length, cut short after 102 pixels, and a VSYNC start 650
+    // link bytes after its line start in a new burst, which begins on lane 0: the header completes in the first
+    // byte clock after the padding's last item and is received, so the next line is row 0. The model's estimate of
+    // the padding's end cannot tell this apart from a header during the padding, so the burst states the outcome.
+    // A padding that starts one byte clock later drops this VSYNC start.
+    filler = {8'h5A};
+    packets = {long_packet(DT_NULL, filler, 2'd1), short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 23)};
+    send_at(next_ns, 656, packets, 7 + 4 + 4 + 102);
+    packets = {short_packet(DT_VSYNC_START)};
+    wait_until(next_ns);
+    send_packets(packets, -1, 0, null, 1);
+    next_ns += real'(pitch) * core_period;
+    packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 2, 24)};
+    send_at(next_ns, pitch, packets);
+    check_status();
+
     // A burst cut inside a blanking packet carries no accepted line and does not set truncated.
     filler.delete();
     for (int i = 0; i < 100; i++) filler.push_back(pattern_level(seed, 7, i));
@@ -1624,6 +1738,8 @@ module pyrenees_tcon_tb;
     close_frames(1200, next_ns);
     check_status();
 
+    trail_cases(pitch);
+
     // another channel and pixel type; a vsync start and an hsync start in one burst
     reg_write(ADDR_DSI_CONFIG, 32'h0000_2E02);
     reg_check(ADDR_DSI_CONFIG, 32'h0000_2E02, 32'h3F03);
@@ -1651,6 +1767,67 @@ module pyrenees_tcon_tb;
     check_status();
     check.report_latency();
     finish_run();
+  endtask
+
+  // Bursts that end with their last packet or inside it, at trails of 28 and 48 UI: no trail byte reaches a packet.
+  // The last byte on each lane before a cut line's trail has bit 7 clear, so the trail is all ones (level 255),
+  // which the padding's level 0 cannot hide.
+  task automatic trail_cases(int pitch);
+    real next_ns;
+    dsi_packet packets[$];
+    dsi_packet pixels;
+    int row;
+    if (lookup.tables[lookup.active][0][9:0] == lookup.tables[lookup.active][255][9:0])
+      fail("bench: the lookup maps levels 0 and 255 alike, so a trail byte in a cut line would not show");
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    packets = {short_packet(DT_VSYNC_START)};
+    send_at(next_ns, pitch, packets);
+    packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 7, 0)};
+    send_at(next_ns, pitch, packets);
+    row = 1;
+    for (int trail = 28; trail <= 48; trail += 20) begin
+      $display("trail %0d UI: a VSYNC end and an EoTp alone", trail);
+      packets = {short_packet(DT_VSYNC_END), short_packet(DT_END_OF_TRANSMISSION, 2'd0, 16'h0F0F)};
+      send_at(next_ns, pitch / 2, packets, -1, 0, trail);
+      check_status();
+
+      // cut after pixel 200, and 4 pixels before the end
+      for (int k = 0; k < 2; k++) begin
+        int arrived;
+        arrived = k == 0 ? 201 : 636;
+        $display("trail %0d UI: a line cut after pixel %0d", trail, arrived - 1);
+        pixels = pixel_packet(seed + 7, row);
+        pixels.payload[arrived - 2] = pixels.payload[arrived - 2] & 8'h7F;
+        pixels.payload[arrived - 1] = pixels.payload[arrived - 1] & 8'h7F;
+        packets = {short_packet(DT_HSYNC_START), pixels};
+        send_at(next_ns, pitch, packets, 4 + 4 + arrived, 0, trail);
+        check_status();
+        row++;
+      end
+
+      // a VSYNC start cut after one and after three bytes behind a whole line, and a pixel line's header cut after
+      // three bytes
+      for (int cut = 1; cut <= 3; cut += 2) begin
+        $display("trail %0d UI: a VSYNC start cut after %0d bytes", trail, cut);
+        packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 7, row), short_packet(DT_VSYNC_START)};
+        send_at(next_ns, pitch, packets, 4 + 646 + cut, 0, trail);
+        row++;
+      end
+      $display("trail %0d UI: a pixel line header cut after 3 bytes", trail);
+      packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 7, 90)};
+      send_at(next_ns, pitch, packets, 4 + 3, 0, trail);
+      check_status();
+    end
+    for (; row < 11; row++) begin
+      packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 7, row)};
+      send_at(next_ns, pitch, packets);
+    end
+    send_frame(pitch, 1, 12, seed + 8, next_ns);
+    close_frames(pitch, next_ns);
+    reg_check(ADDR_FRAME_LINES, 32'(model.frame_lines), 32'h3FF);
+    check_status();
   endtask
 
   // A frame of 520 pixel lines between blanking lines: rows above 479 get no slot and no row strobe, and plane
@@ -1758,7 +1935,7 @@ module pyrenees_tcon_tb;
     scan_in = '0;
     if (!$value$plusargs("test=%s", test)) test = "workload";
 
-    // the revision of the design under test, 4 unless given
+    // the revision of the design under test, 5 unless given
     id_expected = ID_VALUE;
     begin
       int revision;
@@ -1769,6 +1946,15 @@ module pyrenees_tcon_tb;
     rst_apb_n = test == "random_start";
     monitor_enable = 1'b0;
     if ($value$plusargs("seed=%d", seed)) begin
+    end
+
+    // trail lengths from the seed and the run's name, so that runs differ
+    begin
+      int unsigned name_hash;
+      name_hash = 32'(seed);
+      foreach (test[i]) name_hash = name_hash * 31 + 32'(test[i]);
+      u_host.timing.trail_seed(name_hash);
+      tight.trail_seed(name_hash ^ 32'h5A5A_5A5A);
     end
     watchdog_ns = 30.0e6;
     run_test();

@@ -31,7 +31,7 @@ package tcon_model_pkg;
   localparam logic [11:0] ADDR_DSI_CONFIG = 12'h018;
   localparam logic [11:0] ADDR_FRAME_LINES = 12'h01C;
   localparam logic [11:0] ADDR_LUT = 12'h400;
-  localparam logic [31:0] ID_VALUE = 32'h5459_4E04;
+  localparam logic [31:0] ID_VALUE = 32'h5459_4E05;
 
   // status bits
   localparam int STATUS_SWAP_PENDING = 0;
@@ -401,9 +401,11 @@ package tcon_model_pkg;
 
   // Byte side timing seen from the lanes, with margin. A written DSI_CONFIG judges headers from 12 byte clocks after
   // the core takes it, the values sent again after a phy reset from a few hundred ns after the release, and those of
-  // an apb reset once the resend is over. The padding of a cut line ends a few byte clocks after the time its pixels
-  // would have taken at two a byte clock.
+  // an apb reset once the resend is over. The byte side holds each lane's bytes for some byte clocks while it looks
+  // for the trail, so a write may already judge headers that ended on the lanes shortly before it began. The padding
+  // of a cut line ends a few byte clocks after the time its pixels would have taken at two a byte clock.
   localparam real CONFIG_SETTLE_NS = 300.0;
+  localparam real CONFIG_EARLY_NS = 200.0;
   localparam real PHY_CONFIG_NS = 800.0;
   localparam real APB_RESEND_NS = 4000.0;
   localparam real PAD_DELAY_NS = 80.0;
@@ -608,13 +610,55 @@ package tcon_model_pkg;
     int exit_bits;
     real bit_ns;
 
+    // HS-trail lengths that D-PHY allows at 400 Mb/s: at least max(8 UI, 60 ns + 4 UI), with LP-11 reached within
+    // 105 ns + 12 UI of the trail's start
+    int trail_shortest;
+    int trail_longest;
+    int trail_order[$];
+    int unsigned trail_state;
+    bit trail_started;
+
     function new();
       lp01_bits = 4;
       lp00_bits = 4;
       hs_zero_bits = 8;
-      trail_bits = 4;
+      trail_bits = 28;
       exit_bits = 8;
       bit_ns = 2.5;
+      trail_shortest = 28;
+      trail_longest = 54;
+      trail_state = 1;
+      trail_started = 1'b0;
+    endfunction
+
+    function void trail_seed(int unsigned seed);
+      trail_state = seed;
+      trail_order.delete();
+      trail_started = 1'b0;
+    endfunction
+
+    // Each round of bursts takes every trail length once, in an order drawn from the seed. The first round begins
+    // with the two limits, so that a run of few bursts still has both.
+    function void next_trail();
+      if (trail_order.size() == 0) begin
+        for (int length = trail_shortest; length <= trail_longest; length++) trail_order.push_back(length);
+        for (int i = trail_order.size() - 1; i > 0; i--) begin
+          int j;
+          int swap;
+          trail_state = trail_state * 32'd1664525 + 32'd1013904223;
+          j = int'((trail_state >> 8) % (i + 1));
+          swap = trail_order[i];
+          trail_order[i] = trail_order[j];
+          trail_order[j] = swap;
+        end
+        if (!trail_started) begin
+          int rest[$];
+          foreach (trail_order[i]) if (trail_order[i] != trail_shortest && trail_order[i] != trail_longest) rest.push_back(trail_order[i]);
+          trail_order = {trail_shortest, trail_longest, rest};
+          trail_started = 1'b1;
+        end
+      end
+      trail_bits = trail_order.pop_front();
     endfunction
 
     function int prelude_bits();
@@ -630,10 +674,10 @@ package tcon_model_pkg;
       return byte_time_ns(index) + 8.0 * bit_ns;
     endfunction
 
-    // The shortest gap between two bursts that the receiver's model takes. It needs 11 bit times of stop, LP-01,
-    // LP-00 and zero states after the trail to end the first burst on both lanes, and with 10 it misses the end.
+    // The shortest gap between two bursts that the receiver takes. Behind a trail of 28 UI or more a single stop
+    // state is enough for both lanes' ends to be seen, whatever the burst's length.
     function void shortest_gap();
-      exit_bits = 8;
+      exit_bits = 1;
       lp01_bits = 1;
       lp00_bits = 1;
       hs_zero_bits = 1;
@@ -1072,7 +1116,7 @@ package tcon_model_pkg;
         ADDR_DSI_CONFIG: begin
           reg_vc = data[1:0];
           reg_pixel_type = data[13:8];
-          config_change(1'b1, reg_vc, reg_pixel_type, started_ns, ended_ns + CONFIG_SETTLE_NS);
+          config_change(1'b1, reg_vc, reg_pixel_type, started_ns - CONFIG_EARLY_NS, ended_ns + CONFIG_SETTLE_NS);
         end
         ADDR_CONTROL: if (data[0]) lookup.swap_requested = 1'b1;
         default: if (address >= ADDR_LUT) lookup.write_shadow(int'(address[9:2]), data[15:0]);
