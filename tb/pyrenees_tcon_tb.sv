@@ -1107,6 +1107,7 @@ module pyrenees_tcon_tb;
   task automatic test_apb_reset();
     real next_ns;
     dsi_packet packets[$];
+    logic [31:0] data;
     watchdog_ns = 2.0e6;
     start_up();
     set_widths(5, 10);
@@ -1149,6 +1150,36 @@ module pyrenees_tcon_tb;
       packets = {short_packet(DT_HSYNC_START), pixel_packet(seed + 3, r)};
       send_at(next_ns, 720, packets);
     end
+    close_frames(720, next_ns);
+    check_status();
+
+    // An apb reset alone in scan mode with every clock running, where it reaches both sides of the register
+    // handshake through the bypass of their reset synchronizers, with a swap request as the last transfer and the
+    // swap made: the core side must not take that request again, so no swap is pending after the reload. The
+    // reads before the request change the count of transfers, so that it is odd before one of the resets.
+    for (int k = 0; k < 3; k++) begin
+      for (int r = 0; r < k; r++) reg_read(ADDR_FRAME_LINES, data);
+      reg_write(ADDR_CONTROL, 32'd1);
+      wait_line_gap();
+      check.lock_next_line($realtime);
+      next_ns = $realtime;
+      send_frame(720, 1, 5, seed + 5 + k, next_ns);
+      close_frames(720, next_ns);
+      scan_mode = 1'b1;
+      scan_clock_run = 1'b1;
+      repeat (4) @(negedge clk_apb);
+      hold_resets(1'b0, 1'b0, 1'b1, 400.0);
+      repeat (20) @(negedge clk_apb);
+      scan_mode = 1'b0;
+      scan_clock_run = 1'b0;
+      wait_resend();
+      reg_check(ADDR_STATUS, {30'd0, 1'(lookup.active), 1'b0}, 32'h3);
+      set_widths(2, 4);
+    end
+    wait_line_gap();
+    check.lock_next_line($realtime);
+    next_ns = $realtime;
+    send_frame(720, 2, 8, seed + 9, next_ns);
     close_frames(720, next_ns);
     check_status();
     check.report_latency();
@@ -1793,14 +1824,15 @@ module pyrenees_tcon_tb;
       send_at(next_ns, pitch / 2, packets, -1, 0, trail);
       check_status();
 
-      // cut after pixel 200, and 4 pixels before the end
-      for (int k = 0; k < 2; k++) begin
+      // cut after pixel 200, and 4 pixels before the end, with a trail of all ones on both lanes (last bits 0)
+      // and then of all zeros (last bits 1), where the trail bytes would complete the line and its checksum
+      for (int k = 0; k < 4; k++) begin
         int arrived;
-        arrived = k == 0 ? 201 : 636;
-        $display("trail %0d UI: a line cut after pixel %0d", trail, arrived - 1);
+        arrived = k % 2 == 0 ? 201 : 636;
+        $display("trail %0d UI: a line cut after pixel %0d, trail of all %0s", trail, arrived - 1, k < 2 ? "ones" : "zeros");
         pixels = pixel_packet(seed + 7, row);
-        pixels.payload[arrived - 2] = pixels.payload[arrived - 2] & 8'h7F;
-        pixels.payload[arrived - 1] = pixels.payload[arrived - 1] & 8'h7F;
+        for (int i = arrived - 2; i < arrived; i++)
+          pixels.payload[i] = k < 2 ? pixels.payload[i] & 8'h7F : pixels.payload[i] | 8'h80;
         packets = {short_packet(DT_HSYNC_START), pixels};
         send_at(next_ns, pitch, packets, 4 + 4 + arrived, 0, trail);
         check_status();
