@@ -352,6 +352,42 @@ give yet. Placement figures use estimated parasitics and ideal clocks.
      - 0
      - 1,353,310; 161,937
      - :doc:`r7_release`
+   * - F2
+     - top RTL, release 1.4
+     - 938832f (RTL of c684449) with the bench of f469d89
+     - bench, FAIL as intended: every run, by trail bytes after each EoTp (``ecc_error``), cut lines and cut
+       headers completed from the trail, and a lost analog entry in ``porch``
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - :doc:`f2_release_1_5_cases_on_1_4`
+   * - V2
+     - both, release 1.5
+     - 87a8e2c to f469d89 (candidate)
+     - partition SIGNOFF PASS, top SIGNOFF OPEN under the pending row alone (23 of 30, two new survivors), figures
+       recorded; 22 own checks pass; correlation within 1.6 ps
+     - +1.744, +3.231
+     - 0
+     - +0.072, +0.068
+     - 0
+     - 0
+     - 1,353,310; 181,386
+     - :doc:`v2_release_candidate`
+   * - R8
+     - both, release 1.5
+     - 4430b86, fresh clone
+     - ``make signoff``: partition SIGNOFF PASS (record 19 of 19), top SIGNOFF OPEN under the pending row alone
+       (32 passed, record 19 of 19, mutants 24 of 30), 22 own checks, correlation within 1.6 ps, no hand-off
+     - +1.744, +3.231
+     - 0
+     - +0.072, +0.068
+     - 0
+     - 0
+     - 1,353,310; 181,386
+     - :doc:`r8_release`
 
 Studies
 -------
