@@ -9,8 +9,9 @@ concrete cases through the plan and recomputing its area, pin and timing
 budgets. The cases L1 to L4 came from the first synthesis and placements,
 N1 to N10 from release 1.0 and the work on release 1.1, W1 and W2 from a
 review of the RTL at release 1.1, X1 to X5 from the review of the plan for
-release 1.2, Z1 from the review of signal integrity at release 1.2, and Y1 to
-Y6 from the review of the plan for release 1.4.
+release 1.2, Z1 from the review of signal integrity at release 1.2, Y1 to
+Y6 from the review of the plan for release 1.4, and U1 to U6 from the defects
+of release 1.4 and the review of their fixes.
 Testbench runs are named by their plusargs, and runs of the flow by their
 names in the run records.
 
@@ -720,3 +721,93 @@ are those of the specification, section Verification.
      - minor
      - Both are set as for the same packet uncut, and ``truncated`` is not.
      - case (d) in ``+test=link_errors``
+
+Review of the release 1.5 fixes
+-------------------------------
+
+Release 1.5 mends three defects of release 1.4 (U1 to U3). The mended RTL
+and the bench cases were read against the specification, the interface
+document and the D-PHY limits on the HS-trail, which gave U4 to U6. Record F2
+holds the runs on release 1.4's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The PHY presents the whole bytes of each burst's HS-trail (3 to 6 a
+       lane at 400 Mb/s) while ``rx_active`` is still 1, and the packet
+       layer parsed them. After an EoTp the trail was read as a header with
+       an uncorrectable ECC, a cut pixel line took trail bytes as gray
+       levels, and a header cut short could be completed from the trail
+       into a VSYNC start. The bench drove a trail of 4 bit times, so no
+       trail byte had reached the packet layer.
+     - serious
+     - ``dsi_lane_align`` delays each lane by 8 byte clocks and drops the
+       bytes at a lane's end that equal its last byte where that byte is
+       0x00 or 0xFF. A header cut by the burst's end is dropped (specification,
+       section DSI subset accepted).
+     - trail cases (a) to (c) in ``+test=link_errors``; every burst of the
+       bench carries a trail of 28 to 54 UI; the fault
+       ``trail_bytes_passed``
+   * - U2
+     - A line whose pixel line reached the scheduler a few cycles before a
+       held start or the timer's expiry had its analog slot looked up at the
+       same edge at which the partitions took its entry. The slot missed,
+       the entry was never freed, and every second row then overran until
+       ``rst_core_n``.
+     - serious
+     - No line time begins before the fourth cycle after a pixel line's
+       first pixel reaches the scheduler's stage (specification, sections
+       Line times and Analog row entries).
+     - overtaking cases in ``+test=porch``; the fault
+       ``line_start_before_first_pixel``
+   * - U3
+     - Each side of the register handshake loaded registers that the other
+       domain's reset cleared asynchronously, so a reset of one domain
+       inside a transfer could write the shadow table or a register of the
+       other domain with a partly cleared request or answer.
+     - serious
+     - Each side's handshake reset takes the other domain's reset through a
+       ``reset_sync_assert`` in its own clock, and the request and response
+       bundles have no reset (specification, section Resets).
+     - ``make check-reset-domains``; the fault ``request_bundle_reset``
+   * - U4
+     - With the trail dropped, the padding of a cut line that began on
+       lane 1 still started one byte clock after the burst's end was seen.
+       A VSYNC start 650 link bytes after the line's start, in a burst that
+       began on lane 0, could then complete its header during the padding
+       and be dropped, by a reading of the RTL, which breaks the claim of
+       section Padding of a cut line at the shortest accepted pitch. No run
+       of the bench has shown the drop.
+     - moderate
+     - The padding starts in the byte clock that sees the burst's end, in
+       the place of the cut line's next pair.
+     - not covered: the pitch-650 case in ``+test=link_errors`` passes with
+       either padding start (record F2)
+   * - U5
+     - The receiver's delay of 8 byte clocks moves each header's completion
+       on the byte side about 160 ns behind the link, so a header that ends
+       on the lanes shortly before the core applies a ``DSI_CONFIG`` write
+       can be judged by the new values. The interface document's window was
+       stated from the byte side alone.
+     - moderate
+     - The interface document, section Transfers, states the delay. The
+       bench's model lets either set of values judge a header that ends up
+       to 200 ns before the write.
+     - ``+test=reset_sweep``, ``+test=core_reset``
+   * - U6
+     - A pulse of ``rst_core_n`` or ``rst_apb_n`` shorter than a period of
+       the other side's clock can clear one side of the register handshake
+       and escape the other side's ``reset_sync_assert``, after which the
+       core can repeat the last request from its bundle.
+     - minor
+     - None in the RTL. The specification, section Resets, states that such
+       pulses are not supported, below the minimum assertion length of
+       400 ns.
+     - not covered

@@ -9,6 +9,41 @@ macro ``dphy_rx`` and the lookup SRAMs. It is built in the IHP SG13G2 PDK for a
 100 MHz core clock. The ports and registers are specified in the interface
 document, and the floorplan, clocks and resets in the specification.
 
+Release 1.5
+-----------
+
+Release 1.5 changes what the receiver does at a burst's end. The PHY presents
+the whole bytes of each burst's HS-trail while ``rx_active`` is still 1, and
+release 1.4 parsed them as link data: every burst with an EoTp set
+``ecc_error`` or ``ecc_corrected``, a cut line could show trail bytes as gray
+levels, and a header cut short could be completed from the trail into a line
+start. Release 1.5 delays each lane by 8 byte clocks and drops the trail, so a
+burst ends at its last data byte. It needs ``rx_active`` to fall within 8 byte
+clocks of a lane's last data byte (section Clocks and resets to provide). A
+line start reaches its line time 8 byte clocks (160 ns) later than in release
+1.4, and a header that ends on the lanes shortly before the core applies a
+``DSI_CONFIG`` write can be judged by the new values (interface document,
+section Transfers).
+
+A line that arrives a few cycles before a held line start or the timer's
+expiry no longer loses its analog entry, which in release 1.4 left every
+second row of later frames without analog codes until ``rst_core_n``. A reset
+of the APB or the core domain inside a register transfer no longer corrupts a
+register or a lookup entry of the other domain. ``clk_core`` and ``clk_apb``
+must both run while either ``rst_core_n`` or ``rst_apb_n`` is asserted, and
+a reset pulse must be at least 400 ns long, as before. ``ID`` reads
+0x5459_4E05.
+
+The partition's layout is release 1.4's (its final DEF has the same content),
+and the top is laid out again from synthesis on release 1.4's floorplan,
+trees and ECO rounds. The outline, the pins, the north pin order and the power
+hook-up are unchanged. The top's spare cells are placed again and
+``doc/spare_cells.csv`` lists them. ``make signoff`` builds and checks release
+1.5. The partition is signed off, but the top's sign-off ends open on one
+item, its mutant score (section Sign-off state), so ``make signoff`` writes no
+hand-off. Earlier releases are built from their own commits (README, section
+Releases).
+
 Release 1.4
 -----------
 
@@ -36,11 +71,10 @@ The partition's layout is release 1.3's (its final DEF has the same content),
 and the top is laid out again from synthesis on release 1.3's floorplan,
 trees and ECO rounds. The outline, the pins, the north pin order and the power
 hook-up are unchanged. The top's spare cells are placed again and
-``doc/spare_cells.csv`` lists them. ``make signoff`` builds and checks release
-1.4. The partition is signed off, but the top's sign-off ends open on one item,
-its mutant score, which the sign-off command's proof limit decides (section
-Sign-off state), so ``make signoff`` writes no hand-off. Earlier releases are
-built from their own commits (README, section Releases).
+``doc/spare_cells.csv`` listed them. Release 1.4 is built from its own commit.
+Its partition was signed off, but its top's sign-off ended open on one item,
+its mutant score, which the sign-off command's proof limit decided, so
+``make signoff`` wrote no hand-off for it (records V1 and R7).
 
 Release 1.3
 -----------
@@ -331,10 +365,12 @@ Clocks and resets to provide
      - Requirement
    * - ``clk_core``
      - 100 MHz
-     - runs whenever ``rst_core_n`` is asserted or released, 25 MHz in shift
+     - runs whenever ``rst_core_n`` or ``rst_apb_n`` is asserted or
+       released, 25 MHz in shift
    * - ``clk_apb``
      - 25 MHz
-     - runs whenever ``rst_apb_n`` is asserted or released, also in shift
+     - runs whenever ``rst_apb_n`` or ``rst_core_n`` is asserted or
+       released, also in shift
    * - ``clk_scan``
      - 25 MHz
      - test clock, used only with ``scan_mode`` = 1
@@ -350,7 +386,11 @@ port accepts a transfer while the logic behind it is in reset.
 
 The three functional clocks are asynchronous to each other and need no phase
 relation. The byte clock comes from the PHY, whose clock lane must run in
-continuous clock mode. The D-PHY lanes (``dphy_clk_p``, ``dphy_clk_n``,
+continuous clock mode. The receiver drops each burst's HS-trail bytes, which
+the PHY presents while ``rx_active`` is still 1. It needs ``rx_active`` to fall
+within 8 byte clocks of a lane's last data byte, which D-PHY's limits on the
+trail and on the return to LP-11 give at 400 Mb/s (6 whole trail bytes at
+most). The D-PHY lanes (``dphy_clk_p``, ``dphy_clk_n``,
 ``dphy_d0_p``, ``dphy_d0_n``, ``dphy_d1_p``, ``dphy_d1_n``) connect directly to
 the DSI pads, which must lie within 600 um of the block's southwest corner.
 
@@ -362,7 +402,9 @@ SDC in the hand-off.
 
 After a core reset the block resends its configuration and starts displaying
 at the next VSYNC start. Software polls ``STATUS.core_in_reset`` before it accesses core-side
-registers or the lookup.
+registers or the lookup. After ``rst_core_n`` and ``rst_apb_n`` overlap, the
+block comes up idle on table 0 with every register at its reset value, so
+software writes the registers again and loads and swaps the lookup again.
 
 The lookup tables are not reset and start undefined. Software loads the
 shadow table (all 256 entries), writes ``CONTROL.swap``, and waits until
@@ -609,13 +651,22 @@ sign-off's antenna check.
 Sign-off state
 --------------
 
+Release 1.5 was recorded in run V2 and built from a clean checkout in run
+R8. The partition passed sign-off. The top passed every check of sign-off but
+its mutants item, which reads 24 of 30 against 26 and stands in
+``signoff/pending``. One survivor, in the receiver's trail search, acts only
+when ``rx_active`` falls later than the PHY limits of section Clocks and
+resets to provide allow, and no run of the bench can reach it. Another, which
+changes no output, survives because the command's proof of it runs out of its
+CPU limit, and the project's own check proves it equal to the design. The top
+is therefore not signed off, and ``make signoff`` writes no hand-off.
+
 Release 1.4 was recorded in run V1 and built from clean checkouts in run R7.
 The partition passed sign-off and its release run. The top passed every check
-of sign-off but its mutants item, which reads 25 of 30 against 26 because the
-command's proof of one mutant that changes no output runs out of its CPU
-limit, and which stands in ``signoff/pending`` under a 'tool:' reason. The top
-is therefore not signed off, and its release run fails on that item. The
-project's own check proves that mutant equal to the design.
+of sign-off but its mutants item, which read 25 of 30 against 26 because the
+command's proof of one mutant that changes no output ran out of its CPU
+limit. The top was therefore not signed off, and its release run failed on
+that item.
 
 Release 1.1 was recorded in runs P14 and T10 and built from a clean
 checkout in run R2, which gives both levels' verdicts and the release runs.

@@ -2,7 +2,7 @@ Pyrenees-TCON interface
 =======================
 
 This document specifies what is seen at the ports and registers of
-``pyrenees_tcon`` and ``column_partition`` in release 1.3. Where an earlier
+``pyrenees_tcon`` and ``column_partition`` in release 1.5. Where an earlier
 release differs, a note names it. The internal timing referred to here (line
 times, slot offsets, ``SLOT_LATENCY``) is defined in the specification,
 section Row scheduler. Cycles are ``clk_core`` cycles unless stated otherwise.
@@ -438,7 +438,7 @@ addresses and bits 1:0 are ignored. Reserved bits read 0 and ignore writes.
      - ``ID``
      - RO
      - APB
-     - see below (0x5459_4E03)
+     - see below (0x5459_4E05)
    * - 0x004
      - ``CONTROL``
      - RW, reads 0
@@ -495,8 +495,8 @@ Every other address is unmapped.
      - 0x5459_4E in every release
    * - 7:0
      - ``revision``
-     - 0x04 in release 1.4. Earlier releases read 0x03 (release 1.3), 0x02
-       (release 1.2) and 0x01 (releases 1.0 and 1.1)
+     - 0x05 in release 1.5. Earlier releases read 0x04 (release 1.4), 0x03
+       (release 1.3), 0x02 (release 1.2) and 0x01 (releases 1.0 and 1.1)
 
 .. list-table:: ``STATUS``
    :header-rows: 1
@@ -527,7 +527,9 @@ Every other address is unmapped.
    * - 8
      - ``ecc_corrected``
      - W1C
-     - a header single-bit error was corrected
+     - a header single-bit error was corrected. For a long packet the bit
+       travels in the packet's closing status item, so it is set when the
+       packet ends, up to a line after its header
    * - 9
      - ``ecc_error``
      - W1C
@@ -535,12 +537,14 @@ Every other address is unmapped.
    * - 10
      - ``checksum_error``
      - W1C
-     - a long packet's checksum did not match
+     - a long packet's checksum did not match, for any long packet, whatever
+       its channel and type. A packet cut short sets no ``checksum_error``
    * - 11
      - ``length_error``
      - W1C
      - a long packet of ``DSI_CONFIG.vc`` and ``DSI_CONFIG.pixel_type`` with
-       a word count other than 640 was skipped, whether cut short or not
+       a word count other than 640 was skipped, whether cut short or not. The
+       bit is set at the packet's header
    * - 12
      - ``truncated``
      - W1C
@@ -565,7 +569,9 @@ Every other address is unmapped.
        its row)
 
 The sticky bits 8 to 15 are set by events in the core and cleared by writing 1
-with ``PSTRB[1]`` set. They reset with ``rst_apb_n`` only. Events closer
+with ``PSTRB[1]`` set. They reset with ``rst_apb_n`` only. While the core waits
+for a VSYNC start, ``ecc_corrected``, ``ecc_error``, ``checksum_error`` and
+``length_error`` are set as usual. Events closer
 together than the crossing (about 3 ``clk_apb`` cycles) may set a bit once.
 With two analog entries no input sequence at the ports sets ``entry_overrun``
 or ``slot_miss``, because at most two rows hold an entry at once
@@ -589,9 +595,11 @@ A write changes the bytes whose ``PSTRB`` bit is 1. A core-side register write
 updates the master copy and the core together when the transfer ends with
 ``PSLVERR`` = 0. ``LINE_TIMER`` takes effect in the core before the transfer
 completes, ``PLANE_W1`` and ``PLANE_W2`` at the next line time start, and
-``DSI_CONFIG`` at a packet header, as below. ``LINE_TIMER`` values below 18 give
-line times of 18 cycles. A ``LUT`` write writes the whole 16-bit entry and needs ``PSTRB[1:0]``
-= 11. Writes to ``ID`` and ``FRAME_LINES`` complete without error and change
+``DSI_CONFIG`` at a packet header, as below. ``LINE_TIMER`` values below 18
+give line times of 18 cycles. A ``LINE_TIMER`` value at or below the cycles
+already counted in the running line time begins the next line time at once. A
+``LUT`` write writes the whole 16-bit entry and needs ``PSTRB[1:0]`` = 11.
+Writes to ``ID`` and ``FRAME_LINES`` complete without error and change
 nothing.
 
 ``DSI_CONFIG`` decides which long packets are pixel lines of this display. The
@@ -599,10 +607,16 @@ decision is made once for each packet at its header, on the byte side, from a
 copy of the register that the core sends there after it applies the write. A
 header that completes 12 byte clocks (240 ns) or more after the core has
 applied the write is judged by the new values. One that completes earlier is
-judged by the old or the new values as a whole. The core applies the write
-before it answers, so the new values judge every header that completes 240 ns
-or more before ``apb_pready`` rises. Short packets (VSYNC and HSYNC start) are
-judged by the core's register from the cycle in which it is applied.
+judged by the old or the new values as a whole. A header completes on the byte
+side more than 8 byte clocks after its last byte ends on the lanes, because
+the receiver holds each lane's bytes for 8 byte clocks to find the burst's
+trail (specification, section DSI subset accepted). A line whose HSYNC start
+is judged by the new values and whose pixel packet by the old ones joins the
+running line time late and can be emitted before its pixels have arrived, and
+the picture of such a row is not specified. The core applies the write before
+it answers, so the new values judge every header that completes 240 ns or more
+after ``apb_pready`` rises. Short packets (VSYNC and HSYNC start) are judged
+by the core's register from the cycle in which it is applied.
 
 .. list-table:: Accesses that end with ``PSLVERR`` = 1 and change nothing
    :header-rows: 1
@@ -693,6 +707,11 @@ Where requests meet
    * - line start
      - line start event and timer expiry in one cycle
      - one line time, counted as begun by the event
+   * - line start
+     - line start event, held start or timer expiry before the fourth cycle
+       after the first pixel of a pixel line that has arrived
+     - waits until that cycle, so that the line's analog slot finds its entry
+       (specification, section Line times)
    * - slot commands
      - the four slots of a line time
      - fixed offsets 0, 9, 12 and 15, skipped slots leave their offset empty
@@ -742,6 +761,11 @@ in the specification, section Resets.
        4 ``clk_apb`` cycles after the port falls until 4 cycles after the
        byte domain has left reset, which needs two ``byte_clk`` edges after
        the port rises.
+   * - ``rst_core_n`` and ``rst_apb_n`` overlapping
+     - released in either order, the block comes up idle on table 0 with
+       every register at its reset value. Table 0 is in use with whatever it
+       holds, which can be a table that was written into the shadow, and a
+       pending swap is lost. Software loads and swaps the lookup again.
 
 .. list-table:: FIFO and streams around each reset
    :header-rows: 1
@@ -761,8 +785,11 @@ in the specification, section Resets.
        start. No slot is issued until a pixel line of the new frame has been
        received, so ``row_strobe`` and the column buses stay 0 until then.
        ``row_line`` goes on pulsing at each line time start, whether the line
-       timer or a line start event begins it. ``row_addr`` and ``row_kind``
-       are valid only with ``row_strobe``.
+       timer or a line start event begins it. The first line time begins
+       ``LINE_TIMER`` cycles (the resent value) after the core leaves reset,
+       two ``clk_core`` edges after the port rises, unless a line start event
+       begins one first. ``row_addr`` and ``row_kind`` are valid only with
+       ``row_strobe``.
    * - ``rst_phy_n``
      - the byte side and the write pointer are reset at once, and the core
        flushes the FIFO while it sees the reset, so items not yet read are
@@ -773,8 +800,7 @@ in the specification, section Resets.
        until the core has sent the register again, about 10 byte clocks after
        the core sees the reset end. The core then waits for the next VSYNC
        start.
-       Slots of rows already received are still issued while the line timer
-       runs.
+       Plane slots go on by the plane row rules while the line timer runs.
    * - ``rst_apb_n``
      - the FIFO and the streams are not affected. The reset values of
        ``DSI_CONFIG`` judge from the first header that completes after the

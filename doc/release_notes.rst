@@ -1,6 +1,165 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 mends three defects of release 1.4 (design review U1 to U3). The receiver passed the bytes of each
+burst's HS-trail, which the PHY presents while ``rx_active`` is still 1, to the packet layer, which parsed them
+as a header after the last packet, as pixels inside a cut line, or as the rest of a cut header (U1). A line's
+analog slot could reach the partitions at the edge at which they took the line's entry, when the line arrived
+a few cycles before a held start or the timer's expiry, and the entry was then never freed (U2). Each side of
+the register handshake loaded registers that the other domain's reset cleared asynchronously (U3). All three
+are mended in one change of the RTL. ``ID`` reads 0x5459_4E05. The partition's layout is release 1.4's, since
+none of its flow inputs changed (its final DEF has the same content hash, 434691d4), and the top is laid out
+again from synthesis on release 1.4's floorplan, trees, ECO rounds and spare cells. The figures were
+recorded on the candidate in run V2 and repeated from a fresh clone of commit 4430b86 (run R8). The partition is
+signed off. The top is not: its sign-off ends SIGNOFF OPEN on its mutants item alone, 24 of 30 against 26, which
+stands in ``signoff/pending`` (Known limits), and ``make signoff`` makes no hand-off from it. Every other check of
+the top, the 22 own checks and the correlation passed.
+
+Changes against 1.4
+~~~~~~~~~~~~~~~~~~~
+
+- HS-trail. ``dsi_lane_align`` delays each lane by 8 byte clocks and, when a lane's ``rx_active`` falls, drops
+  the bytes at its end that equal its last byte where that byte is 0x00 or 0xFF. A burst ends at its last data
+  byte: an EoTp ends it cleanly, a cut pixel line is padded with level 0 from its first missing pixel, and a
+  header cut by the burst's end is dropped with no event (specification, section DSI subset accepted). The
+  receiver needs ``rx_active`` to fall within 8 byte clocks of a lane's last data byte, which D-PHY's limits
+  give at 400 Mb/s (integration notes). A line start reaches its line time 8 byte clocks later than in release
+  1.4: 34 to 37 ``clk_core`` cycles after its header ends on the lanes (record F2).
+- Padding of a cut line. The padding starts in the byte clock that sees the burst's end, in the place of the
+  cut line's next pair, so that by the reading of the RTL a line start 650 link bytes after a cut line that
+  began on lane 1 completes after the padding and is received (U4; specification, section Padding of a cut
+  line). No run of the bench tells this start from one a byte clock later (Known limits).
+- Analog entries. No line time begins before the fourth cycle after a pixel line's first pixel reaches the
+  scheduler's stage; an event, a held start or the timer's expiry in that time waits (specification, sections
+  Line times and Analog row entries). ``pixel_broadcast`` gives the scheduler the first pixel's stage.
+- Register handshake. Each side's handshake reset takes the other domain's reset through a
+  ``reset_sync_assert`` in its own clock, and the request and response bundles have no reset. The minimum
+  reset lengths table gains the two synchronous assertions; 400 ns still covers the longest step.
+- Verification. The bench's host drives an HS-trail of 28 to 54 UI on every burst, both ends of that range in
+  every run. ``link_errors`` gains the trail cases (a) to (c) and the pitch-650 case, and ``porch`` the
+  overtaking cases. ``make check-reset-domains`` lists every register that loads from a flop that another
+  domain's reset clears asynchronously, and joins ``make checks``. Three planted faults in the top's
+  configuration (``trail_bytes_passed``, ``line_start_before_first_pixel`` and ``request_bundle_reset``) fail
+  the run or check that carries each case. All 11 runs of the bench and the new check fail on release 1.4's
+  RTL (record F2). Two mutants of the new logic survived the bench at first (record V2): ``apb_reset`` now
+  asserts the APB reset alone in scan mode after a swap, which catches one of them in sign-off's draw, and
+  ``link_errors`` ends cut lines on trails of all zeros as well, which does not catch the other (Known
+  limits).
+- Documents. The specification and interface document state what the RTL does where they were silent or
+  wrong: the frame buffer banks keep their content through a core reset and plane slots go on reading it, the
+  ``ID`` reset value, a ``DSI_CONFIG`` write's window counted after ``apb_pready`` rises, ``checksum_error`` for
+  any long packet and not for a cut one, ``LINE_TIMER`` written below the cycles counted, ECC bits 7:6, when
+  a long packet's sticky bits are set, events while the core waits for a VSYNC start, the first line time
+  after a core reset, overlapping core and APB resets, the padding's end derived from a pitch of 650, the
+  picture of a row judged by two ``DSI_CONFIG`` values, the latency of a line start, and headers cut short.
+
+Figures
+~~~~~~~
+
+The candidate's figures (run V2: ``signoff run --record`` at both levels, the own checks, ``make reset-trees``
+and ``make eco-correlation`` on the same layouts) against release 1.4's (runs V1 and R7), with the top's
+coverage and mutants from the clean build of run R8, which runs the final bench. Setup is at the slow corner
+and hold at the worst corner, both modes, in sign-off's plain reading. The partition's figures are release
+1.4's, since its layout is the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - synthesized cells, partition and top
+     - 6,668 and 5,179
+     - 6,668 and 5,901
+   * - setup slack, partition and top
+     - +1.744 ns, +3.046 ns
+     - +1.744 ns, +3.231 ns
+   * - hold slack, partition and top (goal +0.05 ns)
+     - +0.072 ns, +0.101 ns
+     - +0.072 ns, +0.068 ns
+   * - coupled setup and hold, flat (own check)
+     - +1.743 ns, +0.061 ns
+     - +1.743 ns, +0.061 ns
+   * - flat plain setup and hold (own check)
+     - +1.745 ns, +0.072 ns
+     - +1.745 ns, +0.070 ns
+   * - worst glitch, flat, clock/reset and other (none over a bar)
+     - 0.176 and 0.347
+     - 0.176 and 0.352
+   * - largest coupling across a partition outline
+     - 5.2 fF
+     - 5.3 fF
+   * - static IR drop at the top
+     - 0.084%
+     - 0.050%
+   * - power, workload's measured frame, typical corner, partition and top with partitions
+     - 3.03 mW, 18.90 mW
+     - 3.03 mW, 19.38 mW
+   * - wire length, partition and top
+     - 1,013,494 um, 939,414 um
+     - 1,013,494 um, 956,429 um
+   * - utilization, every level over the top's core
+     - 55.1%
+     - 55.3%
+   * - ECO stage's final timing against sign-off's, 16 figures
+     - all within 1.4 ps (bar 20 ps)
+     - all within 1.6 ps
+   * - line and branch coverage of the top's main bench
+     - 98.8%, 97.7%
+     - 99.1%, 98.0% (R8)
+   * - mutants caught, top, all and control
+     - 25 of 30 with mutant 9's proof out of CPU time, 19 of 20
+     - 24 of 30 with the trail search's oldest-stage mutant and the comparator mutant among the survivors, 19 of 20 (R8)
+   * - line start to its line time, from the header's end on the lanes
+     - 18.25 to 20.5 ``clk_core`` cycles
+     - 34.25 to 36.5 cycles (record F2)
+
+Known limits
+~~~~~~~~~~~~
+
+- The receiver drops a lane's trail only where ``rx_active`` falls within 8 byte clocks of the lane's last data
+  byte and the trail is 0x00 or 0xFF. A PHY that holds ``rx_active`` longer, or presents a trail byte
+  that is neither, passes those bytes on. D-PHY's limits at 400 Mb/s give at most 6 whole trail bytes
+  (integration notes, section Clocks and resets to provide).
+- A line start reaches its line time 8 byte clocks later than in release 1.4 (34 to 37 ``clk_core`` cycles
+  after its header ends on the lanes, record F2), and the ``DSI_CONFIG`` window moves with it: a header that
+  ends on the lanes up to about 160 ns before the core applies a write can be judged by the new values.
+- The padding's earlier start (design review U4) is not covered: the pitch-650 case passes with the padding
+  started one byte clock later too, over a sweep of cuts, skews, trails and places (record F2), so the claim of
+  section Padding of a cut line rests on the reading of the RTL.
+- A pulse of ``rst_core_n`` or ``rst_apb_n`` shorter than a period of the other side's clock can clear one side
+  of the register handshake and escape the other, after which the core can repeat the last request from its
+  bundle (U6). Such pulses are below the minimum assertion length of 400 ns and not supported; no test covers
+  them.
+- The bench: the timing of the overtaking cases against the timer's expiry is set from the lane timing, and the
+  pictures of the overtaken lines are not checked, only the entries and the frames after them; the first frame
+  after each sweep is checked for content only; the model lets either ``DSI_CONFIG`` value judge a header that
+  ends up to 200 ns before a write; both lanes of a burst carry the same trail length; the shortest gap's
+  single stop-state bit time is shorter than D-PHY allows; and trail case (b) relies on the lookup mapping
+  levels 0 and 255 to different codes.
+- ``make check-reset-domains`` reads the RTL, not the netlist, and judges only loads from flops that another
+  domain's reset clears asynchronously, with ``scan_mode`` and ``scan_en`` held at 0.
+- Limits of release 1.4 that stand: inside the ``DSI_CONFIG`` window a short packet is judged by the core's
+  register and a long one by the byte side's copy; a pixel line within 18 cycles of a line start that the
+  scheduler absorbs is put in the earlier line time, which the specification does not fix; the assertion on
+  the copy's bundle fires only where two transfers would overlap, which no run does.
+- Limits of release 1.3 that stand: the glitch figure is a bound of the check's own model at the fast corner
+  only, the holding resistances are stated rather than characterised, the coupling across a partition's outline
+  is reported and not added, and the top's ``scan_en``, ``scan_mode`` and ``rst_core_n`` trees are deeper than
+  four levels.
+- The top's mutants item reads 24 of 30 against the bar of 26 and stands in ``signoff/pending``. Mutant 5 of the
+  draw, bit 7 of the trail search's reference byte stuck at 1 at the oldest of the 8 delay stages, acts only when
+  a lane's ``rx_active`` falls with its newest byte 7 byte clocks old, which no PHY within the trail limits does
+  and the receiver's model never does; the new cases with trails of all zeros catch the same change at every
+  stage, applied by hand, but not at the oldest alone. The comparator mutant of the row scheduler, which changes
+  no output, survives because sign-off's proof of it ends at the command's fixed 20 s of CPU time, as on release
+  1.4; ``make check-comparator-mutant`` proves it equal to the design. With that proof the item would read 24 of
+  29, still under 85%. The other survivors are release 1.4's (specification, section Verification).
+
 Release 1.4
 -----------
 

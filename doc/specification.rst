@@ -229,15 +229,14 @@ acknowledge through ``sync_2ff``, at most 3 core cycles). The toggle then
 takes at most 3 byte clocks to cross and one more to load the copy. A header
 that completes within that time is judged by the old or by the new values as a
 whole, never by a mix, because both bits of the decision come from one copy at
-one edge.
+one edge. A header completes on the byte side more than 8 byte clocks after its
+last byte ends on the lanes, since each lane is delayed by 8 byte clocks to
+find the burst's trail (section DSI subset accepted). A header that ended on
+the lanes shortly before the core applied a write can therefore be judged by
+the new values.
 
 The mechanism stays on the byte side because the byte side must know at the
-burst's end whether to pad. Moving the decision and the padding to the core's
-read side would not do as it stands. The byte side learns that the read side
-is padding only when ``read_ready`` falls, 5 to 7 byte clocks after the cut
-marker is written, and the receiver can present a new header 3 to 5 byte
-clocks after the burst ends, so a header could pass and the rest of its packet
-be dropped without a report.
+burst's end whether to pad.
 
 Padding of a cut line
 ~~~~~~~~~~~~~~~~~~~~~
@@ -251,18 +250,20 @@ header completes while the padding runs is dropped whole (no item, no status),
 and the first header after the padding's last item is received.
 
 A burst that starts during the padding can carry a line start event of this
-display. The padding ends when the line's pixels would have ended on the link, plus
-the few byte clocks in which the burst's end is seen, so at most 660 core
-cycles after the line's HSYNC start began (648 link bytes at one byte a core
-cycle, and 6 byte clocks). The next line start event of this display comes one
-line pitch after the last, and the host timing accepted at 120 Hz gives a pitch
-of 814 to 1,732.5 core cycles, so it follows the padding's end by at least 154
-cycles. It cannot be the first packet of a burst that starts during the
-padding, but a host that shares the link can put another channel's packets
-ahead of it in that burst. Release 1.3 dropped such a burst whole and with it
-the line start and the line. Since release 1.4 only the packets whose header
-completes during the padding are dropped, and a line start event or pixel line
-of this display is never among them within the accepted host timing.
+display, behind packets of another channel that share the link. The byte side
+sees a burst's end one byte clock after the burst's last data pair has reached
+the parser, since the trail is dropped ahead of it, and the padding starts in
+that byte clock, in the place of the cut line's next pair. It writes two
+pixels a byte clock, as the link would have delivered them, and its last item,
+the status item, takes the place of the line's checksum. Section Host timing
+accepted puts the next line start event of this display at least 650 link
+bytes after the last, so its header ends at least 4 bytes after the line's
+checksum. A new burst starts on lane 0, so where the cut line began on lane 1
+that header completes one byte clock sooner than in an uncut burst. It
+completes at the earliest in the first byte clock after the padding's last
+item and is received. Only packets whose header completes during the padding
+are dropped, and a line start event or pixel line of this display is never
+among them within the accepted host timing.
 
 The lookup SRAM's address, enable, write and write-data pins are driven
 directly by registers, with no logic between register and pin. These registers
@@ -336,7 +337,23 @@ which fills in a missing HSYNC. A pixel line that arrives in a line time that
 already holds one also begins a new line time. A line time is begun by the
 timer only if the timer expires in a cycle with no event, no held start and no
 second pixel line. An event in the cycle of the timer's expiry gives one line
-time, which counts as begun by the event.
+time, which counts as begun by the event. A ``LINE_TIMER`` value written at or
+below the cycles already counted begins the next line time at once.
+A line start event that begins a line time at once does so 34 to 37
+``clk_core`` cycles after its header's last byte ends on the later lane,
+counted to the cycle before ``row_line`` pulses, in steps of a byte clock, at
+400 Mb/s a lane and 100 MHz (record F2).
+
+From a pixel line's arrival, no line time begins before the fourth cycle after
+the one in which its first pixel reaches the scheduler's stage. An event, a
+held start or the timer's expiry in that time waits for its end, and a line
+time that the timer's expiry begins then still counts as begun by the timer.
+The first pixel follows the long-packet start by a few cycles, or by about 20
+when the burst ends right after the header and the padding supplies it. Within
+the accepted host timing the next line start comes hundreds of cycles later,
+so the wait never acts. It keeps a line's analog slot from reaching the
+partitions before they have taken an entry for the line (section Analog row
+entries).
 
 Every line time starts with a slot sequence of ``SLOT_SEQUENCE_CYCLES`` = 18
 cycles, so no line time is shorter than 18 cycles. An event that reaches the
@@ -610,10 +627,20 @@ pixels of row ``e + 1``, long after cycle 10, and takes the first entry
 again. A pixel line that arrives in a line time that already holds one begins
 a new line time, which issues the analog slot of the line before it. Lines
 above 479, and lines that arrive while the core waits for a VSYNC start, are
-not broadcast and take no entry. At most two entries are therefore full at
-once, for any input sequence at the top's ports, and ``entry_overrun`` and
-``slot_miss`` never pulse in the assembled design. A third entry would never
-hold data (design review document, finding L4).
+not broadcast and take no entry.
+
+Every entry taken is read and freed by its row's analog slot, because the slot
+never reaches the partitions before the entry is taken. A partition takes the
+entry at the fourth clock edge after the line's first pixel reaches the
+scheduler's stage, and looks a slot up at the third edge after its line start.
+No line time begins before the fourth cycle after that first pixel (section
+Line times), so the lookup comes at least three edges after the entry is
+taken, also when a line arrives just before a held start or the timer's
+expiry, or its HSYNC start was judged by other ``DSI_CONFIG`` values than the
+line. At most two entries are therefore full at once, for any input sequence
+at the top's ports, and ``entry_overrun`` and ``slot_miss`` never pulse in the
+assembled design. A third entry would never hold data (design review document,
+finding L4).
 
 When a pixel line starts with both entries full, which only the partition's
 own pins can bring about, the partition pulses ``entry_overrun``, drops the
@@ -722,6 +749,19 @@ both lanes' sync byte) is on lane ``k mod 2``. Packets follow each other in a
 burst without gaps, and a packet of odd length makes the next start on lane 1.
 Lane skew up to one byte clock is aligned.
 
+The PHY does no end-of-transmission processing. After a lane's last data byte
+it presents the whole bytes of the HS-trail (all ones or all zeros, the inverse
+of the last data bit) while ``rx_active`` is still 1, 3 to 6 bytes at 400 Mb/s,
+since the trail lasts at least 28 UI and the lane reaches LP-11 at most
+105 ns + 12 UI after it begins. ``dsi_lane_align`` delays each lane by 8 byte
+clocks. When a lane's ``rx_active`` falls, the delayed bytes at its end that
+equal its last byte are dropped if that byte is 0x00 or 0xFF, together with
+any cycles without data after them. A lane's last data byte always differs
+from its trail, so exactly the trail is dropped, provided the trail and the
+cycles up to the fall of ``rx_active`` take at most 8 byte clocks. A burst
+therefore ends at its last data byte, whether it ends after a whole packet
+(with or without an EoTp) or inside one.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
@@ -735,7 +775,9 @@ Lane skew up to one byte clock is aligned.
      - 6-bit DSI ECC over the 24 header bits. A single-bit error (data or ECC
        bit) is corrected and sets ``STATUS.ecc_corrected``. A two-bit error
        drops the packet and the rest of the burst and sets
-       ``STATUS.ecc_error``.
+       ``STATUS.ecc_error``. Bits 7:6 of the ECC byte are ignored.
+   * - header cut by the burst's end
+     - dropped, with no event
    * - virtual channel other than ``DSI_CONFIG.vc``
      - ignored (skipped by its length if long). ``DSI_CONFIG`` is judged at
        each header (section Packet decision).
@@ -753,8 +795,9 @@ Lane skew up to one byte clock is aligned.
      - skipped by their word count
    * - long packet checksum
      - CRC-16-CCITT (reflected polynomial 0x8408, seed 0xFFFF, no final
-       inversion, LSB first). A mismatch sets ``STATUS.checksum_error``. Pixels
-       already passed stay.
+       inversion, LSB first), for any long packet, whatever its channel and
+       type. A mismatch sets ``STATUS.checksum_error``. Pixels already passed
+       stay. A packet cut short sets no ``checksum_error``.
    * - burst ending inside a pixel line
      - missing pixels are sent as level 0, so a line always has 640 pixels.
        ``STATUS.truncated`` is set if the core accepted the line, and not
@@ -881,13 +924,19 @@ Resets
 
 Each reset port is active low, asserted asynchronously and released
 synchronously through ``reset_sync`` in its own domain. Each partition has its
-own ``reset_sync`` on ``rst_core_n``. The handshake between ``clk_apb`` and
-``clk_core`` and the crossing of the sticky status events are reset on both
-sides by either reset, through a ``reset_sync`` in each domain. Other logic
-observes another domain's reset through ``sync_2ff`` in its own clock.
-``clk_core`` and ``clk_apb`` run while their resets are asserted.
-``clk_byte`` may stop, since its domain resets asynchronously and nothing
-needs it to clear.
+own ``reset_sync`` on ``rst_core_n``. The register handshake between
+``clk_apb`` and ``clk_core`` is reset on both sides by either reset, through a
+``reset_sync`` in each domain, and so is the core side of the sticky status
+events' crossing. That synchronizer takes its own domain's reset at once and
+the other domain's reset through a ``reset_sync_assert`` in its own clock, so
+the other domain's reset clears the side's registers only just after an edge
+of the side's clock. The side's own logic, which runs on, then never loads a
+register that is being cleared. The request and response bundles have no
+reset, since the other side may be loading one when a reset asserts. Other
+logic observes another domain's reset through ``sync_2ff`` in its own clock.
+``clk_core`` and ``clk_apb`` run while ``rst_core_n`` or ``rst_apb_n`` is
+asserted. ``clk_byte`` may stop, since its domain resets asynchronously and
+nothing needs it to clear.
 
 ``rst_core_n`` alone
   clears the top's core logic, the partitions, the lookup control and the
@@ -908,9 +957,10 @@ needs it to clear.
   dropped. A reset during a copy returns the core to the pending state before
   the flip. The resend restores
   that state, and the flip and the whole copy repeat at the next VSYNC start.
-  The lookup tables are not reset. Neither are the frame buffer banks, whose
-  words are all rewritten before they are read again (plane 1 and plane 2
-  slots that wrap are skipped until a frame length has been measured).
+  The lookup tables are not reset. The frame buffer banks keep their content
+  through the reset. Plane 1 and plane 2 slots go on by the plane row rules,
+  and until a row has been received again its slots read that content, which
+  is undefined after power-up.
 
 ``rst_phy_n`` alone
   clears the byte-domain logic, including the FIFO's write pointer, and drives
@@ -935,6 +985,13 @@ needs it to clear.
   registers and the table state to the core, and accesses that need the
   handshake wait until this is complete. If the core is in reset at that
   time, the table state is idle on table 0.
+
+``rst_core_n`` and ``rst_apb_n`` together
+  released in either order, leave the APB side with no master copy to send,
+  and its reload loads the core's reset state. The block comes up idle on
+  table 0 with every register at its reset value. Table 0 is then in use with
+  whatever it holds, which can be a table that was written into the shadow,
+  and a pending swap is lost.
 
 No port accepts a transfer while the logic behind it is in reset. APB accesses
 to core-side registers and the lookup end with PSLVERR while ``core_in_reset``
@@ -963,6 +1020,10 @@ table gives the longest step for each reset.
      - 3 + 1 ``clk_apb`` periods
      - 160 ns
    * -
+     - APB side of the handshake reset (synchronous assertion)
+     - 2 + 1 ``clk_apb`` periods
+     - 120 ns
+   * -
      - lookup SRAM input registers reset (synchronous assertion)
      - 2 + 1 ``clk_core`` periods
      - 30 ns
@@ -987,16 +1048,24 @@ table gives the longest step for each reset.
      - 1 ``clk_byte`` period + 1.5 ns
      - 21.5 ns
    * - ``rst_apb_n``
-     - APB registers and both sides of the handshake and of the status
-       crossing (asynchronous assertion)
+     - core side of the handshake and of the status crossing reset
+       (synchronous assertion)
+     - 2 + 1 ``clk_core`` periods
+     - 30 ns
+   * -
+     - APB registers and the APB side of the handshake (asynchronous
+       assertion)
      - at once
      - 0 ns
 
 The minimum assertion length of every reset port is 400 ns (10 ``clk_apb``
 periods). It covers the longest step (160 ns) with 240 ns to spare, and it
 holds the same figure for resets asserted together, in any order and from any
-start state. The synchronously asserted lookup reset has no initial value, and
-it settles within its two edges.
+start state. The synchronously asserted resets have no initial value, and they
+settle within their two edges. Shorter pulses are not supported. A pulse of
+``rst_core_n`` or ``rst_apb_n`` shorter than a period of the other side's clock
+can clear one side of the register handshake and escape the other, and the
+core can then repeat the last request from its bundle.
 
 Floorplan
 ---------
@@ -1966,6 +2035,9 @@ the model, each line time is compared slot by slot, and after a reset every
 slot must carry a row that the model holds. Every ``row_strobe`` must come with
 the column latches and name a row below 480. Each run ends by comparing the
 sticky ``STATUS`` bits with the model and by reporting ``slot_to_beat_cycles``.
+The host ends every burst with an HS-trail of 28 to 54 UI, the D-PHY limits
+at 400 Mb/s, taking each length once a round in a seeded order that starts
+with both limits, and a run that did not send both fails.
 
 .. list-table:: Runs of the top-level testbench
    :header-rows: 1
@@ -1983,8 +2055,14 @@ sticky ``STATUS`` bits with the model and by reporting ``slot_to_beat_cycles``.
    * - ``+test=porch``
      - a 262-row frame with windows of 257 and 259, 16-row frames at
        pitches of 720 and 1,736, with ``LINE_TIMER`` one cycle short, and
-       with silent blanking lines
-     - ``FRAME_LINES``, the top bit of the bank address
+       with silent blanking lines. With ``LINE_TIMER`` = 1,000,
+       ``PLANE_W1`` = 2 and ``PLANE_W2`` = 4, lines overtaken by their next
+       line start: a second HSYNC start 11 to 18 link bytes behind the first
+       with a blanking packet of 1 to 8 bytes between them, and a pixel line
+       alone 13 to 0 cycles before the timer's expiry, then two checked
+       frames
+     - ``FRAME_LINES``, the top bit of the bank address, no analog entry
+       left held
    * - ``+test=lookup``
      - swap, partial update, second swap, a write while pending, an APB
        reset during shadow writes, shadow reads right after writes at the
@@ -2039,8 +2117,13 @@ sticky ``STATUS`` bits with the model and by reporting ``slot_to_beat_cycles``.
        packets of this channel (b) and a 600-byte pixel-type packet (d), each
        followed at the shortest gap by a line start and a line, a burst that
        starts during a line's padding with other packets ahead of the line
-       start (i), two pixel lines in one line time
-     - the error bits of ``STATUS``
+       start (i), two pixel lines in one line time; a burst ending in a
+       VSYNC end and an EoTp, lines cut after pixels 200 and 635, VSYNC
+       starts cut after one and three header bytes and a pixel line's header
+       cut after three, and a line that began on lane 1, cut short, with a
+       VSYNC start 650 link bytes after its line start
+     - the error bits of ``STATUS``, level 0 from a cut line's first
+       missing pixel, no event from a cut header
    * - ``+test=tall_frame``
      - a frame of 520 pixel lines with blanking lines, from a host whose
        clock is 400 ppm slow, so the FIFO leaves idle cycles inside lines
@@ -2048,20 +2131,32 @@ sticky ``STATUS`` bits with the model and by reporting ``slot_to_beat_cycles``.
        ``FRAME_LINES``, the next frame
 
 The letters (a) to (i) name the cases of release 1.4 for cut packets and the
-byte side's copy of ``DSI_CONFIG``. The shortest gap is the shortest
-LP-to-HS sequence after a cut burst that the receiver's model takes (11 bit
-times of exit, LP-01, LP-00 and HS-0 after the trail bits). Cases (a), (b) and
-(e) fail on release 1.3, whose byte side padded every cut packet of 640 bytes,
-and so do (g) and (i), which rest on the same fix (record F1). The bench is built with assertions on, and the stability of the
-copy's bundle is asserted in ``dsi_config_send``. Sign-off's bench check
-measured the runs at 34.9 s of CPU together, within its 40 s (record V1).
+byte side's copy of ``DSI_CONFIG``. The shortest gap is the shortest LP-to-HS
+sequence after a cut burst that the receiver's model takes (one bit time each
+of stop state, LP-01, LP-00 and HS-0 after the trail). Cases (a), (b) and (e)
+fail on release 1.3, whose byte side padded every cut packet of 640 bytes, and
+so do (g) and (i), which rest on the same fix (record F1). Every run fails on
+release 1.4's RTL, which passed the HS-trail to the packet layer, and the
+overtaking cases of ``porch`` leave an analog entry held there (record F2).
+The case at a pitch of 650 link bytes passes as well with a padding that
+starts one byte clock later, so no run tells that start apart (record F2). The
+bench is built with assertions on, and the stability of the copy's bundle is
+asserted in ``dsi_config_send``. Sign-off's bench check measured the runs at
+38.4 s of CPU together at the top, within its 40 s, with other work on the
+machine (record R8).
 
-Three planted faults in the top's sign-off configuration must each fail the
-run that carries their case: every cut 640-byte packet padded on the byte side
+Planted faults in the top's sign-off configuration must each fail the run
+that carries their case: every cut 640-byte packet padded on the byte side
 again (``cut_packets_padded``, ``link_errors``), the read side's PHY-reset
 padding by the word count alone (``phy_reset_padding_by_length``,
-``phy_reset``), and the core's acceptance by its live ``DSI_CONFIG``
-(``line_accept_by_live_config``, ``reset_sweep``).
+``phy_reset``), the core's acceptance by its live ``DSI_CONFIG``
+(``line_accept_by_live_config``, ``reset_sweep``), the trail delayed but not
+dropped (``trail_bytes_passed``, ``link_errors``), and line starts that do
+not wait for a line's first pixel (``line_start_before_first_pixel``,
+``porch``). A sixth, ``request_bundle_reset``, clears the request bundle with
+the APB side's link reset again and must make the project's reset-domain check
+(``make check-reset-domains``) fail; that check lists every register that
+loads from a flop which another clock domain's reset clears asynchronously.
 
 The partition's testbench ``column_partition_tb`` drives the partition's pins
 with what the top cannot send, and checks every beat, ``entry_overrun`` and
@@ -2084,16 +2179,25 @@ with what the top cannot send, and checks every beat, ``entry_overrun`` and
      - pixels and slots in the cycles around the reset release, a row number
        that changes inside a line, a reset in mid-traffic, partitions 2 and 3
 
-The partition's sign-off takes the top-level testbench as its main bench,
-with ``u_partition0`` as the design, and the partition's testbench as an
-extra bench. The mutants below change no port of the assembled design, so no
-run of the top-level testbench can catch them. The table was worked again on
-release 1.4's RTL, whose draw differs from release 1.3's in one mutant of the
-byte side's copy (``take_toggle`` stuck at 0 in ``send_seen != take_toggle``,
-so that every second transfer is never taken). The bench of release 1.3
-missed it and the new cases catch it in ``core_reset``, ``apb_reset`` and
-``reset_sweep``. The survivors are those of release 1.3 (record V1). Each was taken up again with
-stimulus aimed at its reason, and the runs keep that stimulus.
+The partition's sign-off takes the top-level testbench as its main bench, with
+``u_partition0`` as the design, and the partition's testbench as an extra
+bench. The mutants below change no port of the assembled design, so no run of
+the top-level testbench can catch them. The table was worked again on release
+1.4's RTL, whose draw differs from release 1.3's in one mutant of the byte
+side's copy (``take_toggle`` stuck at 0 in ``send_seen != take_toggle``, so
+that every second transfer is never taken). The bench of release 1.3 missed it
+and the new cases catch it in ``core_reset``, ``apb_reset`` and
+``reset_sweep``. The survivors are those of release 1.3 (record V1). On
+release 1.5's RTL the draw holds two more mutants of the new logic that
+survived the bench at first (record V2). The scan bypass of the core side's
+APB-reset synchronizer with its port input stuck at 1 is now caught by
+``apb_reset``, which asserts the APB reset alone in scan mode after a swap.
+The trail search's reference byte with bit 7 stuck at 1 at the oldest delay
+stage still survives (table below); the trail cases of ``link_errors`` now end
+lines on trails of all zeros as well, which catch the same change at every
+stage, applied by hand, but not at the oldest stage alone. Each survivor below
+was taken up again with stimulus aimed at its reason, and the runs keep that
+stimulus.
 
 .. list-table:: Mutants of the top that no input sequence tells apart
    :header-rows: 1
@@ -2163,25 +2267,39 @@ stimulus aimed at its reason, and the runs keep that stimulus.
        first lines have negative plane row differences (``reset_sweep``).
        Not caught, because ``FRAME_LINES`` is 0 in both until
        ``frame_valid`` is set again.
+   * - ``dsi_lane_align``, bit 7 of the trail search's reference byte stuck
+       at 1 at the oldest delay stage
+     - The reference is the newest valid byte of the lane's delay line when
+       its ``rx_active`` falls. It comes from the oldest of the 8 stages only
+       if the seven newer stages hold no byte, that is if ``rx_active``
+       falls with the lane's newest byte 7 byte clocks old. Within the trail
+       limits of section DSI subset accepted the newest byte is a trail byte
+       at most 5 byte clocks old, and the receiver's model lets ``rx_active``
+       fall at most one byte clock after its last byte.
+     - Lines cut 4 pixels before their end on trails of all zeros and of all
+       ones on both lanes, with trails of 28 and 48 UI, and every burst with
+       a trail of 28 to 54 UI (``link_errors``). Not caught, because the
+       newest byte is never older than one byte clock when ``rx_active``
+       falls.
 
-One more mutant of the top changes no output: the row scheduler's
-comparator with bit 3 of ``plane1_row`` inverted in
-``plane1_row[9:0] < ROW_LIMIT``. The limit is 480, 15 times 32, so the
-compare reads only bits 9 to 5, and bit 3 cannot change its result.
-Sign-off proves such mutants equivalent before it simulates them, under a
-fixed limit of 20 s of CPU time a proof. On release 1.3's RTL its first,
-combinational proof reported the mutant unsatisfiable in 0.01 s, after 15
-to 20 s of preparing the whole top, and the preparation alone could run
-out. On release 1.4's RTL the combinational proof reports it satisfiable
-(0.03 s), so sign-off goes on to a sequential proof, which ran out of the
-limit in every run (records V1 and R7). The mutant is then simulated,
-survives, and the top reads 25 of 30 against the bar of 26. The
-top's mutants item therefore stands in ``signoff/pending`` with a reason
-that names the command's limit, and ``make check-comparator-mutant``
-stands in for that proof: it writes the mutant's copy of the row
-scheduler, synthesizes it, and proves the netlist equal to the mutant's
-RTL and then to the design's. A planted fault in the top's sign-off
-configuration moves the limit to 488, where bit 3 counts, and the check
-then fails. While the row stands, a normal sign-off run that loses any
-caught mutant of the top ends open rather than failed; ``signoff run
---release`` accepts nothing open, and fails it.
+One more mutant of the top changes no output: the row scheduler's comparator
+with bit 3 of ``plane1_row`` inverted in ``plane1_row[9:0] < ROW_LIMIT``. The
+limit is 480, 15 times 32, so the compare reads only bits 9 to 5, and bit 3
+cannot change its result. Sign-off proves such mutants equivalent before it
+simulates them, under a fixed limit of 20 s of CPU time a proof. On release
+1.3's RTL its first, combinational proof reported the mutant unsatisfiable in
+0.01 s, after 15 to 20 s of preparing the whole top, and the preparation alone
+could run out. On release 1.4's RTL the combinational proof reports it
+satisfiable (0.03 s), so sign-off goes on to a sequential proof, which ran out
+of the limit in every run (records V1 and R7), and on release 1.5's RTL the
+proof again ended at the limit with no verdict (record V2). The mutant is then
+simulated, survives, and the top reads 24 of 30 against the bar of 26 on
+release 1.5's RTL (24 of 29 if the proof closed).
+The top's mutants item therefore stands in ``signoff/pending`` with a reason
+that names the command's limit, and ``make check-comparator-mutant`` stands in
+for that proof: it writes the mutant's copy of the row scheduler, synthesizes
+it, and proves the netlist equal to the mutant's RTL and then to the design's.
+A planted fault in the top's sign-off configuration moves the limit to 488,
+where bit 3 counts, and the check then fails. While the row stands, a normal
+sign-off run that loses any caught mutant of the top ends open rather than
+failed; ``signoff run --release`` accepts nothing open, and fails it.
