@@ -181,3 +181,9 @@ fails = "bench:run/test=link_errors"
 name = "line_start_before_first_pixel"
 patch = "tests/cases/line_start_before_first_pixel.patch"
 fails = "bench:run/test=porch"
+
+# the short data types 0x?F taken as long packets, caught by the data-type cases of the link stimulus
+[[fault]]
+name = "header_long_type_xf"
+patch = "tests/cases/header_long_type_xf.patch"
+fails = "bench:run/test=link_errors"

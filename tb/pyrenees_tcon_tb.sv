@@ -1646,6 +1646,32 @@ module pyrenees_tcon_tb;
                short_packet(DT_END_OF_TRANSMISSION, 2'd0, 16'h0F0F)};
     send_at(next_ns, pitch, packets);
 
+    // The data type alone tells a long packet from a short one: low nibbles 0x9 to 0xE are long, 0x0 to 0x8 and
+    // 0xF short. A burst carries every short type of another channel, each with a word of 640, then a line start
+    // and a line; the next carries every long type of another channel with two payload bytes, then a line start
+    // and a line; the third carries the four types 0x?F of this channel ahead of its line start and line. A short
+    // packet taken as long would swallow what follows it as payload, and the line after it would be lost.
+    packets.delete();
+    for (int high = 0; high < 4; high++)
+      for (int low = 0; low < 16; low++)
+        if (low <= 8 || low == 15) packets.push_back(short_packet(6'((high << 4) | low), 2'd1, 16'd640));
+    packets.push_back(short_packet(DT_HSYNC_START));
+    packets.push_back(pixel_packet(seed + 2, 25));
+    send_at(next_ns, 1200, packets);
+    packets.delete();
+    filler = {8'hC3, 8'h3C};
+    for (int high = 0; high < 4; high++)
+      for (int low = 9; low <= 14; low++) packets.push_back(long_packet(6'((high << 4) | low), filler, 2'd1));
+    packets.push_back(short_packet(DT_HSYNC_START));
+    packets.push_back(pixel_packet(seed + 2, 26));
+    send_at(next_ns, 1200, packets);
+    packets.delete();
+    for (int high = 0; high < 4; high++) packets.push_back(short_packet(6'((high << 4) | 15), 2'd0, 16'(high * 3)));
+    packets.push_back(short_packet(DT_HSYNC_START));
+    packets.push_back(pixel_packet(seed + 2, 27));
+    send_at(next_ns, pitch, packets);
+    check_status();
+
     // a pixel line of the wrong length is skipped whole
     filler.delete();
     for (int i = 0; i < 600; i++) filler.push_back(pattern_level(seed, 5, i));
